@@ -102,8 +102,9 @@ stream order, with the arithmetic below:
 1. An off-diagonal block of row I and column J reads x(J), the four values of
    block row J, multiplies it by the block and adds the products into the
    partial sum of row I.
-2. A diagonal block of row I takes the partial sum s of row I (zero when
-   no_sum is set), reads b(I) and x(I), and solves the four rows in order.
+2. A diagonal block of row I takes the partial sum s of row I (+0 in all
+   four values when no_sum is set), reads b(I) and x(I), and solves the four
+   rows in order.
 
 Lane dealing and addition order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,9 +172,10 @@ in bank (i mod 4) at address (i div 4). A word holds the values of unknowns
   ``vst_data``. The command is complete when the last word is taken.
 
 A command is written with VEC_CMD.START. It starts only when the solver is
-idle at a pass boundary: the last beat taken had pass_end set (or no beat was
-taken since reset), every later beat is still held, the lanes' queues and
-accumulators and the stack are empty, and every x write is acknowledged. At a
+idle at a pass boundary: the last beat dispatched had pass_end set (or no
+beat was dispatched since reset), every later beat is still held, the lanes'
+queues and accumulators are empty, the sweep has no block queued or in
+flight, and every x write is acknowledged. At a
 pass boundary the distributor decides once: if a command is pending, it holds
 all later beats, including those already in its buffers, until the transfer
 is complete; otherwise it dispatches the next pass, and a command written
@@ -231,13 +233,23 @@ Each error sets its sticky ERROR bit, and the tile goes on as follows.
 error             cause                                                               outcome
 ================  ==================================================================  ==============================================================
 OVERFLOW          a row end when the stack holds 256 sums (a segment over 256 rows)   the row's partial sum is dropped
-UNDERFLOW         a diagonal block without no_sum finds the stack empty               the block uses a zero sum
+UNDERFLOW         a diagonal block without no_sum finds the stack empty               the block uses a sum of +0
 RESERVED_KIND     a beat of kind 3                                                    the beat is taken and ignored; it counts for pass_end only
-LEFTOVER          an off-diagonal block after diagonal blocks finds sums left over   the stack is emptied before the new segment starts
+LEFTOVER          the first row end after diagonal blocks finds sums left over        the stack is emptied before that row's sum is pushed
 ================  ==================================================================  ==============================================================
 
 A diagonal block that arrives before its segment's sums are pushed is normal:
-it waits until every row end of its segment has been pushed.
+it waits until every row end of its segment has been pushed. A row end whose
+sum is dropped by OVERFLOW still counts as pushed. A reserved beat is not a
+diagonal block for any of these rules: it neither ends an off-diagonal phase
+nor starts a segment.
+
+The producer must end every block row that has off-diagonal blocks with a
+row_end block. A row left open at a pass end keeps its lanes busy, so the
+tile does not become idle and a vector command waits, until the row is ended
+or a core reset clears it. Sums left on the stack at a pass end do not keep
+the tile from being idle. They are discarded, with LEFTOVER, at the next
+segment's first row end.
 
 Contention and ordering
 -----------------------
@@ -340,36 +352,36 @@ ready, so each receiver has a two-entry skid buffer. Field positions in every
 Lane (``lomami_lane``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-===============================  =====  =====  ====================================================================
-port                             dir    width  use
-===============================  =====  =====  ====================================================================
-``core_clk``                     in     1      core clock
-``core_rst_n``                   in     1      synchronous reset from the top's boundary register
-``scan_en``                      in     1      scan shift enable
-``scan_in``, ``scan_out``        in/out 4      scan chains
-``blk_valid``, ``blk_ready``     in/out 1      row beat of one of the lane's blocks
-``blk_data``                     in     128    row ``blk_pos`` of the block
-``blk_row``                      in     10     block row I
-``blk_col``                      in     10     block column J
-``blk_pos``                      in     2      row of the block, 0 to 3, always sent in order
-``blk_close``                    in     1      on row 3: the lane's last block of row I, so emit its sums after it
-``rq_valid``, ``rq_ready``       out/in 1      read request for x
-``rq_bank``                      out    2      J mod 4
-``rq_addr``                      out    8      J div 4
-``rs_valid``                     in     1      read data, in request order
-``rs_data``                      in     128    x(J)
-``bk_valid``                     in     1      access of this lane's bank, from the crossbar's grant register
-``bk_write``                     in     1      1 for a write
-``bk_sel``                       in     1      0 the x SRAM, 1 the b SRAM
-``bk_addr``                      in     8      word address
-``bk_wdata``                     in     128    write data
-``bk_rvalid``                    out    1      bank output register loaded, three cycles after ``bk_valid``, for reads and writes
-``bk_rdata``                     out    128    read data
-``ps_valid``, ``ps_ready``       out/in 1      the lane's partial sums of one block row
-``ps_row``                       out    10     block row I
-``ps_data``                      out    128    running value of rows 0 to 3
-``sts_idle``                     out    1      row queue, tree and accumulators empty and no sums waiting
-===============================  =====  =====  ====================================================================
+===============================  ======  =====  ==================================================================================
+port                             dir     width  use
+===============================  ======  =====  ==================================================================================
+``core_clk``                     in      1      core clock
+``core_rst_n``                   in      1      synchronous reset from the top's boundary register
+``scan_en``                      in      1      scan shift enable
+``scan_in``, ``scan_out``        in/out  4      scan chains
+``blk_valid``, ``blk_ready``     in/out  1      row beat of one of the lane's blocks
+``blk_data``                     in      128    row ``blk_pos`` of the block
+``blk_row``                      in      10     block row I
+``blk_col``                      in      10     block column J
+``blk_pos``                      in      2      row of the block, 0 to 3, always sent in order
+``blk_close``                    in      1      on row 3: the lane's last block of row I, so emit its sums after it
+``rq_valid``, ``rq_ready``       out/in  1      read request for x
+``rq_bank``                      out     2      J mod 4
+``rq_addr``                      out     8      J div 4
+``rs_valid``                     in      1      read data, in request order
+``rs_data``                      in      128    x(J)
+``bk_valid``                     in      1      access of this lane's bank, from the crossbar's grant register
+``bk_write``                     in      1      1 for a write
+``bk_sel``                       in      1      0 the x SRAM, 1 the b SRAM
+``bk_addr``                      in      8      word address
+``bk_wdata``                     in      128    write data
+``bk_rvalid``                    out     1      bank output register loaded, three cycles after ``bk_valid``, for reads and writes
+``bk_rdata``                     out     128    read data
+``ps_valid``, ``ps_ready``       out/in  1      the lane's partial sums of one block row
+``ps_row``                       out     10     block row I
+``ps_data``                      out     128    running value of rows 0 to 3
+``sts_idle``                     out     1      row queue, tree and accumulators empty and no sums waiting
+===============================  ======  =====  ==================================================================================
 
 The lane issues one read of x(J) for each block, at its first row beat, and
 queues at least 16 row beats so that it takes a block every four cycles with
@@ -382,52 +394,53 @@ are seen in cycle t+3. The bank never refuses an access.
 Sweep (``lomami_sweep``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  =====  =====  ==================================================================
-port                                dir    width  use
-==================================  =====  =====  ==================================================================
-``core_clk``, ``core_rst_n``        in     1      as for the lane
-``scan_en``                         in     1      scan shift enable
-``scan_in``, ``scan_out``           in/out 4      scan chains
-``blk_valid``, ``blk_ready``        in/out 1      row beat of a diagonal or reserved block
-``blk_data``                        in     128    row ``blk_pos`` of the block, as the stream carries it
-``blk_row``                         in     10     block row I
-``blk_pos``                         in     2      0 to 3, always sent in order
-``blk_kind``                        in     2      1 forward, 2 backward, 3 reserved
-``blk_no_sum``                      in     1      take a zero sum and do not pop
-``rr_valid``, ``rr_ready``          in/out 1      row record, one for each row end, in stream order
-``rr_row``                          in     10     block row I
-``rr_mask``                         in     4      lanes that received blocks of row I, never zero
-``psK_valid``, ``psK_ready``        in/out 1      partial sums from lane K, K from 0 to 3
-``psK_row``                         in     10     block row
-``psK_data``                        in     128    lane K's running values
-``rq_valid``, ``rq_ready``          out/in 1      request of requester 4
-``rq_bank``                         out    2      I mod 4
-``rq_addr``                         out    8      I div 4
-``rq_sel``                          out    1      0 x, 1 b
-``rq_write``                        out    1      1 for a write of x
-``rq_wdata``                        out    128    new x(I)
-``rs_valid``                        in     1      read data or write acknowledge, in request order
-``rs_data``                         in     128    read data
-``sts_diag_done``                   out    1      one-cycle pulse for each diagonal or reserved block finished, its write acknowledged
-``sts_idle``                        out    1      nothing queued or in flight and the stack empty
-``sts_stack_depth``                 out    9      sums on the stack
-``sts_err_overflow``                out    1      one-cycle pulse, see Errors
-``sts_err_underflow``               out    1      one-cycle pulse
-``sts_err_reserved``                out    1      one-cycle pulse
-``sts_err_leftover``                out    1      one-cycle pulse
-``sts_row_interval``                out    8      longest row interval so far
-``cfg_interval_clear``              in     1      one-cycle pulse that clears ``sts_row_interval``
-==================================  =====  =====  ==================================================================
+==================================  ======  =====  ====================================================================================
+port                                dir     width  use
+==================================  ======  =====  ====================================================================================
+``core_clk``, ``core_rst_n``        in      1      as for the lane
+``scan_en``                         in      1      scan shift enable
+``scan_in``, ``scan_out``           in/out  4      scan chains
+``blk_valid``, ``blk_ready``        in/out  1      row beat of a diagonal or reserved block
+``blk_data``                        in      128    row ``blk_pos`` of the block, as the stream carries it
+``blk_row``                         in      10     block row I
+``blk_pos``                         in      2      0 to 3, always sent in order
+``blk_kind``                        in      2      1 forward, 2 backward, 3 reserved
+``blk_no_sum``                      in      1      take a zero sum and do not pop
+``rr_valid``, ``rr_ready``          in/out  1      row record, one for each row end, in stream order
+``rr_row``                          in      10     block row I
+``rr_mask``                         in      4      lanes that received blocks of row I, never zero
+``psK_valid``, ``psK_ready``        in/out  1      partial sums from lane K, K from 0 to 3
+``psK_row``                         in      10     block row
+``psK_data``                        in      128    lane K's running values
+``rq_valid``, ``rq_ready``          out/in  1      request of requester 4
+``rq_bank``                         out     2      I mod 4
+``rq_addr``                         out     8      I div 4
+``rq_sel``                          out     1      0 x, 1 b
+``rq_write``                        out     1      1 for a write of x
+``rq_wdata``                        out     128    new x(I)
+``rs_valid``                        in      1      read data or write acknowledge, in request order
+``rs_data``                         in      128    read data
+``sts_diag_done``                   out     1      one-cycle pulse for each diagonal or reserved block finished, its write acknowledged
+``sts_idle``                        out     1      nothing queued or in flight and every write acknowledged (the stack may hold sums)
+``sts_stack_depth``                 out     9      sums on the stack
+``sts_err_overflow``                out     1      one-cycle pulse, see Errors
+``sts_err_underflow``               out     1      one-cycle pulse
+``sts_err_reserved``                out     1      one-cycle pulse
+``sts_err_leftover``                out     1      one-cycle pulse
+``sts_row_interval``                out     8      longest row interval so far
+``cfg_interval_clear``              in      1      one-cycle pulse that clears ``sts_row_interval``
+==================================  ======  =====  ====================================================================================
 
 The sweep pairs each row record with the head of the partial-sum queue of
 every lane in its mask (whose ``psK_row`` must match), adds them in the fixed
 order, and pushes the result, one row per cycle. It counts the row records of
-the current segment. A diagonal block waits until that many sums have been
+the current segment, and a sum dropped by OVERFLOW counts as pushed. A diagonal block waits until that many sums have been
 pushed, then pops (or takes zero for no_sum), reads b(I) and x(I) through
 requester 4, solves, writes x(I), and pulses ``sts_diag_done`` when the write
 is acknowledged. A reserved block is dropped with its error and also pulses
-``sts_diag_done``. The first row record after a diagonal block starts a new
-segment: sums left on the stack then raise LEFTOVER and are discarded.
+``sts_diag_done``, but changes no segment state. The first row record after a
+diagonal block starts a new segment: sums left on the stack then raise
+LEFTOVER          the first row end after diagonal blocks finds sums left over        the stack is emptied before that row's sum is pushed
 
 Crossbar timing
 ~~~~~~~~~~~~~~~
