@@ -203,7 +203,8 @@ class LomamiTile:
         self.error &= ~mask
 
     def idle(self):
-        return self.at_boundary and not self.stack and all(value is None for value in self.lane_values)
+        # sums left on the stack do not count: LEFTOVER discards them later
+        return self.at_boundary and all(value is None for value in self.lane_values)
 
     # matrix stream
 
