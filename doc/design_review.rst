@@ -1,0 +1,170 @@
+Lomami-SGS design review
+========================
+
+The plan in the Lomami-SGS specification was reviewed before design work by
+reviewers who had no part in writing it and who worked from the requirements
+and the plan alone. They worked concrete cases through it (areas and pin
+counts against the floorplan, budgets across the boundaries and corners, the
+clock and power plans, and the design's own hazards) and reported only faults
+they could show with a failing case. The plan was changed for every one of
+them. A second review of the changed plan found DR-12 and DR-13. The reviews
+also recomputed the seven read stations at SS with the SRAM's 240 ps derated
+clock-to-output, the accumulator and row loops, the port budgets, the 838
+south pins, the IR split, the lane dealing, the backward reversal and
+``MULTS`` = 2, and found them sound.
+
+The last column names the testbench run or flow run that shows the fix.
+Testbench runs are named as in the testbench (``+test=NAME``), and "planned"
+marks a run that does not exist yet. Whether a run passes today is in the
+README's table of results. A row is updated in the same change that adds or
+alters its run. A later change to the architecture gets
+the same review and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the 578-bit block sent to every lane, a lane needed about 1,120
+       pins. Lanes 2 and 3 reached the centre only through a 4 um gap and a
+       12 um band, about 640 tracks, because M7 is the only top layer over a
+       partition and it is vertical.
+     - serious
+     - The distributor sends each lane only its own blocks, one 128-bit row
+       per beat (about 150 stream pins). The sweep is no taller than a lane,
+       so the band runs through the centre as a 25 um placement region. The
+       channels are 12 um, and every partition edge has a pin table that uses
+       at most half of the tracks reaching it.
+     - Track count in the specification, section Pin tracks. Top global route
+       with no overflow at the lane corners (planned).
+   * - DR-2
+     - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
+       tracks for the 310 or so bits that move sideways under each lower lane,
+       beside about 1,400 port and skid flops.
+     - serious
+     - The strip is about 20 um tall, and the die grows to about 292 x 285 um.
+     - Top placement and global route with no overflow in the strip
+       (planned). South-edge port timing at SS (planned).
+   * - DR-3
+     - A red-black segment of two-block rows ends a row every 2 beats, but the
+       reduction closed one row every 4 cycles. That is 2 blocks in 4 cycles,
+       8 multiply-adds per cycle instead of 16, and one-block rows gave 4.
+     - serious
+     - The reduction closes one block row per cycle. Lanes send row-tagged
+       sums only for rows they received, the distributor sends the sweep a
+       row record with the lane mask, and absent operands pass through the
+       fixed addition order, in the model too.
+     - ``workload`` run with rows of one to eight blocks and its
+       ``offdiag_macs_per_cycle``. ``short_rows`` run with one- and two-block
+       rows.
+   * - DR-4
+     - A segment of rows 3, 5 and 7 in which row 5 has only its diagonal
+       block. The stack holds s3 and s7, so D5 pops s3 and writes a wrong x5
+       with no error, and D3 then pops an empty stack. A zero off-diagonal
+       block is no workaround, since 0 x inf gives NaN.
+     - serious
+     - The diagonal block carries a no_sum flag, and the sweep then takes a
+       zero sum and does not pop.
+     - ``diag_only`` run, with diagonal-only rows in plain and multicolour
+       segments, against the model.
+   * - DR-5
+     - In a plain segment the diagonal block reaches the sweep about 27 cycles
+       before its row's sum is pushed, so the walker flagged a diagonal block
+       ahead of its sums and popped an empty stack on every row.
+     - serious
+     - A diagonal block waits until every row end of its segment has been
+       pushed. The errors are a pop with no sum left and a segment whose sums
+       are not used up before the next off-diagonal block.
+     - ``plain_sweep`` run with no error bit set. ``errors`` run (underflow,
+       reserved kind, leftover) and ``multicolour`` run (overflow).
+   * - DR-6
+     - Red-black ordering of 1,024 block rows gives colour classes of 512
+       rows. Sent as one segment, push 257 hits a full stack.
+     - serious
+     - A segment holds at most 256 block rows, and the producer splits a
+       larger class, which is exact because rows of one colour are
+       independent. The interface states the limit.
+     - ``multicolour`` run, with 1,024 rows in segments of 256 and then a
+       257-row segment that overflows.
+   * - DR-7
+     - A store from base 0 right after a backward pass could read x0 40 to 80
+       cycles before the sweep writes it. A load of b could overlap the first
+       matrix beat and stall while diagonal blocks read b not yet loaded.
+       Requester 4 was claimed by both the sweep and the vector port.
+     - serious
+     - Idle means a pass-end beat consumed, the lanes' queues and
+       accumulators and the stack empty, and every x write acknowledged.
+       Vector commands start only then, ``mtx_ready`` is low for the whole
+       transfer, and requester 4 switches only while idle.
+     - ``vector_order`` run, with a store right after the final pass end, a
+       store pending at a pass end and a load requested mid-pass. Every case
+       run also loads b with the first matrix beat already offered.
+   * - DR-8
+     - A core reset after the core has done a CTRL write but before the host
+       drops ``reg_req`` makes the core see the request high and its
+       acknowledge low, so it writes again. A mgmt reset in the first mgmt
+       cycle of a request clears the held address and data while the core
+       samples them.
+     - serious
+     - The hold registers have no reset and load only when a request is
+       taken. After either reset each side waits for the other's level to be
+       low. The core's reset is synchronized into the mgmt domain, and the
+       mgmt half answers the host itself while the core is in reset (writes
+       dropped, reads zero).
+     - ``register_resets`` run, with each reset alone in each of the four
+       handshake phases and an access in the first cycle after each reset
+       ends. ``core_reset`` run, with a mgmt reset during streaming.
+   * - DR-9
+     - ``core_rst_n`` falls 0.3 ns after an edge. ``mtx_ready`` is a flop with
+       a synchronous reset and is still 1 at the next edge, so the router
+       hands over a beat that the tile drops. ``vld_ready`` and ``vst_valid``
+       behave the same way.
+     - serious
+     - The three outputs are gated at the pins by the internal core reset,
+       which asserts without a clock edge.
+     - ``core_reset`` run, with the reset asserted at random points of a cycle
+       in which ``mtx_ready`` and ``mtx_valid`` (then ``vld_ready``, then
+       ``vst_valid``) are high. Timing of the gate at SS in the tile's
+       sign-off (planned).
+   * - DR-10
+     - A performance counter read during streaming could tear, giving
+       0x0001FFFF for the step from 0x0000FFFF to 0x00010000, when the read
+       data came from a live multiplexer.
+     - minor
+     - The core registers the read data when it raises its acknowledge and
+       holds it until the request falls.
+     - ``workload`` run, which reads PERF_CYCLES during streaming and checks
+       that it rises and lies within the access.
+   * - DR-11
+     - Blocks taken in cycles 0 to 6 and 8 gave 16 x 8 / 8 = 16.0, because the
+       denominator was last - first.
+     - minor
+     - The figure sums (last - first + 1) over every off-diagonal phase.
+     - ``workload`` run's ``offdiag_macs_per_cycle``, as defined in the
+       Lomami-SGS interface, section Monitors and figures.
+   * - DR-12
+     - A load of x is pending during pass P, and the producer sends pass P+1
+       right behind the pass-end beat of P. The first off-diagonal blocks of
+       P+1 are already buffered and would read x while the load writes it.
+     - serious
+     - The distributor decides once at each pass boundary. A pending command
+       holds every later beat, including buffered ones, until the transfer is
+       complete. Otherwise the next pass goes ahead and the command waits for
+       its end.
+     - ``vector_order`` run, back-to-back load case.
+   * - DR-13
+     - A 1 ns core reset pulse arrives while a register request is
+       outstanding. The synchronized core reset lasts at most 3.5 ns and can
+       fall between two 4 ns ``mgmt_clk`` edges, so the mgmt half never
+       learns of it and both halves wait for each other forever.
+     - serious
+     - The internal core reset is stretched to 16 core cycles after release
+       (at least 20 ns), and its registered level reaches the mgmt half
+       through a synchronizer.
+     - ``register_resets`` run, with eight 1 ns core pulses at spread phases
+       of both clocks against a request in flight.

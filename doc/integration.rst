@@ -1,0 +1,135 @@
+Lomami-SGS integration notes
+============================
+
+The tile is hardened in two levels. Each lane and the sweep are hardened
+partitions, and the tile places them with its own logic into one block of
+about 292 x 285 um that abuts the network router on its south edge. The chip
+sees only the tile. The partitions' views are handed over as well, because
+the tile's flat timing and any later ECO work start from them.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout with the installed
+tools. None of them is committed.
+
+=================  ===================  =====================  =====================
+view               tile                 lane                   sweep
+=================  ===================  =====================  =====================
+GDS                ``lomami_tile``      ``lomami_lane``        ``lomami_sweep``
+LEF abstract       router's pin order   one, for all four      yes
+Liberty            SS, TT, FF           SS, TT, FF             SS, TT, FF
+netlist            final, with scan     final, with scan       final, with scan
+SPEF               final layout         final layout           final layout
+SDC                func and shift       func and shift,        func and shift,
+                                        with port budgets      with port budgets
+=================  ===================  =====================  =====================
+
+Each Liberty view is written in a session that holds its corner alone. The
+SRAMs have a typical view only and are derated by 10% at every corner, so
+every timing figure through an SRAM, including the tile's Liberty arcs that
+pass one, is an estimate. ASAP7 has one set of extraction rules, so each
+level has one SPEF for all corners. The flat timing reports across both levels are
+handed over with the views.
+
+Abstract and pins
+-----------------
+
+The wide ports (``mtx_*``, ``vld_*``, ``vst_*``) are on the south edge on M5
+and M7, in the router's pin order. That order interleaves the four block-row
+words of ``mtx_data`` bit by bit along the whole edge, so no block row is
+local to one part of it. From west to east the edge is cut into 128 slices,
+and slice k holds bit k of row words 0 to 3, then ``vld_data[k]`` and
+``vst_data[k]``, and on every even slice ``mtx_desc[k/2]``. The six valid and
+ready pins sit in the middle of the edge, and the pins take M5 and M7 in
+turn. The order is written by ``scripts/south_pin_order.py``, which both the
+pin placement and the LEF use, and that script is the only source of the
+order. The register port, the clocks, the resets and the scan pins are on
+the west edge on M4 and M6.
+
+The tile uses M1 to M7 for signals and M8 and M9 for its power mesh, so no
+chip wire can be routed over it.
+
+Clocks and resets
+-----------------
+
+============  ==========================  ===============================================
+pin           where                       rule at the boundary
+============  ==========================  ===============================================
+core_clk      middle of the west edge     800 MHz, the router's clock
+mgmt_clk      west edge, near the band    250 MHz, no phase relation to ``core_clk``
+core_rst_n    west edge                   asynchronous, active low
+mgmt_rst_n    west edge                   asynchronous, active low
+============  ==========================  ===============================================
+
+Either reset may be asserted alone at any time and released at any time. The
+tile synchronizes both, so the release needs no timing relation to a clock,
+but each clock must run for its reset to be released. The core reset is
+released inside 18 rising edges of ``core_clk`` after ``core_rst_n`` rises,
+and it lasts at least 20 ns however short the pulse, so pulses down to 1 ns
+are taken. ``mtx_ready``, ``vld_ready`` and ``vst_valid`` fall as soon as
+``core_rst_n`` falls, without a clock edge, and the router must expect that.
+The path from ``core_rst_n`` to those three pins is asynchronous and bounded
+at 1.25 ns. What each reset alone does to a transfer in flight is given in the
+Lomami-SGS interface, section Resets.
+
+Timing at the ports
+-------------------
+
+=========================  ==========  ==========  ==========  =========================
+ports                      clock       input       output      driver and load
+=========================  ==========  ==========  ==========  =========================
+``mtx_*``, ``vld_*``,      core_clk    500 ps      500 ps      BUFx4_ASAP7_75t_R, 5 fF
+``vst_*``
+``reg_*``                  mgmt_clk    2.0 ns      2.0 ns      BUFx4_ASAP7_75t_R, 5 fF
+=========================  ==========  ==========  ==========  =========================
+
+The input and output delays are the part of the period taken outside the tile,
+counted from the mean clock arrival at the tile's port registers. On the south
+edge the router must deliver its outputs to the tile's pins within 500 ps of
+the edge, and the tile's outputs reach the pins within 750 ps, which leaves
+the router 500 ps. The register port is four-phase and synchronized inside the
+tile, so its 2.0 ns is a budget for the pins only and implies nothing about
+when ``reg_ack`` answers. Hold is signed off at FF with 8 ps uncertainty and a
+minimum delay of 0 ps on every port.
+
+Power
+-----
+
+The top's M8 and M9 mesh is fed from bump positions that are declared as
+power sources, and the chip must place its bumps there. The partitions'
+grids end in M6 straps, which are their supply pins and are joined to the
+mesh by the top. The static drop limit of 2% per rail is shared out as 1.5%
+at the top and 0.5% in each partition, because the drops of the two levels
+add. The chip's own drop, outside the tile, is not in that figure. Each of
+the nine SRAMs is counted at 4 mW, and the logic's power comes from the
+testbench's sustained workload.
+
+Scan
+----
+
+Scan is full scan with 29 chains, shifted with ``scan_en`` high at 100 MHz on
+both clocks. Every chain stays within one clock domain and one level.
+
+===========  ===============================  ============
+scan index   chains                           clock
+===========  ===============================  ============
+0 to 15      lane k on indices 4k to 4k+3     ``core_clk``
+16 to 19     sweep                            ``core_clk``
+20 to 27     top, core domain                 ``core_clk``
+28           top, register port's mgmt half   ``mgmt_clk``
+===========  ===============================  ============
+
+Each chain holds about 1,000 flops. The two reset synchronizers keep their
+asynchronous clear and are not on any chain, so ``core_rst_n`` and
+``mgmt_rst_n`` should be held high during shift. Clock gates are opened by
+``scan_en``. ``scan_en`` must be low in functional operation. No test
+patterns are part of this hand-off.
+
+Status
+------
+
+The tile is not signed off yet, and its status is open. The README's table
+of targets against measured results gives what has been measured so far,
+and every miss stands in ``signoff/pending`` with its figure until a full
+sign-off run passes at every level.

@@ -1,0 +1,481 @@
+Lomami-SGS specification
+========================
+
+Lomami-SGS runs one pass of a symmetric Gauss-Seidel smoother in FP32 over a
+sparse matrix that streams in as dense 4x4 blocks in blocked CSR. The
+format is the one described in the Alrescha slides, section Storage format,
+with each diagonal block carrying its reciprocal diagonal and arriving
+reversed for the backward sweep. A beat of the matrix stream is one 512-bit
+block with its 64-bit descriptor, and the tile takes one beat per cycle at
+800 MHz. Everything seen at the ports and registers is given in the
+Lomami-SGS interface.
+
+What the tile does
+------------------
+
+A pass is a sequence of segments of at most 256 block rows each. A segment
+first sends the off-diagonal blocks of its rows, row after row, and then the
+diagonal blocks of the same rows in reverse order. The products of a row's
+off-diagonal blocks are summed across the four lanes, and the row's partial
+sum is pushed onto the stack. Each diagonal block then pops its row's sum and
+solves its four rows in order. A row with no off-diagonal block pushes
+nothing, and its diagonal block carries the no_sum flag, which makes the
+sweep take a zero sum without popping.
+
+As an example, take a segment of rows 3, 5 and 7 in which row 5 has only its
+diagonal block. The stream carries the off-diagonal blocks of row 3, those of
+row 7, and then D7, D5 (with no_sum) and D3. After the first phase the stack
+holds s3 and s7. D7 pops s7, D5 takes zero, and D3 pops s3.
+
+The producer chooses the segments. A plain sweep sends every row as its own
+segment, and a multicolour ordering sends each colour class in pieces of up to
+256 rows, which is exact because rows of one colour do not depend on each
+other. The tile never reorders work. The result of a pass must equal
+executing the stream one beat at a time, in stream order (the Lomami-SGS
+interface, section Passes and segments), and the reference model is written
+to that rule.
+
+Levels and units
+----------------
+
+The tile has two hardened partitions and a top. The lane is placed four
+times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 40 6 9 9
+
+   * - level
+     - module
+     - instances
+     - contents
+     - SRAMs
+     - cells (estimate)
+     - cell limit
+   * - lane
+     - ``lomami_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - row queue, x request port, ``MULTS`` multipliers, reduce tree, row
+       accumulators, bank x and bank b
+     - 2
+     - 22,000
+     - 44,000
+   * - sweep
+     - ``lomami_sweep``
+     - ``u_sweep``
+     - cross-lane reduction, partial-sum stack, block-index walker,
+       triangular update
+     - 1
+     - 21,000
+     - 42,000
+   * - tile
+     - ``lomami_tile``
+     - top
+     - south port registers, stream distribution with staging for each
+       lane, crossbar, vector port, register port and its clock crossing,
+       register file, reset synchronizers
+     - 0
+     - 11,000
+     - 22,000
+
+The cell limits are the specification's and are twice the estimates. The tile
+totals about 120,000 placed cells. All nine SRAMs are the ASAP7 platform's
+``fakeram_256x128`` (16.72 x 84 um, one read/write port, one-cycle read, pins
+on its left edge on M4), each behind the wrapper ``sram_256x128``. Its
+Liberty has a typical view only, so it is derated by 10% at every corner, and
+every figure below that rests on it is an estimate.
+
+The sizing parameter is ``MULTS``, the multipliers per lane. We plan 4, and the
+only other legal value is 2. A block row holds four products, so three
+multipliers would still need two cycles per row and would buy nothing over
+two. Off-diagonal throughput is 4 x ``MULTS`` multiply-adds per cycle, which is
+16 at the planned value. ``MULTS`` is fixed after the first synthesis, at the
+value that comes nearest 22,000 cells per lane.
+
+Lane
+----
+
+A lane takes every fourth off-diagonal block. The distributor hands block n of
+a pass to lane (n mod 4) with a pointer that is not reset at row ends, so the
+lanes stay busy whatever the row lengths are. It sends each lane only its own
+blocks, one 128-bit block row per beat together with the few descriptor
+fields the lane uses. A lane's stream port is therefore about 150 pins and
+not the 578 of a broadcast beat, which is what makes the lane corners
+routable (see Pin tracks below).
+
+The lane issues one read of x for block column J (bank J mod 4, address J
+div 4) as soon as the first row beat tells it J. The read takes 7 cycles, and
+the row queue holds at least 16 row beats to cover it, so with ``MULTS`` = 4 the
+lane takes a new block every four cycles without a gap. The multipliers work
+on row 0, 1, 2 and 3 in turn (twice over, half a row at a time, when
+``MULTS`` = 2). The tree sums a row's products as ((p0 + p1) + (p2 + p3)), and
+the accumulator adds that sum into the running value of its row.
+
+The accumulator is the lane's fixed loop. An FP32 add has a latency of 4
+cycles, and the four rows of a block row are interleaved, so each of the
+four running values sees exactly one add every four cycles and the loop
+never stalls. At the end of each block row in which it received a block, the
+lane sends that row's four running values to the sweep, tagged with the block
+row. A lane that received no block of a row sends nothing for it. The
+accumulators are double-buffered so that draining one row does not hold up
+the next.
+
+Sweep
+-----
+
+For every row end the distributor sends the sweep a row record with the
+block row and a mask of the lanes that received its blocks. The sweep
+collects the tagged sums of the lanes in the mask and adds them as ((l0 + l1)
++ (l2 + l3)), passing an absent operand through instead of adding +0. The two
+differ only in the sign of a zero sum, and the model follows the same rule.
+The result is pushed onto the stack, one 256x128 SRAM that holds the 256 sums
+of a full segment. The reduction is pipelined to close one block row per
+cycle, because a segment of one-block rows ends a row on every beat and the
+throughput target sets no row length.
+
+A diagonal block waits until every row end of its segment has been pushed. It
+then pops the top of the stack (or takes zero for no_sum), reads b and the old
+x of its row through the crossbar, and solves the four rows in order. Row r
+forms t = b_r - s_r - sum of D_rc x_c and then x_r = t times the reciprocal
+that the stream carries at (r, r). Only the term of the previous row is on the
+loop, so the rest of the sum is formed while the previous row is solved. The
+loop is a multiply (3 cycles), a subtract (4 cycles) and the multiply by the
+reciprocal (3 cycles), 10 cycles from the registered x of row r-1 to the
+registered product, and the new x of row r must be registered no more than 11
+cycles after that of row r-1. The spare cycle forwards the result to the next
+row's multiplier.
+
+A backward diagonal block arrives with rows and columns both reversed, so the
+datapath always solves position 0 first and reverses the b, s and x words at
+its edges. The walker decodes descriptors, counts the row ends of the segment,
+pushes and pops, keeps the stack pointer, forms the bank (I mod 4) and
+address (I div 4) of b and x for block row I, and raises the protocol errors
+(the Lomami-SGS interface, section Errors). A diagonal block that arrives
+before its sums have been pushed is normal and only waits. In a plain sweep it
+arrives about 27 cycles early, which is the read, the tree, the accumulator
+and the reduction.
+
+Top
+---
+
+The crossbar joins five requesters to four banks. Requesters 0 to 3 are the
+lanes, and requester 4 is the sweep while the solver runs and the vector port
+during a vector transfer. Bank k is the x and b SRAMs of lane k, with one
+access per cycle and a round-robin arbiter. Only the sweep and the vector port
+write. A read is timed in seven stations, each one flop to one flop, and a
+read issued at edge 0 is registered at edge 7 when no other request meets it.
+
+=======  ====================================================  ==============  ========================================
+station  path                                                  place           what takes the time
+=======  ====================================================  ==============  ========================================
+1        requester's request register to crossbar request      requester to    top wire, under 60 um
+         register                                              centre
+2        crossbar request register to bank grant register      centre          round-robin arbitration over five
+3        bank grant register to bank input register            centre to lane  top wire and the lane's port
+4        bank input register to the SRAM pins                  lane            SRAM setup (55 ps derated)
+5        SRAM output to bank output register                   lane            SRAM clock-to-output (240 ps derated)
+6        bank output register to crossbar return register      lane to centre  lane's port, top wire, bank select
+7        crossbar return register to requester's data          centre to       top wire, under 60 um
+         register                                              requester
+=======  ====================================================  ==============  ========================================
+
+A write takes stations 1 to 4 and returns its acknowledge over stations 5 to
+7. Every partition port is registered on both sides, and every valid/ready
+pair between levels has a registered ready and a two-entry skid buffer at the
+receiver, so no ready signal crosses more than one station.
+
+Three ordering rules keep the result equal to stream order:
+
+* The off-diagonal blocks of a segment that follows diagonal blocks are not
+  dispatched until the sweep has received the write acknowledge of every x
+  update before them.
+* All reads of the current segment complete before its first diagonal block
+  pops, because that pop needs every one of the segment's sums.
+* b is written only by the vector port, and the vector port runs only while
+  the solver is idle at a pass boundary.
+
+The solver is idle once a pass-end beat has been consumed, the lanes' queues
+and accumulators and the stack are empty, and every x write is acknowledged.
+The distributor decides once at each pass boundary. If a vector command is
+pending, it holds every later beat, including those already in its buffers,
+until the transfer is complete. Otherwise the next pass goes ahead and the
+command waits for that pass's end. ``mtx_ready`` is low from the decision for a
+command until its last write is acknowledged or its last word is delivered.
+The rule matters when the producer sends pass P+1 right behind the pass-end
+beat of P. The first off-diagonal blocks of P+1 are then already buffered,
+and if they were let through they would read x while a load writes it.
+
+The register port is a four-phase handshake on ``mgmt_clk``. Its mgmt-domain
+half registers the port, holds address and write data from request to
+acknowledge, and passes one request level and one acknowledge level across
+through two-flop synchronizers. The register file, with the control, status,
+error, vector-port and performance registers, is in the core domain. The core
+registers the read data in the cycle it raises its acknowledge and holds it
+until the request falls, so a counter read during streaming never tears. The
+hold registers on both sides have no reset and load only when a request is
+taken, so a reset of one side never changes what the other side samples.
+After either reset each side waits for the other's level to be low before it
+starts a new handshake. While the core is in reset the mgmt half answers the
+host itself (writes dropped, reads zero), so a request that the core has
+already taken completes once and none is replayed. The outcomes are listed in
+the Lomami-SGS interface, section Resets.
+
+The read latency and row interval cannot be seen from outside, so the tile
+keeps monitor registers for them (the latency and bank of the last read of
+each requester, and the longest row interval). They double as performance
+counters and are read over the register port.
+
+Arithmetic
+----------
+
+All arithmetic is FP32 with round to nearest even, subnormal inputs and
+results flushed to zero with their sign, and one quiet NaN, as the Lomami-SGS
+interface gives in section Arithmetic. Every addition order is fixed (the
+tree, the accumulator, the reduction with its absent operands, and the order
+of the terms within a row of the sweep), so the model is bit-exact with the RTL
+and ``MULTS`` changes timing only, never a result.
+
+Clocks, resets and modes
+------------------------
+
+==============  ======================  =======  =================================================
+clock           func                    shift    domain
+==============  ======================  =======  =================================================
+``core_clk``    1.25 ns                 10 ns    everything but the register port's mgmt half
+``mgmt_clk``    4.0 ns, asynchronous    10 ns    the register port's mgmt half
+==============  ======================  =======  =================================================
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and at FF, with 5% OCV,
+35 ps setup uncertainty and 8 ps hold uncertainty.
+
+``core_rst_n`` and ``mgmt_rst_n`` are asynchronous inputs. Each has its own
+reset synchronizer that asserts at once and releases after two edges of its
+clock. All other flops have synchronous resets, because no ASAP7 scan flop has
+an asynchronous one. The synchronized core reset reaches each partition
+through a flop at its boundary, and the partitions see it as a synchronous
+input ``core_rst_n``.
+
+The internal core reset is stretched by 16 core cycles after the synchronizer
+releases, so it lasts at least 20 ns however short the pulse. We need this
+because the synchronized reset of a 1 ns pulse lasts at most 3.5 ns (the
+pulse plus two core edges) and can fall entirely between two 4 ns
+``mgmt_clk`` edges. The mgmt half would then never learn of the reset, and the
+two halves of the register port would each wait for the other forever. The
+stretched reset is registered and passed to the mgmt half through a
+synchronizer.
+
+``mtx_ready``, ``vld_ready`` and ``vst_valid`` are gated at the pins by the
+internal core reset, which asserts with ``core_rst_n`` and without a clock
+edge. A flop with a synchronous reset would still offer a transfer at the
+first edge after the reset asserts, and the router would hand over a beat
+that the tile then drops.
+
+Scan is full scan, shifted with ``scan_en`` at 100 MHz. Chains stay within one
+clock domain and one level, hold about 1,000 flops each, and never end on the
+first stage of a synchronizer. Each lane has 4 chains and the sweep has 4. The
+top has 8 core chains and 1 mgmt chain, for 29 at the tile. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with their test enable
+on ``scan_en`` so that they are open during shift, and they gate only wide
+register banks loaded under an enable. The two reset synchronizers keep their
+asynchronous clear and are the only flops off the chains.
+
+Floorplan
+---------
+
+::
+
+                                  north
+       +-------------+----+-----------+----+-------------+
+       |   u_lane2   |    |  u_sweep  |    |   u_lane3   |  118
+       |    (MX)     |    |           |    |   (R180)    |
+       +-------------+----+---xbar----+----+-------------+
+    W  | reg port          central band                  |   25
+       +-------------+----+-----------+----+-------------+
+       |   u_lane0   |    |  stream   |    |   u_lane1   |  118
+       |    (R0)     |    |  distrib. |    |    (MY)     |
+       +-------------+----+-----------+----+-------------+
+       |            south port register strip            |   20
+       +-------------------------------------------------+
+             100       12      68       12       100
+                     south: mtx_*, vld_*, vst_*
+
+=============  ==============  ===========  ===================
+instance       size (um)       orientation  lower left (um)
+=============  ==============  ===========  ===================
+``u_lane0``    100 x 118       R0           (0, 20)
+``u_lane1``    100 x 118       MY           (192, 20)
+``u_lane2``    100 x 118       MX           (0, 163)
+``u_lane3``    100 x 118       R180         (192, 163)
+``u_sweep``    68 x 118        R0           (112, 163)
+=============  ==============  ===========  ===================
+
+These are plan figures. The sweep is no taller than a lane, so the central
+band runs straight through the middle of the die. The band is a placement
+region of the top, about 25 um tall, with the crossbar in its middle and the
+register port at its west end. The south strip is about 20 um tall and
+holds the port registers. The stream distribution fills the middle column
+below the band. The gaps between the lanes and the middle column are plain
+channels of 12 um.
+
+All four lanes share one abstract. The mirrored copies keep every lane's
+crossbar pins at the corner nearest the die centre and its stream and
+partial-sum pins on its two inner edges. The crossbar sits at the centre of
+the band, about (146, 150), where the four inner corners, the sweep's south
+edge and the distributor's north end meet. From the inner corner of
+``u_lane0`` at (100, 138) that is 46 + 12 = 58 um, so every wire of stations
+1, 3, 6 and 7 is under about 60 um. Each lane's x SRAM sits in that corner
+against the lane's edge, pins facing the logic, with a pin channel of about
+10 um to the b SRAM beside it.
+
+The south strip holds the port registers in the router's pin order, which
+interleaves the four block-row words of ``mtx_data`` bit by bit along the
+whole edge. No lane's slice is local, so about 310 bits move sideways in the
+strip from under each lower lane to the middle column. There the stream is
+registered again in the distributor, with a skid buffer at each stage.
+
+Partitions use M1 to M6 and the top M1 to M7. M8 and M9 carry only power. The
+top has no horizontal signal layer over a partition, because M7 is vertical,
+so every wire to a partition pin arrives through a channel, the band or the
+middle column. Each partition edge has a pin table, and its pins use at most
+half of the tracks that reach that edge.
+
+=====  ==========================================================  ================
+level  pins                                                        edge and layers
+=====  ==========================================================  ================
+tile   ``mtx_*``, ``vld_*``, ``vst_*``                             south, M5 and M7
+tile   ``reg_*``, clocks, resets, ``scan_*``                       west, M4 and M6
+lane   ``rq_``, ``rs_``, ``bk_``                                   inner corner
+lane   ``blk_``, ``ps_``                                           inner edges
+sweep  ``blk_``, ``rr_``, ``ps0_``, ``ps1_``, ``rq_``, ``rs_``     south
+sweep  ``ps2_``, ``ps3_``                                          west and east
+=====  ==========================================================  ================
+
+``core_clk`` enters at the middle of the west edge. The top's tree drives the
+partitions' clock pins and its own flops so that the partitions' registers,
+the SRAMs and the top's flops see the same mean arrival. Each partition's own
+insertion delay is a number in its budget. The partitions' grids end in M6
+straps, which are their supply pins, and the top's M8 and M9 mesh is fed from
+bump positions declared as power sources.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The width is two lanes, two channels and the middle column, and the height is
+the strip, two lanes and the band:
+
+* width: 100 + 12 + 68 + 12 + 100 = 292 um
+* height: 20 + 118 + 25 + 118 = 281 um
+
+We start from about 292 x 285 um, which leaves about 4 um at the north edge
+for the strip and the band to grow, and gives an aspect ratio of 0.98. The
+outline is fixed at RTL freeze as the smallest square (aspect ratio 0.9 to
+1.1) that holds the synthesized areas at the starting utilization of 52% in
+the lanes and 54% in the sweep.
+
+The same numbers tell us what synthesis must deliver. A lane is 11,800 um².
+Its two SRAMs take 2 x 16.72 x 84 = 2,809 um² and the pin channel between them
+about 840 um², which leaves about 8,150 um² and, at 52%, about 4,240 um² of
+cells. The sweep is 8,024 um², less 1,404 um² of SRAM, which at 54% gives
+about 3,570 um² of cells. So 22,000 lane cells must average under about 0.19
+um² and 21,000 sweep cells under about 0.17 um². A scan flop is about 0.36 um²
+(SDFHx1), so a flop-heavy netlist can miss this, in which case the partition
+and the die grow at RTL freeze. These are estimates until the first synthesis.
+
+Station budget
+~~~~~~~~~~~~~~
+
+Every station starts at a flop and ends at a flop (or the SRAM), so its budget
+is the period less clock-to-output, setup and uncertainty, with 5% OCV taken on
+the launch side. For the flops we use the RVT scan flop at SS with a light load,
+about 90 ps clock-to-output and 35 ps setup, read from the library and so
+estimates until timing:
+
+::
+
+    (1250 - 35 setup - 35 uncertainty) / 1.05 - 90 clock-to-output = 1034 ps
+
+About 1,030 ps are left for logic and wire, which at SS is the 10 to 14 gate
+levels a stage is designed for. Station 4 ends at the SRAM, whose setup is 50
+ps typical and 55 ps derated, which leaves about 1,010 ps. Station 5 starts at
+the SRAM. Its clock-to-output is 218 ps typical and 240 ps with the 10%
+derate, so
+
+::
+
+    (1250 - 240 - 35 - 35) / 1.05 = 895 ps
+
+are left for the short path to the bank output register. Both are estimates
+because the SRAM model is typical only.
+
+A partition's port budget is its station's time less the top's wire, measured
+on the top floorplan. For example, if the top's wire and buffers in station 3
+measure 200 ps, the lane's budget from its ``bk_`` pins to the bank input
+register is about 830 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The router takes 500 ps of the period on the south edge in each direction,
+which leaves 750 ps inside the tile. Port budgets count from the mean clock
+arrival at the port registers, so the tree's insertion delay does not enter
+as long as those registers sit near the mean, which sign-off checks.
+On the way in, (750 - 35 - 35) / 1.05 = 648 ps are left for the wire from the
+pin to its register in the strip. On the way out, (750 - 35) / 1.05 - 90 = 591
+ps are left for the path from the register through the reset gate to the pin.
+
+The register port gets 2.0 ns of its 4 ns period, which leaves 2.0 ns inside.
+The mgmt half registers the port at the west end of the band, a few microns
+from the pins, and the path in has (2000 - 35 - 35) / 1.05 = 1,838 ps. The
+crossing itself is synchronized, and its paths and the asynchronous reset
+inputs are bounded at one core period.
+
+Pin tracks
+~~~~~~~~~~
+
+With a 578-bit broadcast beat a lane needed about 1,120 pins, and its corner
+could not be reached. With its own 128-bit rows it has about 710: 153 for the
+stream (``blk_``), 409 for the crossbar (12 ``rq_``, 129 ``rs_`` and 268 ``bk_``),
+140 for the partial sums and a few for status, clock, reset and scan.
+
+Lanes 2 and 3 are the hard case, because the sweep beside them is a partition
+and nothing horizontal crosses it at the top. Everything that reaches their
+corners comes along the band or down the channel. Their partial sums cross the
+channel straight into the sweep's side, and the crossbar and stream pins must
+use these tracks:
+
+=============================  ========================  ======
+route                          layers                    tracks
+=============================  ========================  ======
+half of the 25 um band         M4 (48 nm), M6 (64 nm)       455
+the 12 um channel              M3, M5, M7                   770
+total                                                     1,225
+=============================  ========================  ======
+
+The other lane on the same side of the band takes the other half of its
+tracks, and M2 in the band is left to the band's own cells. The 562 crossbar
+and stream pins are 46% of the total, under the half that the pin tables
+allow. The lower lanes
+have it easier, since their stream crosses the channel straight from the
+distributor. The sweep's south edge carries about 710 pins on 68 um, against
+3,300 vertical tracks of M3 and M5 rising from the band, or 22%.
+
+The south strip is 20 um tall, which gives 416 tracks on M4 and 312 on M6.
+About 310 bits move sideways under each lower lane, 43% of those 728 tracks,
+with M2 left to the strip's 1,400 or so port and skid flops. The 838 south pins
+use 8% of the M5 and M7 tracks along the 292 um edge.
+
+Power, Vt and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR drop limit is 2% per rail. A partition's drop is measured from
+its own M6 straps, which sit at whatever the top delivers, so the drops of the
+two levels add. We share the limit out as 1.5% at the top and 0.5% inside each
+partition, and every SRAM is counted at 4 mW. A lane therefore carries 8 mW of
+SRAM power in its centre corner, and the sweep 4 mW.
+
+SLVT cells are held to at most 35% of cells in each partition and over the
+tile. The lanes start at 52% utilization and the sweep at 54%, and the
+outline and the partition sizes are fixed at RTL freeze.

@@ -1,0 +1,196 @@
+Lomami-SGS verification plan
+============================
+
+Every result of the tile is compared with a reference model that executes the
+matrix stream one beat at a time, in stream order. The model is itself checked
+against a plain float64 Gauss-Seidel, and it writes the expected results of a
+set of cases that the self-checking testbench plays through the tile's ports.
+The testbench is written from the Lomami-SGS interface and the
+specification, apart from the RTL, and it sees only the ports and the
+registers. Sign-off runs it on the RTL and on the netlists and grades it with
+coverage and mutants. A few short scripts of our own cover what the sign-off
+command does not.
+
+Reference model
+---------------
+
+``model/lomami_model.py`` holds x, b, the stack, the lanes' running values,
+the error bits and the counters, and steps through the stream as the
+Lomami-SGS interface defines it in section Passes and segments. The lane
+dealing, the addition orders and the absent operands of the reduction are
+modelled exactly, so that the model is bit-exact with the RTL for ``MULTS`` = 4
+and for ``MULTS`` = 2. Timing is not modelled. ``model/fp32.py`` does the FP32
+arithmetic on bit patterns with the rules of the interface's section
+Arithmetic.
+
+``model/test_model.py`` checks the arithmetic rules one by one (rounding,
+flushing, zero signs, NaN and infinity) and against the host's float where the
+rules agree, then the descriptor and block layout, the lane dealing, the
+addition orders, each error's outcome and the independence of the results
+from ``MULTS``. It also runs a plain and a multicolour symmetric sweep and
+compares them with float64 Gauss-Seidel. The largest difference must be at
+most 1e-5 of the larger of 1 and the largest value of x. One check feeds a
+segment whose rows depend on each other and must see that comparison fail. It runs
+with ``python3 model/test_model.py`` or under pytest.
+
+Case files
+----------
+
+``python3 tests/cases/generate.py`` builds each case with the model and writes
+it to ``tests/cases/NAME/``: the stream (``stream.hex``, one beat with its
+descriptor on a line), the initial x and b, the expected x after the stream,
+and ``info.hex`` with the expected ERROR bits, the block counts and the
+position of a load during a pass. Before writing, it checks that no sum is
+left on the stack at the end, and it holds ``diag_only``, ``plain_sweep`` and
+``multicolour_1024`` to the same float64 comparison as above. The files are
+kept in the repository, so the testbench needs no Python.
+
+====================  =====================================================================
+case                  contents
+====================  =====================================================================
+workload              320 rows of one to eight blocks with columns rotating over the
+                      banks, a forward pass in segments of 256 and 64 rows, then a
+                      backward pass
+short_rows            256 rows of one and two blocks in three segments
+diag_only             40 rows, 12 of them diagonal-only, a plain forward pass and a
+                      backward pass in colour pieces of up to 8 rows
+plain_sweep           64 rows, every row its own segment, forward and backward
+multicolour_1024      1,024 rows in two colours, in segments of 256
+overflow_257          a segment of 257 one-block rows
+underflow             two diagonal-only rows whose blocks lack no_sum
+reserved_kind         reserved beats in an off-diagonal phase, among diagonal blocks and
+                      at a pass end, and flags and fields that a beat's kind ignores
+leftover              a segment that omits a diagonal block, and a no_sum on a row that
+                      had a sum
+back_to_back_load     two passes back to back, with a load of 24 words of x written
+                      while about 30 diagonal blocks of the first pass are still to come
+specials              NaN, infinities, subnormal inputs and results, signed zeros,
+                      overflow and ties through the lanes and the sweep
+====================  =====================================================================
+
+Testbench runs
+--------------
+
+``tb/lomami_tile_tb.sv`` instantiates the tile once, drives both clocks and
+both resets, and plays the host and the router. A run is chosen with
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. In every case
+run the testbench loads x, then loads b (with the first matrix beat already
+offered, unless the case has a load during a pass), streams the case, waits for the tile to be idle, checks ERROR and
+the block counters, and stores x to compare it with the expected words. The
+runs must stay short, because sign-off repeats them for every netlist and
+mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 12
+
+   * - run
+     - what it does and checks
+     - review rows
+   * - ``workload``
+     - The ``workload`` case at full rate, with PERF_CYCLES read during
+       streaming and checked to rise and to lie within each access. Prints
+       ``offdiag_macs_per_cycle`` and ``sweep_row_interval_max_cycles``, and
+       gives the activity for power.
+     - DR-3, DR-10, DR-11
+   * - ``read_pairs``
+     - One uncontended read for each of the twenty requester and bank pairs,
+       with short streams dealt so that each lane reads the chosen bank, and
+       one-word stores for requester 4. Every READ_MON must show VALID, the bank and a latency
+       of 7. Prints ``read_latency_max_cycles`` and ``read_pairs_checked``.
+     -
+   * - ``short_rows``
+     - The ``short_rows`` case, where a row ends on every beat or every
+       second beat.
+     - DR-3
+   * - ``diag_only``
+     - The ``diag_only`` case.
+     - DR-4
+   * - ``plain_sweep``
+     - The ``plain_sweep`` case, with no error bit set.
+     - DR-5
+   * - ``multicolour``
+     - The ``multicolour_1024`` and ``overflow_257`` cases.
+     - DR-5, DR-6
+   * - ``errors``
+     - The ``underflow``, ``reserved_kind`` and ``leftover`` cases, each with
+       its ERROR bits and outcome.
+     - DR-5
+   * - ``vector_order``
+     - The ``back_to_back_load`` case, with the load written mid-pass and a
+       store written at the final pass end, then ``plain_sweep`` with a store
+       pending before the last pass ends. No load word may be taken before
+       the pass end, no beat during the load, and no store word before the
+       final pass end.
+     - DR-7, DR-12
+   * - ``register_resets``
+     - Each reset alone in each of the four handshake phases, for a register
+       write, a store command and a read, with an access in the first cycle
+       after the release. Then eight 1 ns core reset pulses at spread phases
+       of both clocks against a request in flight, each answered within
+       200 ns.
+     - DR-8, DR-13
+   * - ``core_reset``
+     - A core reset at a random point of a cycle in which a beat is offered
+       and taken, then during a store and during a load. The three gated
+       outputs must fall at once, the first beat after the release must be
+       taken in the first cycle after it, and a dropped command must offer
+       no word. Then the ``short_rows`` case with a mgmt reset in its middle.
+     - DR-8, DR-9
+   * - ``specials``
+     - The ``specials`` case, bit-exact.
+     -
+   * - ``backpressure``
+     - ``short_rows`` and ``specials`` with random gaps on the matrix and
+       load ports, stalls on the store port and CTRL.ENABLE cleared for a
+       while, during which no beat may be taken.
+     -
+
+The testbench prints four figures, defined in the Lomami-SGS interface,
+section Monitors and figures. Sign-off reads each as ``bench_NAME`` and holds
+it to the specification's bound:
+
+=================================  ===========  ===============
+figure                             run          bound
+=================================  ===========  ===============
+``offdiag_macs_per_cycle``         workload     at least 15.5
+``read_latency_max_cycles``        read_pairs   at most 7
+``read_pairs_checked``             read_pairs   at least 20
+``sweep_row_interval_max_cycles``  workload     at most 11
+=================================  ===========  ===============
+
+The sweep partition also has a unit testbench under ``tests/unit/sweep/``,
+which drives it alone from cases that a script makes with the same model.
+
+Sign-off and our own checks
+---------------------------
+
+The sign-off command runs the testbench on the RTL, and on the synthesized
+and final netlists from random and all-ones starts. It grades the runs with
+mutants from the first landing whose testbench passes, and with line and
+branch coverage from RTL freeze. A surviving mutant is answered with a better
+test. CI runs ``signoff run --only lock,design,bench`` and the mutants on
+every landing, and ``signoff run --early`` on every level.
+
+These checks are ours, because the command does not make them:
+
+* A scan shift simulation through every chain, 4 in each partition and 29 at
+  the tile, which shifts a pattern through each chain with ``scan_en`` high
+  at 100 MHz and checks it at ``scan_out``.
+* A short four-state simulation in Icarus, in which no control output (the
+  valid and ready pins and ``reg_ack``) is unknown once reset has acted.
+* Flat timing across the hierarchy. It reads each level's final netlist and
+  SPEF, links the tile, and reports setup at SS and hold at FF for every
+  station of all 20 requester and bank pairs, since the tile's own sign-off
+  times the partitions through their Liberty only.
+
+Not done yet
+------------
+
+The testbench runs exist, and the README's table says which pass today. The
+scan shift simulation, the four-state simulation and the flat timing script
+are planned and not written. The flow runs that cover DR-1 and DR-2 (top
+global route with no overflow at the lane corners and in the south strip)
+and the SS timing of the reset gate on the three south outputs wait for the
+tile's floorplan. ``MULTS`` = 2 is checked in the model only, because the
+testbench cannot override a parameter and tests the value in the package.
