@@ -434,13 +434,17 @@ port                                dir     width  use
 The sweep pairs each row record with the head of the partial-sum queue of
 every lane in its mask (whose ``psK_row`` must match), adds them in the fixed
 order, and pushes the result, one row per cycle. It counts the row records of
-the current segment, and a sum dropped by OVERFLOW counts as pushed. A diagonal block waits until that many sums have been
-pushed, then pops (or takes zero for no_sum), reads b(I) and x(I) through
+the current segment, and a sum dropped by OVERFLOW counts as pushed. A
+diagonal block waits until that many sums have been pushed, then pops (or
+takes +0 for no_sum), reads b(I) and x(I) through
 requester 4, solves, writes x(I), and pulses ``sts_diag_done`` when the write
 is acknowledged. A reserved block is dropped with its error and also pulses
 ``sts_diag_done``, but changes no segment state. The first row record after a
 diagonal block starts a new segment: sums left on the stack then raise
-LEFTOVER          the first row end after diagonal blocks finds sums left over        the stack is emptied before that row's sum is pushed
+LEFTOVER and are discarded before that row's sum is pushed. The distributor
+offers each row record (``rr_valid`` high) no later than the first row beat
+of any diagonal block that follows it in the stream, and the sweep counts a
+record once it is taken.
 
 Crossbar timing
 ~~~~~~~~~~~~~~~
