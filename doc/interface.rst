@@ -144,7 +144,8 @@ Flow control of the matrix stream
 
 ``mtx_ready`` is high when all of these hold:
 
-* neither reset is asserted in the core, including its stretch;
+* the core reset is not asserted, including its stretch (the mgmt reset
+  does not affect the matrix port);
 * CTRL.ENABLE is 1;
 * no vector transfer is pending at a pass boundary or running;
 * no accepted beat with seg_end or pass_end set is still waiting for its
@@ -213,9 +214,12 @@ address  name              access  reset        fields
 0x018    ROW_INTERVAL      RO, W   0            [7:0] longest row interval in cycles; any write clears it
 =======  ================  ======  ===========  ===========================================================
 
-STATUS after reset reads IDLE = 1 and AT_BOUNDARY = 1. A START written while
-a command is pending or running is ignored. A command with VEC_COUNT = 0
-completes at once. Counters wrap.
+STATUS after reset reads IDLE = 1 and AT_BOUNDARY = 1. IDLE follows the
+solver with a lag of a few cycles. A START written while a command is pending
+or running is ignored, and so is a START with VEC_COUNT = 0. A VEC_COUNT above
+1024 is taken as written, and the index wraps. Counters and LATENCY wrap. An
+error that is raised in the same cycle as a write that clears its ERROR bit
+stays set.
 
 READ_MON n holds the last read of requester n (lanes 0 to 3, and 4 for the
 sweep or the vector port). LATENCY counts core cycles from the edge that
