@@ -200,7 +200,7 @@ Addresses are word addresses. Addresses not listed read 0 and ignore writes.
 =======  ================  ======  ===========  ===========================================================
 address  name              access  reset        fields
 =======  ================  ======  ===========  ===========================================================
-0x000    ID                RO      0x4C530004   [31:16] 0x4C53, [7:0] MULTS
+0x000    ID                RO      0x4C530002   [31:16] 0x4C53, [7:0] MULTS
 0x001    CTRL              RW      0x00000001   [0] ENABLE: matrix beats are taken
 0x002    STATUS            RO      see fields   [0] IDLE, [1] AT_BOUNDARY, [2] VEC_PENDING, [3] VEC_BUSY, [24:16] STACK_DEPTH
 0x003    ERROR             W1C     0            [0] OVERFLOW, [1] UNDERFLOW, [2] RESERVED_KIND, [3] LEFTOVER
@@ -388,8 +388,8 @@ port                             dir     width  use
 ===============================  ======  =====  ==================================================================================
 
 The lane issues one read of x(J) for each block, at its first row beat, and
-queues at least 16 row beats so that it takes a block every four cycles with
-``MULTS`` = 4. Its bank is a fixed pipeline: ``bk_valid`` in cycle t loads the
+queues at least 16 row beats so that it takes a block every 16 / ``MULTS``
+cycles (every 8 cycles at the chosen ``MULTS`` = 2). Its bank is a fixed pipeline: ``bk_valid`` in cycle t loads the
 bank input register at the end of cycle t, which drives the SRAM pins; the
 SRAM is clocked at the end of cycle t+1, and its output loads the bank
 output register at the end of cycle t+2, so ``bk_rvalid`` and ``bk_rdata``

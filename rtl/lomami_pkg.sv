@@ -2,7 +2,7 @@
 package lomami_pkg;
 
   // sizing
-  localparam int MULTS = 4;
+  localparam int MULTS = 2;
   localparam int LANES = 4;
   localparam int REQUESTERS = 5;
   localparam int ROW_BITS = 10;
