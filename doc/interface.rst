@@ -39,9 +39,12 @@ port                dir    width   clock       use
 ``reg_wdata``       in     32      mgmt_clk    write data
 ``reg_rdata``       out    32      mgmt_clk    read data, valid while ``reg_ack`` is high
 ``scan_en``         in     1                   scan shift enable
-``scan_in``         in     29                  scan chain inputs
-``scan_out``        out    29                  scan chain outputs
+``scan_in``         in     38                  scan chain inputs
+``scan_out``        out    38                  scan chain outputs
 ==================  =====  ======  ==========  ==========================================
+
+Scan chains 5k to 5k+4 are lane k's, 20 to 28 the sweep's, 29 to 36 the
+top's own core chains and 37 the mgmt chain.
 
 A transfer on a valid/ready port happens at a rising edge of ``core_clk``
 where both are high. ``mtx_data`` and ``mtx_desc`` are one beat.
@@ -362,7 +365,7 @@ port                             dir     width  use
 ``core_clk``                     in      1      core clock
 ``core_rst_n``                   in      1      synchronous reset from the top's boundary register
 ``scan_en``                      in      1      scan shift enable
-``scan_in``, ``scan_out``        in/out  4      scan chains
+``scan_in``, ``scan_out``        in/out  5      scan chains
 ``blk_valid``, ``blk_ready``     in/out  1      row beat of one of the lane's blocks
 ``blk_data``                     in      128    row ``blk_pos`` of the block
 ``blk_row``                      in      10     block row I
@@ -403,7 +406,7 @@ port                                dir     width  use
 ==================================  ======  =====  ====================================================================================
 ``core_clk``, ``core_rst_n``        in      1      as for the lane
 ``scan_en``                         in      1      scan shift enable
-``scan_in``, ``scan_out``           in/out  4      scan chains
+``scan_in``, ``scan_out``           in/out  9      scan chains
 ``blk_valid``, ``blk_ready``        in/out  1      row beat of a diagonal or reserved block
 ``blk_data``                        in      128    row ``blk_pos`` of the block, as the stream carries it
 ``blk_row``                         in      10     block row I

@@ -11,9 +11,9 @@ module lomami_lane #(
   input  logic         core_rst_n,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0]   scan_in,
+  input  logic [lomami_pkg::LANE_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]   scan_out,
+  output logic [lomami_pkg::LANE_CHAINS-1:0] scan_out,
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [127:0] blk_data,
@@ -46,7 +46,7 @@ module lomami_lane #(
   localparam int SUM_SLOTS = 5;
 
   // chains are stitched after synthesis
-  assign scan_out = 4'b0000;
+  assign scan_out = '0;
 
   // row queue
   logic         accept;

@@ -10,8 +10,8 @@ package lomami_pkg;
   localparam int WORD_BITS = 128;
 
   // scan chains per level
-  localparam int LANE_CHAINS = 4;
-  localparam int SWEEP_CHAINS = 4;
+  localparam int LANE_CHAINS = 5;
+  localparam int SWEEP_CHAINS = 9;
   localparam int TOP_CHAINS = 8;
   localparam int MGMT_CHAINS = 1;
   localparam int TILE_CHAINS = LANES * LANE_CHAINS + SWEEP_CHAINS + TOP_CHAINS + MGMT_CHAINS;

@@ -7,9 +7,9 @@ module lomami_sweep (
   input  logic         core_rst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]   scan_in,
+  input  logic [lomami_pkg::SWEEP_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]   scan_out,
+  output logic [lomami_pkg::SWEEP_CHAINS-1:0] scan_out,
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [127:0] blk_data,
@@ -97,7 +97,7 @@ module lomami_sweep (
   logic                  write_done;
 
   // scan is stitched after synthesis
-  assign scan_out = 4'd0;
+  assign scan_out = '0;
 
   // row records
   // The walker counts a record one cycle after the port takes it, to keep rr_valid off the

@@ -4,8 +4,8 @@ module lomami_lane (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [lomami_pkg::LANE_CHAINS-1:0] scan_in,
+  output logic [lomami_pkg::LANE_CHAINS-1:0] scan_out,
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [127:0] blk_data,
@@ -47,7 +47,7 @@ module lomami_lane (
     lane = path[path.len()-1] - "0";
   end
 
-  assign scan_out = scan_in ^ {3'b000, scan_en};
+  assign scan_out = scan_in ^ {{(lomami_pkg::LANE_CHAINS-1){1'b0}}, scan_en};
   assign ps_valid = 1'b0;
   assign ps_row = '0;
   assign ps_data = '0;

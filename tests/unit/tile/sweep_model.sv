@@ -5,8 +5,8 @@ module lomami_sweep (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [lomami_pkg::SWEEP_CHAINS-1:0] scan_in,
+  output logic [lomami_pkg::SWEEP_CHAINS-1:0] scan_out,
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [127:0] blk_data,
@@ -61,7 +61,7 @@ module lomami_sweep (
   int       issued_tail;
   request_t next;
 
-  assign scan_out = scan_in ^ {3'b000, scan_en};
+  assign scan_out = scan_in ^ {{(lomami_pkg::SWEEP_CHAINS-1){1'b0}}, scan_en};
   assign ps0_ready = 1'b1;
   assign ps1_ready = 1'b1;
   assign ps2_ready = 1'b1;

@@ -5,7 +5,7 @@ module tile_smoke_tb;
 
   import tile_test_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C53_0004;
+  localparam logic [31:0] ID_VALUE = lomami_pkg::ID_VALUE;
 
   logic         core_clk = 1'b0;
   logic         mgmt_clk = 1'b0;
@@ -28,8 +28,8 @@ module tile_smoke_tb;
   logic [31:0]  reg_wdata = '0;
   logic [31:0]  reg_rdata;
   logic         scan_en = 1'b0;
-  logic [28:0]  scan_in = '0;
-  logic [28:0]  scan_out;
+  logic [lomami_pkg::TILE_CHAINS-1:0] scan_in = '0;
+  logic [lomami_pkg::TILE_CHAINS-1:0] scan_out;
 
   int errors = 0;
   int acks = 0;
