@@ -1,8 +1,8 @@
 // FP32 adder, four stages, fully pipelined.
-// Stage 1 aligns the operand with the smaller exponent, stage 2 adds or subtracts the
-// magnitudes, stage 3 normalizes and stage 4 rounds to nearest even and packs the result.
-// Subnormal inputs read as zero, and a result under 2^-126 after rounding is flushed
-// to zero with its own sign. Special operands bypass the datapath as flags.
+// Stage 1 orders the operands by magnitude and aligns the smaller one, stage 2 adds or
+// subtracts, stage 3 normalizes and stage 4 rounds to nearest even. Subnormal inputs read as
+// zero, a result under 2^-126 is flushed to zero with its own sign, and special operands
+// bypass the datapath as flags.
 module fp32_add (
   input  logic        core_clk,
   input  logic [31:0] in_a,
@@ -33,116 +33,149 @@ module fp32_add (
   assign b_infinite = b_max & ~(|in_b[22:0]);
   assign subtract = in_a[31] ^ in_b[31];
 
-  // exponent order and alignment distance
+  // magnitude order
+  // The larger magnitude always goes first, so that the subtraction never goes negative.
+  // Every carry chain in this adder is written out as ripple logic, because the flow maps
+  // an inferred adder to a Kogge-Stone tree that costs far more cells than the stage needs.
+  // Synthesis still restructures the chains for delay.
+  logic [8:0]  borrow_exponent;
+  logic [7:0]  difference_ab;
+  logic [23:0] borrow_fraction;
   logic        b_exponent_larger;
-  logic [8:0]  difference_ab;
-  logic [8:0]  difference_ba;
-  logic [8:0]  difference;
+  logic        b_larger;
+
+  assign borrow_exponent[0] = 1'b0;
+  assign borrow_fraction[0] = 1'b0;
+
+  for (genvar i = 0; i < 8; i++) begin : g_exponent_difference
+    logic a_bit;
+    logic b_bit;
+
+    assign a_bit = in_a[23 + i];
+    assign b_bit = in_b[23 + i];
+    assign difference_ab[i] = a_bit ^ b_bit ^ borrow_exponent[i];
+    assign borrow_exponent[i + 1] = (~a_bit & b_bit) | (~(a_bit ^ b_bit) & borrow_exponent[i]);
+  end
+
+  for (genvar i = 0; i < 23; i++) begin : g_fraction_compare
+    assign borrow_fraction[i + 1] = (~in_a[i] & in_b[i]) | (~(in_a[i] ^ in_b[i]) & borrow_fraction[i]);
+  end
+
+  assign b_exponent_larger = borrow_exponent[8];
+  assign b_larger = b_exponent_larger | (in_a[30:23] == in_b[30:23] && borrow_fraction[23]);
+
+  // alignment distance
+  // When b has the larger exponent, the inverted difference is one short of the distance,
+  // so a is shifted one place on the way in to make it up.
+  logic [7:0]  distance;
   logic [4:0]  shift;
   logic [23:0] significand_a;
   logic [23:0] significand_b;
-  logic [23:0] big_early;
-  logic [23:0] small_early;
+  logic [25:0] small_early;
 
-  assign difference_ab = {1'b0, in_a[30:23]} - {1'b0, in_b[30:23]};
-  assign difference_ba = {1'b0, in_b[30:23]} - {1'b0, in_a[30:23]};
-  assign b_exponent_larger = difference_ab[8];
-  assign difference = b_exponent_larger ? difference_ba : difference_ab;
-  assign shift = (difference[8:5] != 4'd0) ? 5'd31 : difference[4:0];
+  assign distance = difference_ab ^ {8{b_exponent_larger}};
+  assign shift = (distance[7:5] != 3'd0) ? 5'd31 : distance[4:0];
   assign significand_a = a_zero ? 24'd0 : {1'b1, in_a[22:0]};
   assign significand_b = b_zero ? 24'd0 : {1'b1, in_b[22:0]};
-  assign big_early = b_exponent_larger ? significand_b : significand_a;
-  assign small_early = b_exponent_larger ? significand_a : significand_b;
-
-  // align the operand with the smaller exponent, gathering what falls out
-  logic [25:0] aligned;
-  logic [23:0] lost_mask;
-  logic        sticky;
-
-  assign aligned = {small_early, 2'b00} >> shift;
 
   always_comb begin
-    for (int i = 0; i < 24; i++) begin
-      lost_mask[i] = i + 2 < 32'(shift);
+    if (b_exponent_larger) begin
+      small_early = {1'b0, significand_a, 1'b0};
+    end else if (b_larger) begin
+      small_early = {significand_a, 2'b00};
+    end else begin
+      small_early = {significand_b, 2'b00};
     end
   end
 
-  assign sticky = |(small_early & lost_mask);
+  // align, gathering what falls out at each step
+  logic [25:0] step [6];
+  logic [4:0]  lost;
 
-  // With equal exponents nothing is shifted, and the operands are swapped in
-  // stage 2 when b is the larger, so that the subtraction never goes negative.
-  logic swap;
-  logic b_larger;
+  assign step[0] = small_early;
 
-  assign swap = difference == 9'd0 && significand_b > significand_a;
-  assign b_larger = b_exponent_larger | swap;
+  for (genvar level = 0; level < 5; level++) begin : g_align
+    localparam int DISTANCE = 16 >> level;
 
-  // stage 1 registers
-  logic        order_sign;
-  logic [7:0]  order_exponent;
-  logic [23:0] order_big;
-  logic [25:0] order_aligned;
-  logic        order_sticky;
-  logic        order_swap;
-  logic        order_subtract;
-  logic        order_zero_sign;
-  logic        order_nan;
-  logic        order_infinite;
-  logic        order_infinite_sign;
-
-  always_ff @(posedge core_clk) begin
-    order_sign <= b_larger ? in_b[31] : in_a[31];
-    order_exponent <= b_exponent_larger ? in_b[30:23] : in_a[30:23];
-    order_big <= big_early;
-    order_aligned <= aligned;
-    order_sticky <= sticky;
-    order_swap <= swap;
-    order_subtract <= subtract;
-    order_zero_sign <= in_a[31] & in_b[31];
-    order_nan <= a_nan | b_nan | (a_infinite & b_infinite & subtract);
-    order_infinite <= a_infinite | b_infinite;
-    order_infinite_sign <= a_infinite ? in_a[31] : in_b[31];
+    assign step[level + 1] = shift[4 - level] ? (step[level] >> DISTANCE) : step[level];
+    assign lost[level] = shift[4 - level] & (|step[level][DISTANCE-1:0]);
   end
 
-  // add or subtract magnitudes, the larger first
-  logic [25:0] larger;
-  logic [25:0] smaller;
-  logic [27:0] big_operand;
-  logic [27:0] small_operand;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [28:0] total_wide;
-  // verilator lint_on UNUSEDSIGNAL
+  // stage 1 registers
+  // An infinite operand sets the sign here, because the datapath result is not used then.
+  logic        order_sign;
+  logic [7:0]  order_exponent;
+  logic [22:0] order_big;
+  logic [25:0] order_aligned;
+  logic        order_sticky;
+  logic        order_subtract;
+  logic        order_nan;
+  logic        order_infinite;
+
+  always_ff @(posedge core_clk) begin
+    if (a_infinite) begin
+      order_sign <= in_a[31];
+    end else if (b_infinite) begin
+      order_sign <= in_b[31];
+    end else begin
+      order_sign <= b_larger ? in_b[31] : in_a[31];
+    end
+    order_exponent <= b_larger ? in_b[30:23] : in_a[30:23];
+    order_big <= b_larger ? significand_b[22:0] : significand_a[22:0];
+    order_aligned <= step[5];
+    order_sticky <= |lost;
+    order_subtract <= subtract;
+    order_nan <= a_nan | b_nan | (a_infinite & b_infinite & subtract);
+    order_infinite <= a_infinite | b_infinite;
+  end
+
+  // add or subtract magnitudes
+  // The leading one of the larger operand is not registered, because it is zero only when
+  // the exponent is.
+  logic [26:0] big_operand;
+  logic [26:0] small_operand;
+  logic [27:0] carry;
   logic [27:0] total;
 
-  assign larger = order_swap ? order_aligned : {order_big, 2'b00};
-  assign smaller = order_swap ? {order_big, 2'b00} : order_aligned;
+  assign big_operand = {order_exponent != 8'd0, order_big, 3'b000};
+  assign small_operand = {order_aligned, order_sticky} ^ {27{order_subtract}};
+  assign carry[0] = order_subtract;
 
-  // The carry-in of the subtraction rides on an extra low bit, which keeps this
-  // a two-operand adder.
-  assign big_operand = {larger, 1'b0, 1'b1};
-  assign small_operand = {{smaller, order_sticky} ^ {27{order_subtract}}, order_subtract};
-  assign total_wide = {1'b0, big_operand} + {1'b0, small_operand};
-  assign total = total_wide[28:1];
+  for (genvar i = 0; i < 27; i++) begin : g_sum
+    assign total[i] = big_operand[i] ^ small_operand[i] ^ carry[i];
+    assign carry[i + 1] = (big_operand[i] & small_operand[i]) | ((big_operand[i] ^ small_operand[i]) & carry[i]);
+  end
+
+  assign total[27] = carry[27];
+
+  // exponent plus one, for the normalization below
+  logic [8:0] exponent_next;
+  logic [8:0] carry_exponent;
+
+  assign carry_exponent[0] = 1'b1;
+
+  for (genvar i = 0; i < 8; i++) begin : g_exponent_next
+    assign exponent_next[i] = order_exponent[i] ^ carry_exponent[i];
+    assign carry_exponent[i + 1] = order_exponent[i] & carry_exponent[i];
+  end
+
+  assign exponent_next[8] = carry_exponent[8];
 
   // stage 2 registers
   logic        add_sign;
-  logic [9:0]  add_exponent_next;
-  logic [9:0]  add_exponent_after;
+  logic [8:0]  add_exponent_next;
   logic [27:0] add_total;
-  logic        add_zero_sign;
+  logic        add_subtract;
   logic        add_nan;
   logic        add_infinite;
-  logic        add_infinite_sign;
 
   always_ff @(posedge core_clk) begin
     add_sign <= order_sign;
-    add_exponent_next <= {2'b00, order_exponent} + 10'd1;
-    add_exponent_after <= {2'b00, order_exponent} + 10'd2;
+    add_exponent_next <= exponent_next;
     add_total <= {order_subtract ? 1'b0 : total[27], total[26:0]};
-    add_zero_sign <= order_zero_sign;
+    add_subtract <= order_subtract;
     add_nan <= order_nan;
     add_infinite <= order_infinite;
-    add_infinite_sign <= order_infinite_sign;
   end
 
   // leading zero count, as a tree over pairs of groups
@@ -181,99 +214,78 @@ module fp32_add (
 
   // normalize
   logic [26:0] normalized;
+  logic [9:0]  exponent_wide;
+  logic [9:0]  leading_inverted;
+  logic [9:0]  carry_normalized;
   logic [9:0]  exponent_normalized;
-  logic [9:0]  exponent_carried;
-
-  assign normalized = add_total[26:0] << leading;
-  assign exponent_normalized = add_exponent_next - {5'd0, leading};
-  assign exponent_carried = add_exponent_after - {5'd0, leading};
-
-  // stage 3 registers
-  logic        norm_sign;
-  logic [22:0] norm_fraction;
-  logic        norm_guard;
-  logic        norm_sticky;
-  logic        norm_ones;
-  logic [7:0]  norm_exponent;
-  logic [7:0]  norm_exponent_carried;
-  logic        norm_underflow;
-  logic        norm_underflow_carried;
-  logic        norm_overflow;
-  logic        norm_overflow_carried;
-  logic        norm_zero;
-  logic        norm_zero_sign;
-  logic        norm_nan;
-  logic        norm_infinite;
-  logic        norm_infinite_sign;
-
-  // Both exponents and their range checks are formed here, so that rounding
-  // only has to choose between them.
-  always_ff @(posedge core_clk) begin
-    norm_sign <= add_sign;
-    norm_fraction <= normalized[26:4];
-    norm_guard <= normalized[3];
-    norm_sticky <= |normalized[2:0];
-    norm_ones <= &normalized[26:4];
-    norm_exponent <= exponent_normalized[7:0];
-    norm_exponent_carried <= exponent_carried[7:0];
-    norm_underflow <= exponent_normalized[9] | (exponent_normalized == 10'd0);
-    norm_underflow_carried <= exponent_carried[9] | (exponent_carried == 10'd0);
-    norm_overflow <= ~exponent_normalized[9] & (exponent_normalized[8:0] >= 9'd255);
-    norm_overflow_carried <= ~exponent_carried[9] & (exponent_carried[8:0] >= 9'd255);
-    norm_zero <= total_zero;
-    norm_zero_sign <= add_zero_sign;
-    norm_nan <= add_nan;
-    norm_infinite <= add_infinite;
-    norm_infinite_sign <= add_infinite_sign;
-  end
-
-  // round to nearest even
-  logic        round_up;
-  logic [22:0] ones_below [6];
-  logic [22:0] rounded;
-  logic        carry_out;
   logic        underflow;
   logic        overflow;
-  logic [7:0]  exponent_rounded;
 
-  assign round_up = norm_guard & (norm_sticky | norm_fraction[0]);
+  assign normalized = add_total[26:0] << leading;
+  assign exponent_wide = {1'b0, add_exponent_next};
+  assign leading_inverted = ~{5'd0, leading};
+  assign carry_normalized[0] = 1'b1;
 
-  // The increment is a prefix AND over the fraction alone, and the carry out comes
-  // from the all-ones flag of the stage before, so the exponent choice and the
-  // range checks do not wait for the increment.
-  always_comb begin
-    ones_below[0] = {norm_fraction[21:0], 1'b1};
-    for (int level = 1; level < 6; level++) begin
-      for (int i = 0; i < 23; i++) begin
-        if (i >= (1 << (level - 1))) begin
-          ones_below[level][i] = ones_below[level - 1][i] & ones_below[level - 1][i - (1 << (level - 1))];
-        end else begin
-          ones_below[level][i] = ones_below[level - 1][i];
-        end
-      end
+  for (genvar i = 0; i < 10; i++) begin : g_exponent_normalized
+    assign exponent_normalized[i] = exponent_wide[i] ^ leading_inverted[i] ^ carry_normalized[i];
+
+    if (i < 9) begin : g_carry
+      assign carry_normalized[i + 1] = (exponent_wide[i] & leading_inverted[i]) | ((exponent_wide[i] ^ leading_inverted[i]) & carry_normalized[i]);
     end
   end
 
-  assign rounded = norm_fraction ^ ({23{round_up}} & ones_below[5]);
-  assign carry_out = round_up & norm_ones;
-  assign underflow = carry_out ? norm_underflow_carried : norm_underflow;
-  assign overflow = carry_out ? norm_overflow_carried : norm_overflow;
-  assign exponent_rounded = carry_out ? norm_exponent_carried : norm_exponent;
+  // A sum under 2^-126 comes only from cancellation and is exact, so rounding cannot lift it
+  // back into range. A sum is at most 2^129 - 2^105, so 255 is the only exponent past range.
+  assign underflow = exponent_normalized[9] | (exponent_normalized == 10'd0);
+  assign overflow = exponent_normalized == 10'd255;
+
+  // stage 3 registers
+  // An exact zero sum is +0 unless both operands had the same sign.
+  logic        norm_sign;
+  logic [30:0] norm_magnitude;
+  logic        norm_guard;
+  logic        norm_sticky;
+  logic        norm_nan;
+  logic        norm_huge;
+  logic        norm_tiny;
+
+  always_ff @(posedge core_clk) begin
+    norm_sign <= add_sign & ~(total_zero & add_subtract & ~add_infinite);
+    norm_magnitude <= {exponent_normalized[7:0], normalized[26:4]};
+    norm_guard <= normalized[3];
+    norm_sticky <= |normalized[2:0];
+    norm_nan <= add_nan;
+    norm_huge <= add_infinite | overflow;
+    norm_tiny <= ~add_infinite & (total_zero | underflow);
+  end
+
+  // round to nearest even
+  // The increment runs into the exponent, and a carry out of 254 gives infinity.
+  logic        round_up;
+  logic [30:0] carry_round;
+  logic [30:0] rounded;
+
+  assign round_up = norm_guard & (norm_sticky | norm_magnitude[0]);
+  assign carry_round[0] = round_up;
+
+  for (genvar i = 0; i < 31; i++) begin : g_round
+    assign rounded[i] = norm_magnitude[i] ^ carry_round[i];
+
+    if (i < 30) begin : g_carry
+      assign carry_round[i + 1] = norm_magnitude[i] & carry_round[i];
+    end
+  end
 
   // result select
   always_ff @(posedge core_clk) begin
     if (norm_nan) begin
       out_sum <= QUIET_NAN;
-    end else if (norm_infinite) begin
-      out_sum <= {norm_infinite_sign, 8'hFF, 23'd0};
-    end else if (norm_zero) begin
-      out_sum <= {norm_zero_sign, 31'd0};
-    end else if (underflow) begin
-      out_sum <= {norm_sign, 31'd0};
-    end else if (overflow) begin
+    end else if (norm_huge) begin
       out_sum <= {norm_sign, 8'hFF, 23'd0};
+    end else if (norm_tiny) begin
+      out_sum <= {norm_sign, 31'd0};
     end else begin
-      out_sum <= {norm_sign, exponent_rounded, rounded};
+      out_sum <= {norm_sign, rounded};
     end
   end
 

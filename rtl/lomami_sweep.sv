@@ -134,10 +134,11 @@ module lomami_sweep (
   assign lane_in[3] = {ps3_row, ps3_data};
   assign {ps3_ready, ps2_ready, ps1_ready, ps0_ready} = lane_in_ready;
 
+  // A lane sends at most one sum per block, so two entries keep it at full rate.
   for (genvar k = 0; k < 4; k++) begin : g_lane
     sweep_queue #(
       .WIDTH (138),
-      .DEPTH (4),
+      .DEPTH (2),
       .GATED (1'b1)
     ) u_sums (
       .core_clk   (core_clk),
