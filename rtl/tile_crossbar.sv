@@ -73,7 +73,7 @@ module tile_crossbar (
   logic [BANK_DELAY-1:0][3:0][2:0] shadow_requester;
   logic [BANK_DELAY-1:0][3:0][7:0] shadow_time;
 
-  logic [4:0][3:0]  hit;
+  logic [3:0]       hit [5];
   logic [4:0]       answer;
   logic [4:0]       answer_write;
   logic [4:0][127:0] answer_data;

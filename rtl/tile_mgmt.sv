@@ -40,6 +40,8 @@ module tile_mgmt (
   logic        core_alive;
   logic        ack_seen;
   logic        req_in;
+  logic        req_blocked;
+  logic        first_cycle;
   logic        ack_out;
   logic        hold_load;
   logic        answer;
@@ -69,35 +71,58 @@ module tile_mgmt (
 
   assign reg_ack = ack_out & mgmt_sync_n;
 
-  assign hold_load = (state == READY) & req_in;
-  assign answer_local = ((state == READY) & req_in & ~core_alive)
+  assign hold_load = (state == READY) & req_in & ~req_blocked;
+  assign answer_local = ((state == READY) & req_in & ~req_blocked & ~core_alive)
                         | ((state == WAIT_CORE) & ~ack_seen & ~core_alive);
   assign answer = answer_local | ((state == WAIT_CORE) & ack_seen);
 
-  // Handshake. After a reset we start nothing until both the host's request
-  // and the core's acknowledge are low, so a request already high at the
-  // release is ignored until the host lowers it. The settle count covers the
-  // cycles in which req_in and the synchronizers still show reset values.
+  // Request sample. It has no reset, so the cycle after the release sees
+  // reg_req as it was at the release.
+  always_ff @(posedge mgmt_clk) begin
+    req_in <= reg_req;
+  end
+
+  // A request already high at the release is ignored until the host lowers
+  // it; one raised after the release is taken.
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_sync_n) begin
+      first_cycle <= 1'b1;
+      req_blocked <= 1'b1;
+    end else begin
+      first_cycle <= 1'b0;
+      if (first_cycle) begin
+        req_blocked <= req_in;
+      end else if (~req_in) begin
+        req_blocked <= 1'b0;
+      end
+    end
+  end
+
+  // Handshake. After a reset we start nothing until the core's acknowledge is
+  // low; the settle count covers the cycles in which its synchronizer still
+  // shows the reset value.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_sync_n) begin
       state <= SETTLE;
       settle_count <= 2'd0;
-      req_in <= 1'b0;
       req_level <= 1'b0;
       ack_out <= 1'b0;
     end else begin
-      req_in <= reg_req;
       case (state)
         SETTLE: begin
           if (settle_count != 2'd3) begin
             settle_count <= settle_count + 2'd1;
-          end else if (~req_in & ~ack_seen) begin
+          end else if (~ack_seen) begin
             state <= READY;
           end
         end
         READY: begin
-          if (req_in) begin
-            state <= core_alive ? ISSUE : ANSWERED;
+          if (req_in & ~req_blocked) begin
+            if (core_alive) begin
+              state <= ISSUE;
+            end else begin
+              state <= ANSWERED;
+            end
             ack_out <= ~core_alive;
           end
         end
