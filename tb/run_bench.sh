@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Builds the tile testbench with Verilator and runs it, all runs or those named (tb/run_bench.sh workload core_reset)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/bench
+mkdir -p "$out"
+
+runs=(
+  "+test=workload"
+  "+test=read_pairs"
+  "+test=short_rows"
+  "+test=diag_only"
+  "+test=plain_sweep"
+  "+test=multicolour"
+  "+test=errors"
+  "+test=vector_order"
+  "+test=register_resets +seed=3"
+  "+test=core_reset +seed=5"
+  "+test=specials"
+  "+test=backpressure +seed=7"
+)
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
+
+sources=(rtl/lomami_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/lomami_pkg.sv ] || sources+=("$file")
+done
+sources+=(tests/models/*.sv tb/lomami_tile_tb.sv)
+
+# build
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module lomami_tile_tb -Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
+  tail -n 30 "$out/build.log"
+  exit 1
+}
+
+# runs
+failed=0
+printf '%-34s %-12s %12s %8s\n' run verdict simulated wall
+for run in "${runs[@]}"; do
+  log="$out/$(echo "$run" | tr -d '+' | tr ' =' '_-').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/Vlomami_tile_tb" $run +period_ns=1.25 > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+  simulated=$(sed -n 's/^simulated \(.*\) ns$/\1 ns/p' "$log" | tail -n 1)
+  if [ "$verdict" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|%Error|Assertion failed' "$log"; then
+    verdict="FAIL"
+    failed=1
+  else
+    verdict="PASS"
+  fi
+  printf '%-34s %-12s %12s %7.1fs\n' "$run" "$verdict" "${simulated:-none}" "$(echo "$end - $start" | bc)"
+  grep '^FIGURE' "$log" | grep -v '^FIGURE cycles' | sed 's/^/    /' || true
+done
+
+exit $failed
