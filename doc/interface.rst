@@ -217,6 +217,12 @@ address  name              access  reset        fields
 0x018    ROW_INTERVAL      RO, W   0            [7:0] longest row interval in cycles; any write clears it
 =======  ================  ======  ===========  ===========================================================
 
+VEC_BASE, VEC_COUNT and the direction and target of VEC_CMD are taken when
+START is written, so writing them while a command is pending or running
+changes only the next command. ``reg_ack`` stays high until the host lowers
+``reg_req``, also across a core reset. PERF_CYCLES counts from the release of
+the internal core reset.
+
 STATUS after reset reads IDLE = 1 and AT_BOUNDARY = 1. IDLE follows the
 solver with a lag of a few cycles. A START written while a command is pending
 or running is ignored, and so is a START with VEC_COUNT = 0. A VEC_COUNT above
@@ -292,7 +298,7 @@ Core reset alone
   ``core_rst_n`` falls, with no clock edge, and stay low until the internal
   reset is released. Beats not yet taken are not taken, and a beat in flight
   inside the tile is lost. ``mtx_ready`` can rise in the first cycle after
-  the release.
+  the release when the other conditions of the flow-control rules hold.
 * Every core register returns to its reset value. A vector command, pending
   or running, is dropped.
 * The register port's mgmt half sees the stretched reset and answers the host
@@ -305,12 +311,14 @@ Mgmt reset alone
 ~~~~~~~~~~~~~~~~
 
 * ``reg_ack`` falls as soon as ``mgmt_rst_n`` falls, and stays low until the
-  mgmt synchronizer releases.
+  mgmt synchronizer releases, at the second rising edge of ``mgmt_clk`` after
+  ``mgmt_rst_n`` rises.
 * A request that the core had already taken completes in the core once. One
   that it had not taken is lost.
-* After the release the mgmt half starts no handshake until it has seen
-  ``reg_req`` low and the core's acknowledge level low. A request already high
-  at the release is ignored until the host lowers it.
+* A request that is low at the releasing edge and rises after it is taken,
+  as soon as the core's acknowledge level is seen low (a few cycles). A
+  request already high at the releasing edge is ignored until the host lowers
+  it.
 * The core side and the matrix and vector ports are not affected.
 
 Monitors and figures

@@ -507,6 +507,11 @@ module lomami_tile_tb;
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output int start_edge, output int end_edge);
     bit seen;
+    string kind;
+    kind = "a read";
+    if (write) begin
+      kind = "a write";
+    end
     claim_port();
     mgmt_step();
     host_raise(write, address, data);
@@ -514,12 +519,12 @@ module lomami_tile_tb;
     host_wait_ack(HANDSHAKE_CYCLES, seen, read_data);
     end_edge = core_edges;
     if (!seen) begin
-      abort($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
+      abort($sformatf("no reg_ack for %s to 0x%03h", kind, address));
     end
     reg_req = 1'b0;
     host_wait_ack_low(HANDSHAKE_CYCLES, seen);
     if (!seen) begin
-      abort($sformatf("reg_ack stuck high after %s of 0x%03h", write ? "write" : "read", address));
+      abort($sformatf("reg_ack stuck high after %s to 0x%03h", kind, address));
     end
     port_busy = 1'b0;
   endtask
@@ -1460,13 +1465,19 @@ module lomami_tile_tb;
     bit got_data;
     int release_edge;
     string label;
+    string when;
 
     case (access)
       0: label = "VEC_BASE write";
       1: label = "store command";
       default: label = "ID read";
     endcase
-    label = $sformatf("%s reset, phase %0d, %s", core_side ? "core" : "mgmt", phase, label);
+    case (window)
+      0: when = " early";
+      1: when = " late";
+      default: when = "";
+    endcase
+    label = $sformatf("%s reset, phase %0d%s, %s", core_side ? "core" : "mgmt", phase, when, label);
     case_name = label;
     old_base = 32'h0A0 + 32'(16 * phase + 4 * access);
     new_base = (~old_base) & 32'h3FF;

@@ -34,7 +34,7 @@ done
 sources+=(tests/models/*.sv tb/lomami_tile_tb.sv)
 
 # build
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 --output-groups 4 --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lomami_tile_tb -Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
   tail -n 30 "$out/build.log"
   exit 1
