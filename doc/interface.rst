@@ -39,12 +39,12 @@ port                dir    width   clock       use
 ``reg_wdata``       in     32      mgmt_clk    write data
 ``reg_rdata``       out    32      mgmt_clk    read data, valid while ``reg_ack`` is high
 ``scan_en``         in     1                   scan shift enable
-``scan_in``         in     38                  scan chain inputs
-``scan_out``        out    38                  scan chain outputs
+``scan_in``         in     35                  scan chain inputs
+``scan_out``        out    35                  scan chain outputs
 ==================  =====  ======  ==========  ==========================================
 
-Scan chains 5k to 5k+4 are lane k's, 20 to 28 the sweep's, 29 to 36 the
-top's own core chains and 37 the mgmt chain.
+Scan chains 5k to 5k+4 are lane k's, 20 to 25 the sweep's, 26 to 33 the
+top's own core chains and 34 the mgmt chain.
 
 A transfer on a valid/ready port happens at a rising edge of ``core_clk``
 where both are high. ``mtx_data`` and ``mtx_desc`` are one beat.
@@ -414,7 +414,7 @@ port                                dir     width  use
 ==================================  ======  =====  ====================================================================================
 ``core_clk``, ``core_rst_n``        in      1      as for the lane
 ``scan_en``                         in      1      scan shift enable
-``scan_in``, ``scan_out``           in/out  9      scan chains
+``scan_in``, ``scan_out``           in/out  6      scan chains
 ``blk_valid``, ``blk_ready``        in/out  1      row beat of a diagonal or reserved block
 ``blk_data``                        in      128    row ``blk_pos`` of the block, as the stream carries it
 ``blk_row``                         in      10     block row I

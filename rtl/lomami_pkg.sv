@@ -11,7 +11,7 @@ package lomami_pkg;
 
   // scan chains per level
   localparam int LANE_CHAINS = 5;
-  localparam int SWEEP_CHAINS = 9;
+  localparam int SWEEP_CHAINS = 6;
   localparam int TOP_CHAINS = 8;
   localparam int MGMT_CHAINS = 1;
   localparam int TILE_CHAINS = LANES * LANE_CHAINS + SWEEP_CHAINS + TOP_CHAINS + MGMT_CHAINS;

@@ -1,0 +1,92 @@
+{
+  "top": "lomami_sweep",
+  "files": [
+    "rtl/lomami_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/fp32_add.sv",
+    "rtl/fp32_mul.sv",
+    "rtl/sweep_queue.sv",
+    "rtl/sweep_block.sv",
+    "rtl/sweep_reduce.sv",
+    "rtl/sweep_stack.sv",
+    "rtl/sweep_walker.sv",
+    "rtl/sweep_solve.sv",
+    "rtl/lomami_sweep.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lomami_tile_tb",
+    "files": [
+      "rtl/lomami_tile.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/synchronizer.sv",
+      "rtl/tile_block_feed.sv",
+      "rtl/tile_crossbar.sv",
+      "rtl/tile_distributor.sv",
+      "rtl/tile_mgmt.sv",
+      "rtl/tile_registers.sv",
+      "rtl/tile_reset.sv",
+      "rtl/tile_skid.sv",
+      "rtl/tile_south.sv",
+      "rtl/tile_vector.sv",
+      "rtl/lane_small_fifo.sv",
+      "rtl/lane_row_queue.sv",
+      "rtl/lane_read_port.sv",
+      "rtl/lane_reduce.sv",
+      "rtl/lane_accumulate.sv",
+      "rtl/lane_bank.sv",
+      "rtl/lomami_lane.sv",
+      "tb/lomami_tile_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_sweep",
+    "plusargs": [
+      "+test=workload",
+      "+test=read_pairs",
+      "+test=short_rows",
+      "+test=diag_only",
+      "+test=plain_sweep",
+      "+test=multicolour",
+      "+test=errors",
+      "+test=vector_order",
+      "+test=register_resets",
+      "+test=core_reset",
+      "+test=specials",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lomami_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sweep/config.mk",
+    "sdc": [
+      "flow/sweep/func.sdc",
+      "flow/sweep/sweep.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

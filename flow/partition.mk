@@ -1,0 +1,71 @@
+# Lane and sweep partitions, synthesis to placement
+
+STAMP := $(PYTHON) flow/common/stamp.py
+COMMON := flow/common
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it is set
+# here. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) DONT_USE_CELLS='$(DONT_USE)'
+results = build/$(1)/results/asap7/$(1)/base
+rtl_files = $(shell $(PYTHON) $(COMMON)/design_files.py designs/$(1).json)
+
+SYNTH_SETTINGS = flow/$(1)/config.mk $(COMMON)/synth.mk $(COMMON)/design_files.py flow/$(1)/$(1).sdc designs/$(1).json
+FLOORPLAN_SCRIPTS = $(COMMON)/floorplan.mk flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(COMMON)/floorplan.py $(COMMON)/floorplan.tcl $(COMMON)/post_floorplan.tcl \
+  $(COMMON)/scan_swap.tcl $(COMMON)/sdc_forward.tcl $(COMMON)/pdn.tcl
+PLACE_SCRIPTS = $(COMMON)/place.mk $(COMMON)/scan_stitch.tcl $(COMMON)/check_flow.tcl
+DETAIL_SCRIPTS = $(COMMON)/report_place.tcl
+
+# Synthesis
+.PHONY: lane-synth sweep-synth
+lane-synth sweep-synth: %-synth:
+	$(STAMP) build/$*/synth.stamp $(call rtl_files,$*) $(call SYNTH_SETTINGS,$*) -- \
+	  "$(call orfs,$*) clean_synth && $(call orfs,$*) synth"
+
+# Floorplan, sized from the synthesized area
+# The sweep takes the lane's height, so both levels are synthesized first.
+.PHONY: lane-floorplan sweep-floorplan
+lane-floorplan: lane-synth
+sweep-floorplan: sweep-synth lane-synth
+lane-floorplan sweep-floorplan: %-floorplan:
+	$(STAMP) build/$*/floorplan.stamp build/$*/synth.stamp build/lane/synth.stamp $(call FLOORPLAN_SCRIPTS,$*) -- \
+	  "$(PYTHON) $(COMMON)/floorplan.py $* && $(call orfs,$*) do-floorplan"
+
+# Global placement, scan stitching and the flow's own checks
+.PHONY: lane-global-place sweep-global-place
+lane-global-place: lane-floorplan
+sweep-global-place: sweep-floorplan
+lane-global-place sweep-global-place: %-global-place:
+	$(STAMP) build/$*/global_place.stamp build/$*/floorplan.stamp $(PLACE_SCRIPTS) -- \
+	  "$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	   rm -f build/$*/flow_checks.txt && \
+	   $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(COMMON)/check_flow.tcl CHECK_DB=3_3_place_gp.odb CHECK_STAGE=global && \
+	   grep -q '^flow checks passed' build/$*/flow_checks.txt"
+
+# Legalized placement and its timing report
+.PHONY: lane-place sweep-place
+lane-place: lane-global-place
+sweep-place: sweep-global-place
+lane-place sweep-place: %-place:
+	$(STAMP) build/$*/place.stamp build/$*/global_place.stamp $(DETAIL_SCRIPTS) -- \
+	  "$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+
+# The lane at each legal MULTS, for the cell counts only
+.PHONY: lane-synth-mults2 lane-synth-mults4
+lane-synth-mults2 lane-synth-mults4: lane-synth-mults%:
+	$(STAMP) build/lane/synth_mults$*.stamp $(call rtl_files,lane) $(call SYNTH_SETTINGS,lane) -- \
+	  "$(call orfs,lane) FLOW_VARIANT=mults$* VERILOG_TOP_PARAMS='MULTS $*' clean_synth && \
+	   $(call orfs,lane) FLOW_VARIANT=mults$* VERILOG_TOP_PARAMS='MULTS $*' synth"
+
+# Cell counts of the first synthesis
+.PHONY: cell-counts
+cell-counts: lane-synth-mults4 lane-synth-mults2 sweep-synth
+	$(PYTHON) $(COMMON)/cell_counts.py
+
+# Placement pictures
+.PHONY: lane-image sweep-image
+lane-image: lane-place
+sweep-image: sweep-place
+lane-image sweep-image: %-image:
+	IMAGE_DB=$(call results,$*)/3_place.odb IMAGE_PNG=build/$*/$*_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(COMMON)/image.tcl
