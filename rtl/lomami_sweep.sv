@@ -110,10 +110,13 @@ module lomami_sweep (
     end
   end
 
+  // A record arrives when its row ends but fires only when the lanes' sums follow, 30 to
+  // 35 cycles later. One-block rows end a row every beat, so the queue holds 32 records to
+  // keep the stream moving.
   sweep_queue #(
     .WIDTH (14),
-    .DEPTH (4),
-    .GATED (1'b0)
+    .DEPTH (32),
+    .GATED (1'b1)
   ) u_records (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),

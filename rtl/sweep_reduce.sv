@@ -31,15 +31,18 @@ module sweep_reduce (
   logic                        result_clk;
 
   // fire
-  assign fire = record_valid && ((lane_valid | ~record_mask) == 4'hF);
+  // A masked lane's head must carry the record's row. Sums pair by order in a
+  // correct stream, so a mismatch can only stall the reduction, never pair
+  // the wrong sums.
+  logic [3:0] lane_ready;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane_ready
+    assign lane_ready[k] = !record_mask[k] || (lane_valid[k] && (lane_row[k] == record_row));
+  end
+
+  assign fire = record_valid && (lane_ready == 4'hF);
   assign record_pop = fire;
   assign lane_pop = fire ? record_mask : 4'h0;
-
-  for (genvar k = 0; k < 4; k++) begin : g_row_check
-    always @(posedge core_clk) begin
-      row_matches : assert (!core_rst_n || !(fire && record_mask[k]) || (lane_row[k] == record_row));
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

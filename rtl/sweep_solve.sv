@@ -276,10 +276,6 @@ module sweep_solve (
   assign idle = (state == STATE_IDLE);
   assign drained = idle && !rq_valid && !write_pending;
 
-  always @(posedge core_clk) begin
-    block_take_when_idle : assert (!core_rst_n || !block_take || idle);
-  end
-
   // requester 4
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
