@@ -13,12 +13,15 @@ clock-to-output, the accumulator and row loops, the port budgets, the 838
 south pins, the IR split, the lane dealing, the backward reversal and
 ``MULTS`` = 2, and found them sound.
 
-The last column names the testbench run or flow run that shows the fix.
-Testbench runs are named as in the testbench (``+test=NAME``), and "planned"
-marks a run that does not exist yet. Whether a run passes today is in the
-README's table of results. A row is updated in the same change that adds or
-alters its run. A later change to the architecture gets
-the same review and adds its rows here.
+DR-14 and DR-15 were found later by the testbench, and the design was
+changed for them. They are kept here with the review's rows because they
+change the plan's figures and rules.
+
+The last column names the testbench run or flow run that shows the fix, with
+its result. Testbench runs are named as in the testbench (``+test=NAME``), and
+all twelve pass on the RTL. A row is updated in the same change that adds or
+alters its run. A later change to the architecture gets the same review and
+adds its rows here.
 
 .. list-table::
    :header-rows: 1
@@ -40,16 +43,19 @@ the same review and adds its rows here.
        so the band runs through the centre as a 25 um placement region. The
        channels are 12 um, and every partition edge has a pin table that uses
        at most half of the tracks reaching it.
-     - Track count in the specification, section Pin tracks. Top global route
-       with no overflow at the lane corners (planned).
+     - Track count in the specification, section Pin tracks. Pin tables of
+       both placed partitions held by ``scripts/check_floorplan.py`` (pass).
+       Top global route with no overflow at the lane corners (not yet run,
+       see below).
    * - DR-2
      - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
        tracks for the 310 or so bits that move sideways under each lower lane,
        beside about 1,400 port and skid flops.
      - serious
-     - The strip is about 20 um tall, and the die grows to about 292 x 285 um.
-     - Top placement and global route with no overflow in the strip
-       (planned). South-edge port timing at SS (planned).
+     - The strip is about 20 um tall, and the die grows to about 292 x 285 um
+       (about 320 x 317 um with the partitions as now placed).
+     - Top placement and global route with no overflow in the strip (not yet
+       run, see below). South-edge port timing at SS (not yet run).
    * - DR-3
      - A red-black segment of two-block rows ends a row every 2 beats, but the
        reduction closed one row every 4 cycles. That is 2 blocks in 4 cycles,
@@ -58,10 +64,12 @@ the same review and adds its rows here.
      - The reduction closes one block row per cycle. Lanes send row-tagged
        sums only for rows they received, the distributor sends the sweep a
        row record with the lane mask, and absent operands pass through the
-       fixed addition order, in the model too.
-     - ``workload`` run with rows of one to eight blocks and its
-       ``offdiag_macs_per_cycle``. ``short_rows`` run with one- and two-block
-       rows.
+       fixed addition order, in the model too. The RTL feeds an absent lane
+       as -0, which gives the same bits.
+     - ``workload`` run with rows of one to eight blocks (pass,
+       ``offdiag_macs_per_cycle`` 8.15 against 8 at ``MULTS`` = 2, and the
+       bound of 15.5 written for ``MULTS`` = 4 open).
+       ``short_rows`` run with one- and two-block rows (pass).
    * - DR-4
      - A segment of rows 3, 5 and 7 in which row 5 has only its diagonal
        block. The stack holds s3 and s7, so D5 pops s3 and writes a wrong x5
@@ -71,7 +79,7 @@ the same review and adds its rows here.
      - The diagonal block carries a no_sum flag, and the sweep then takes a
        zero sum and does not pop.
      - ``diag_only`` run, with diagonal-only rows in plain and multicolour
-       segments, against the model.
+       segments, against the model (pass).
    * - DR-5
      - In a plain segment the diagonal block reaches the sweep about 27 cycles
        before its row's sum is pushed, so the walker flagged a diagonal block
@@ -81,7 +89,7 @@ the same review and adds its rows here.
        pushed. The errors are a pop with no sum left and a segment whose sums
        are not used up before the next off-diagonal block.
      - ``plain_sweep`` run with no error bit set. ``errors`` run (underflow,
-       reserved kind, leftover) and ``multicolour`` run (overflow).
+       reserved kind, leftover) and ``multicolour`` run (overflow). All pass.
    * - DR-6
      - Red-black ordering of 1,024 block rows gives colour classes of 512
        rows. Sent as one segment, push 257 hits a full stack.
@@ -90,7 +98,7 @@ the same review and adds its rows here.
        larger class, which is exact because rows of one colour are
        independent. The interface states the limit.
      - ``multicolour`` run, with 1,024 rows in segments of 256 and then a
-       257-row segment that overflows.
+       257-row segment that overflows (pass).
    * - DR-7
      - A store from base 0 right after a backward pass could read x0 40 to 80
        cycles before the sweep writes it. A load of b could overlap the first
@@ -102,8 +110,9 @@ the same review and adds its rows here.
        Vector commands start only then, ``mtx_ready`` is low for the whole
        transfer, and requester 4 switches only while idle.
      - ``vector_order`` run, with a store right after the final pass end, a
-       store pending at a pass end and a load requested mid-pass. Every case
-       run also loads b with the first matrix beat already offered.
+       store pending at a pass end and a load requested mid-pass (pass).
+       Every case run also loads b with the first matrix beat already
+       offered.
    * - DR-8
      - A core reset after the core has done a CTRL write but before the host
        drops ``reg_req`` makes the core see the request high and its
@@ -118,7 +127,8 @@ the same review and adds its rows here.
        dropped, reads zero).
      - ``register_resets`` run, with each reset alone in each of the four
        handshake phases and an access in the first cycle after each reset
-       ends. ``core_reset`` run, with a mgmt reset during streaming.
+       ends. ``core_reset`` run, with a mgmt reset during streaming. Both
+       pass.
    * - DR-9
      - ``core_rst_n`` falls 0.3 ns after an edge. ``mtx_ready`` is a flop with
        a synchronous reset and is still 1 at the next edge, so the router
@@ -129,8 +139,8 @@ the same review and adds its rows here.
        which asserts without a clock edge.
      - ``core_reset`` run, with the reset asserted at random points of a cycle
        in which ``mtx_ready`` and ``mtx_valid`` (then ``vld_ready``, then
-       ``vst_valid``) are high. Timing of the gate at SS in the tile's
-       sign-off (planned).
+       ``vst_valid``) are high (pass). Timing of the gate at SS in the tile's
+       sign-off (not yet run).
    * - DR-10
      - A performance counter read during streaming could tear, giving
        0x0001FFFF for the step from 0x0000FFFF to 0x00010000, when the read
@@ -139,14 +149,14 @@ the same review and adds its rows here.
      - The core registers the read data when it raises its acknowledge and
        holds it until the request falls.
      - ``workload`` run, which reads PERF_CYCLES during streaming and checks
-       that it rises and lies within the access.
+       that it rises and lies within the access (pass).
    * - DR-11
      - Blocks taken in cycles 0 to 6 and 8 gave 16 x 8 / 8 = 16.0, because the
        denominator was last - first.
      - minor
      - The figure sums (last - first + 1) over every off-diagonal phase.
      - ``workload`` run's ``offdiag_macs_per_cycle``, as defined in the
-       Lomami-SGS interface, section Monitors and figures.
+       Lomami-SGS interface, section Monitors and figures (pass).
    * - DR-12
      - A load of x is pending during pass P, and the producer sends pass P+1
        right behind the pass-end beat of P. The first off-diagonal blocks of
@@ -156,7 +166,7 @@ the same review and adds its rows here.
        holds every later beat, including buffered ones, until the transfer is
        complete. Otherwise the next pass goes ahead and the command waits for
        its end.
-     - ``vector_order`` run, back-to-back load case.
+     - ``vector_order`` run, back-to-back load case (pass).
    * - DR-13
      - A 1 ns core reset pulse arrives while a register request is
        outstanding. The synchronized core reset lasts at most 3.5 ns and can
@@ -167,4 +177,33 @@ the same review and adds its rows here.
        (at least 20 ns), and its registered level reaches the mgmt half
        through a synchronizer.
      - ``register_resets`` run, with eight 1 ns core pulses at spread phases
-       of both clocks against a request in flight.
+       of both clocks against a request in flight (pass).
+   * - DR-14
+     - A segment of one-block rows ends a row on every block. A row record
+       reaches the sweep when its row ends but waits 30 to 35 cycles for its
+       lanes' sums, so the sweep's queue of 4 records stopped the
+       distributor after five rows. The ``short_rows`` case ran at 3.46
+       multiply-adds per cycle at the port.
+     - serious
+     - The sweep holds 32 row records. The ``short_rows`` case runs at 8.90
+       and the sustained workload went from 7.79 to 8.15.
+     - ``short_rows`` and ``workload`` runs (pass).
+   * - DR-15
+     - The host raises ``reg_req`` in the first ``mgmt_clk`` cycle after the
+       mgmt reset is released. The mgmt half ignored it, so the access was
+       never answered.
+     - serious
+     - The mgmt reset releases at the second rising edge of ``mgmt_clk``
+       after ``mgmt_rst_n`` rises. A request that is low at that edge and
+       rises after it is taken, and one already high at that edge is ignored
+       until it falls.
+     - ``register_resets`` run, with a request in the first cycle after each
+       reset ends (pass).
+
+The top's global route has not yet run to completion, so DR-1 and DR-2 are
+open. Trial routes of the top on early estimate views of the partitions, at
+the first plan's lane size of 100 x 118 um and a die of 294.14 x 282.96 um,
+were stopped while the router was still removing overflow. At its fifth
+congestion iteration the latest still listed 1,201 overflowing gcells. Of
+these, 1,082 lay in the distributor column below the band, and the other 119
+in the band, the channels, the strip and over ``u_lane0``.

@@ -3,9 +3,17 @@ Lomami-SGS integration notes
 
 The tile is hardened in two levels. Each lane and the sweep are hardened
 partitions, and the tile places them with its own logic into one block of
-about 292 x 285 um that abuts the network router on its south edge. The chip
-sees only the tile. The partitions' views are handed over as well, because
-the tile's flat timing and any later ECO work start from them.
+about 320 x 317 um that abuts the network router on its south edge. That
+outline is derived in the Lomami-SGS specification, section Outline, and is
+fixed at RTL freeze. The chip sees only the tile. The partitions' views are
+handed over as well, because the tile's flat timing and any later ECO work
+start from them.
+
+In the off-diagonal phase the tile sustains one block every two cycles, or 8
+multiply-adds per cycle with two multipliers in each lane. The port buffers
+take short bursts at one beat per cycle, and ``mtx_ready`` holds back the
+rest, so the router should expect it low for about half of a long
+off-diagonal phase.
 
 Views
 -----
@@ -108,19 +116,15 @@ testbench's sustained workload.
 Scan
 ----
 
-Scan is full scan with 29 chains, shifted with ``scan_en`` high at 100 MHz on
-both clocks. Every chain stays within one clock domain and one level.
+Scan is full scan with 35 chains, shifted with ``scan_en`` high at 100 MHz on
+both clocks, and numbered as in the Lomami-SGS interface, section Tile ports.
+Every chain stays within one clock domain and one level. Chains 0 to 33 are
+on ``core_clk`` and hold about 1,000 flops each (about 1,030 in a lane and 983
+in the sweep). Chain 34 is the register port's mgmt half on ``mgmt_clk`` and
+holds about 70. The scan flop has only an inverting output, so a chain with
+an odd number of flops delivers the shifted pattern inverted.
 
-===========  ===============================  ============
-scan index   chains                           clock
-===========  ===============================  ============
-0 to 15      lane k on indices 4k to 4k+3     ``core_clk``
-16 to 19     sweep                            ``core_clk``
-20 to 27     top, core domain                 ``core_clk``
-28           top, register port's mgmt half   ``mgmt_clk``
-===========  ===============================  ============
-
-Each chain holds about 1,000 flops. The two reset synchronizers keep their
+The two reset synchronizers keep their
 asynchronous clear and are not on any chain, so ``core_rst_n`` and
 ``mgmt_rst_n`` should be held high during shift. Clock gates are opened by
 ``scan_en``. ``scan_en`` must be low in functional operation. No test
@@ -129,7 +133,10 @@ patterns are part of this hand-off.
 Status
 ------
 
-The tile is not signed off yet, and its status is open. The README's table
-of targets against measured results gives what has been measured so far,
-and every miss stands in ``signoff/pending`` with its figure until a full
-sign-off run passes at every level.
+The tile is not signed off yet, and no level has a routed database. The
+README's table of targets against measured results gives what has been
+measured so far, and every miss stands in ``signoff/pending`` with its figure
+until a full sign-off run passes at every level. One of them is the
+specification's throughput bound of 15.5 multiply-adds per cycle, which was
+written for four multipliers per lane (see the Lomami-SGS specification,
+section Throughput).

@@ -6,9 +6,10 @@ sparse matrix that streams in as dense 4x4 blocks in blocked CSR. The
 format is the one described in the Alrescha slides, section Storage format,
 with each diagonal block carrying its reciprocal diagonal and arriving
 reversed for the backward sweep. A beat of the matrix stream is one 512-bit
-block with its 64-bit descriptor, and the tile takes one beat per cycle at
-800 MHz. Everything seen at the ports and registers is given in the
-Lomami-SGS interface.
+block with its 64-bit descriptor. The port can take a beat in every cycle at
+800 MHz, and in the off-diagonal phase the four lanes together take one block
+every two cycles (see Throughput below). Everything seen at the ports and
+registers is given in the Lomami-SGS interface.
 
 What the tile does
 ------------------
@@ -43,7 +44,7 @@ times.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 14 40 6 9 9
+   :widths: 8 13 13 34 6 9 9 8
 
    * - level
      - module
@@ -52,6 +53,7 @@ times.
      - SRAMs
      - cells (estimate)
      - cell limit
+     - cells (synthesized)
    * - lane
      - ``lomami_lane``
      - ``u_lane0`` to ``u_lane3``
@@ -60,6 +62,7 @@ times.
      - 2
      - 22,000
      - 44,000
+     - 25,111
    * - sweep
      - ``lomami_sweep``
      - ``u_sweep``
@@ -68,6 +71,7 @@ times.
      - 1
      - 21,000
      - 42,000
+     - 35,559
    * - tile
      - ``lomami_tile``
      - top
@@ -77,20 +81,47 @@ times.
      - 0
      - 11,000
      - 22,000
+     - about 18,600
 
-The cell limits are the specification's and are twice the estimates. The tile
-totals about 120,000 placed cells. All nine SRAMs are the ASAP7 platform's
+The cell limits are the specification's and are twice the estimates. The
+synthesized counts are from the flow's synthesis of each partition
+(``make cell-counts`` writes them to ``runs/cell_counts.csv``), and the top's
+is from a quick synthesis with the partitions as black boxes. With four lanes
+the tile comes to about 155,000 cells, against the 120,000 of the estimates.
+All nine SRAMs are the ASAP7 platform's
 ``fakeram_256x128`` (16.72 x 84 um, one read/write port, one-cycle read, pins
 on its left edge on M4), each behind the wrapper ``sram_256x128``. Its
 Liberty has a typical view only, so it is derated by 10% at every corner, and
 every figure below that rests on it is an estimate.
 
-The sizing parameter is ``MULTS``, the multipliers per lane. We plan 4, and the
-only other legal value is 2. A block row holds four products, so three
-multipliers would still need two cycles per row and would buy nothing over
-two. Off-diagonal throughput is 4 x ``MULTS`` multiply-adds per cycle, which is
-16 at the planned value. ``MULTS`` is fixed after the first synthesis, at the
-value that comes nearest 22,000 cells per lane.
+The sizing parameter is ``MULTS``, the multipliers per lane. It could be 4 or
+2. A block row holds four products, so three multipliers would still need two
+cycles per row and would buy nothing over two. The rule was to fix it after
+the first synthesis, at the value whose lane comes nearest 22,000 cells. The
+flow's synthesis gave the lane 33,359 cells at ``MULTS`` = 4 and 25,111 at
+``MULTS`` = 2, so ``MULTS`` is 2.
+
+The sweep came out of its first synthesis at 48,951 cells, over its limit.
+Two changes brought it to 35,559. An absent lane now enters the reduction
+adders as -0, in place of pass-through registers of equal latency. Adding -0
+returns the other operand bit for bit for every value a lane can send (a
+lane never sends a subnormal, and its only NaN is the quiet NaN), so the
+result is the one the interface defines. The FP32 adder was also cut from
+2,141 to 1,539 cells. The sweep now also holds 32 row records (see Sweep).
+
+Throughput
+~~~~~~~~~~
+
+Off-diagonal throughput is 4 x ``MULTS`` multiply-adds per cycle, so at
+``MULTS`` = 2 it is 8. A lane takes one block every 8 cycles, and the four
+lanes take one block every 2 cycles. This is the requirement at the chosen
+value. The specification's bound on ``offdiag_macs_per_cycle`` is 15.5, which
+was written for ``MULTS`` = 4 and cannot be met with two multipliers per lane.
+That mismatch of the bound stands as an open item in ``signoff/pending``.
+
+The testbench's sustained workload measures 8.15. The figure counts blocks
+at the port, and the tile's buffers hold about 20 blocks, so over a phase of a
+few hundred blocks it can read slightly above the lanes' rate.
 
 Lane
 ----
@@ -105,17 +136,19 @@ routable (see Pin tracks below).
 
 The lane issues one read of x for block column J (bank J mod 4, address J
 div 4) as soon as the first row beat tells it J. The read takes 7 cycles, and
-the row queue holds at least 16 row beats to cover it, so with ``MULTS`` = 4 the
-lane takes a new block every four cycles without a gap. The multipliers work
-on row 0, 1, 2 and 3 in turn (twice over, half a row at a time, when
-``MULTS`` = 2). The tree sums a row's products as ((p0 + p1) + (p2 + p3)), and
-the accumulator adds that sum into the running value of its row.
+the row queue holds at least 16 row beats to cover it, so the lane takes a
+new block every 16 / ``MULTS`` cycles (every 8 cycles at ``MULTS`` = 2) without
+a gap. With two multipliers the lane works on rows 0, 1, 2 and 3 in turn,
+half a row at a time, and then again for the second half. The tree holds the
+first pair (p0 + p1) until the second pair arrives, so a row's products are
+still summed as ((p0 + p1) + (p2 + p3)), and the accumulator adds that sum
+into the running value of its row.
 
 The accumulator is the lane's fixed loop. An FP32 add has a latency of 4
 cycles, and the four rows of a block row are interleaved, so each of the
-four running values sees exactly one add every four cycles and the loop
-never stalls. At the end of each block row in which it received a block, the
-lane sends that row's four running values to the sweep, tagged with the block
+four running values sees at most one add every four cycles and the loop
+never stalls. At ``MULTS`` = 2 each sees one add every eight cycles. At the
+end of each block row in which it received a block, the lane sends that row's four running values to the sweep, tagged with the block
 row. A lane that received no block of a row sends nothing for it. The
 accumulators are double-buffered so that draining one row does not hold up
 the next.
@@ -124,14 +157,29 @@ Sweep
 -----
 
 For every row end the distributor sends the sweep a row record with the
-block row and a mask of the lanes that received its blocks. The sweep
-collects the tagged sums of the lanes in the mask and adds them as ((l0 + l1)
-+ (l2 + l3)), passing an absent operand through instead of adding +0. The two
-differ only in the sign of a zero sum, and the model follows the same rule.
-The result is pushed onto the stack, one 256x128 SRAM that holds the 256 sums
-of a full segment. The reduction is pipelined to close one block row per
-cycle, because a segment of one-block rows ends a row on every beat and the
-throughput target sets no row length.
+block row and a mask of the lanes that received its blocks. A record fires
+when every lane in its mask shows a sum at the head of its queue that is
+tagged with the record's row. The sums are then added as ((l0 + l1) + (l2 +
+l3)), where an absent lane enters as -0. That equals passing the operand
+through, as the interface defines it. Adding +0 instead would differ in the
+sign of a zero sum. The result is pushed onto the stack, one 256x128 SRAM
+that holds the 256 sums of a full segment. The reduction is pipelined to
+close one block row per cycle, because a segment of one-block rows ends a row
+on every beat and the throughput target sets no row length.
+
+The row tags (``rr_row`` and ``psK_row``) are compared in the logic. In a
+correct stream the sums pair by order, so a mismatch can only stall the
+reduction and never pairs the wrong sums. Two assertions used to check the
+tags instead, but an assertion fires from the random power-up state of a
+gate-level run, so we replaced them with this compare.
+
+A record reaches the sweep when its row ends in the distributor, but the
+lanes' sums follow 30 to 35 cycles later. One-block rows end a row on every
+block, so the sweep holds 32 records. A queue of 4 stopped the distributor
+after five one-block rows. Measured at the port, the 32 records took the
+``short_rows`` case from 3.46 to 8.90 multiply-adds per cycle and the
+sustained workload from 7.79 to 8.15. At the lanes' rate of one block every
+two cycles, 32 records cover the wait with room to spare.
 
 A diagonal block waits until every row end of its segment has been pushed. It
 then pops the top of the stack (or takes zero for no_sum), reads b and the old
@@ -168,14 +216,14 @@ read issued at edge 0 is registered at edge 7 when no other request meets it.
 =======  ====================================================  ==============  ========================================
 station  path                                                  place           what takes the time
 =======  ====================================================  ==============  ========================================
-1        requester's request register to crossbar request      requester to    top wire, under 60 um
+1        requester's request register to crossbar request      requester to    top wire, under 72 um
          register                                              centre
 2        crossbar request register to bank grant register      centre          round-robin arbitration over five
 3        bank grant register to bank input register            centre to lane  top wire and the lane's port
 4        bank input register to the SRAM pins                  lane            SRAM setup (55 ps derated)
 5        SRAM output to bank output register                   lane            SRAM clock-to-output (240 ps derated)
 6        bank output register to crossbar return register      lane to centre  lane's port, top wire, bank select
-7        crossbar return register to requester's data          centre to       top wire, under 60 um
+7        crossbar return register to requester's data          centre to       top wire, under 72 um
          register                                              requester
 =======  ====================================================  ==============  ========================================
 
@@ -217,8 +265,11 @@ taken, so a reset of one side never changes what the other side samples.
 After either reset each side waits for the other's level to be low before it
 starts a new handshake. While the core is in reset the mgmt half answers the
 host itself (writes dropped, reads zero), so a request that the core has
-already taken completes once and none is replayed. The outcomes are listed in
-the Lomami-SGS interface, section Resets.
+already taken completes once and none is replayed. After the mgmt reset is
+released, the mgmt half takes a request once it has seen ``reg_req`` low at
+or after the releasing edge, so a request raised in the first cycle after the
+release is taken. The outcomes are listed in the Lomami-SGS interface,
+section Resets.
 
 The read latency and row interval cannot be seen from outside, so the tile
 keeps monitor registers for them (the latency and bank of the last read of
@@ -272,9 +323,12 @@ that the tile then drops.
 
 Scan is full scan, shifted with ``scan_en`` at 100 MHz. Chains stay within one
 clock domain and one level, hold about 1,000 flops each, and never end on the
-first stage of a synchronizer. Each lane has 4 chains and the sweep has 4. The
-top has 8 core chains and 1 mgmt chain, for 29 at the tile. Clock gates are
-``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with their test enable
+first stage of a synchronizer. Each lane has 5 chains of about 1,030 flops
+and the sweep has 6 of about 983. The top has 8 core chains and 1 short mgmt
+chain, for 35 at the tile, numbered as the Lomami-SGS interface gives in
+section Tile ports. The scan flop ``SDFHx1`` has only a QN output, so every
+stage inverts, and a bit comes out of a chain with an odd number of flops
+inverted. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with their test enable
 on ``scan_en`` so that they are open during shift, and they gate only wide
 register banks loaded under an enable. The two reset synchronizers keep their
 asynchronous clear and are the only flops off the chains.
@@ -286,46 +340,49 @@ Floorplan
 
                                   north
        +-------------+----+-----------+----+-------------+
-       |   u_lane2   |    |  u_sweep  |    |   u_lane3   |  118
+       |   u_lane2   |    |  u_sweep  |    |   u_lane3   |  135.0
        |    (MX)     |    |           |    |   (R180)    |
        +-------------+----+---xbar----+----+-------------+
-    W  | reg port          central band                  |   25
+    W  | reg port          central band                  |   24.8
        +-------------+----+-----------+----+-------------+
-       |   u_lane0   |    |  stream   |    |   u_lane1   |  118
+       |   u_lane0   |    |  stream   |    |   u_lane1   |  135.0
        |    (R0)     |    |  distrib. |    |    (MY)     |
        +-------------+----+-----------+----+-------------+
-       |            south port register strip            |   20
+       |            south port register strip            |   20.0
        +-------------------------------------------------+
-             100       12      68       12       100
+            99.5       12      94.9       12       99.5
                      south: mtx_*, vld_*, vst_*
 
 =============  ==============  ===========  ===================
 instance       size (um)       orientation  lower left (um)
 =============  ==============  ===========  ===================
-``u_lane0``    100 x 118       R0           (0, 20)
-``u_lane1``    100 x 118       MY           (192, 20)
-``u_lane2``    100 x 118       MX           (0, 163)
-``u_lane3``    100 x 118       R180         (192, 163)
-``u_sweep``    68 x 118        R0           (112, 163)
+``u_lane0``    99.52 x 135.00  R0           (1.08, 21.06)
+``u_lane1``    99.52 x 135.00  MY           (219.46, 21.06)
+``u_lane2``    99.52 x 135.00  MX           (1.08, 180.90)
+``u_lane3``    99.52 x 135.00  R180         (219.46, 180.90)
+``u_sweep``    94.88 x 135.00  R0           (112.59, 180.90)
 =============  ==============  ===========  ===================
 
-These are plan figures. The sweep is no taller than a lane, so the central
-band runs straight through the middle of the die. The band is a placement
-region of the top, about 25 um tall, with the crossbar in its middle and the
-register port at its west end. The south strip is about 20 um tall and
-holds the port registers. The stream distribution fills the middle column
-below the band. The gaps between the lanes and the middle column are plain
-channels of 12 um.
+The sizes are those of the partitions as now placed, and the positions are
+what the tile floorplan script (``flow/tile/floorplan.py``) makes of them. The
+script reads the partitions' abstracts, so the tile follows whenever a
+partition changes. The sweep is no taller than a lane, so the central band
+runs straight across the die between the two rows of partitions. The band is
+a placement region of the top, 24.84 um tall (92 rows), with the crossbar in
+its middle and the register port at its west end. The south strip is 19.98
+um tall and holds the port registers. The stream distribution fills the
+middle column below the band. The gaps between the lanes and the middle
+column are plain channels of 11.99 um, 12 um on the site grid.
 
 All four lanes share one abstract. The mirrored copies keep every lane's
 crossbar pins at the corner nearest the die centre and its stream and
 partial-sum pins on its two inner edges. The crossbar sits at the centre of
-the band, about (146, 150), where the four inner corners, the sweep's south
+the band, about (160, 168), where the four inner corners, the sweep's south
 edge and the distributor's north end meet. From the inner corner of
-``u_lane0`` at (100, 138) that is 46 + 12 = 58 um, so every wire of stations
-1, 3, 6 and 7 is under about 60 um. Each lane's x SRAM sits in that corner
-against the lane's edge, pins facing the logic, with a pin channel of about
-10 um to the b SRAM beside it.
+``u_lane0`` at (100.6, 156.1) that is 59.4 + 12.4 = 72 um, so every wire of
+stations 1, 3, 6 and 7 is under about 72 um. Each lane's x SRAM sits in that
+corner against the lane's edge, pins facing the logic, with a pin channel of
+about 10 um to the b SRAM beside it.
 
 The south strip holds the port registers in the router's pin order, which
 interleaves the four block-row words of ``mtx_data`` bit by bit along the
@@ -360,29 +417,57 @@ bump positions declared as power sources.
 Sizes and margins
 -----------------
 
+Partitions
+~~~~~~~~~~
+
+Each partition's core is sized by the partition floorplan script from its
+synthesized area. The core holds the standard cells after scan replacement,
+the well taps and the SRAMs at the starting utilization of 52% in a lane and
+54% in the sweep. The die adds a margin of 1.08 um (four rows) on every
+side. The placer first removes the synthesis buffers and then adds its own,
+so the placed utilization lands a little below the start. The placement runs
+(``make lane-place`` and ``make sweep-place``) give:
+
+==========================  ===============  ===============
+figure                      lane             sweep
+==========================  ===============  ===============
+core (um)                   97.36 x 132.84   92.72 x 132.84
+die (um)                    99.52 x 135.00   94.88 x 135.00
+utilization as placed       51.9%            53.5%
+cell area (um²)             3,907.7          5,185.2
+SRAM area (um²)             2,809.0          1,404.5
+cells, without taps         25,066           36,070
+SLVT share of cells         6.9%             13.9%
+setup slack at SS           +208 ps          +147 ps
+==========================  ===============  ===============
+
+Utilization counts cells, taps and SRAMs over the core. The setup slack is
+from placement, with ideal clocks, 5% OCV, scan and the clock gates in
+place, so it will shrink at clock tree and routing.
+
 Outline
 ~~~~~~~
 
-The width is two lanes, two channels and the middle column, and the height is
-the strip, two lanes and the band:
+The width of the tile is two lanes, two channels and the middle column, and
+its height is the strip, two lanes and the band, with 1.08 um margins for the
+tile and for each partition. The lanes and the sweep share one core height
+h, so with core areas of about 12,930 um² for a lane and 12,320 um² for the sweep:
 
-* width: 100 + 12 + 68 + 12 + 100 = 292 um
-* height: 20 + 118 + 25 + 118 = 281 um
+* width: 2 (12,930 / h + 2.16) + (12,320 / h + 2.16) + 2 x 12 + 2.16 = 38,180 / h + 32.6 um
+* height: 20 + 2 (h + 2.16) + 25 + 2.16 = 2h + 51.5 um
 
-We start from about 292 x 285 um, which leaves about 4 um at the north edge
-for the strip and the band to grow, and gives an aspect ratio of 0.98. The
-outline is fixed at RTL freeze as the smallest square (aspect ratio 0.9 to
-1.1) that holds the synthesized areas at the starting utilization of 52% in
-the lanes and 54% in the sweep.
+The two are equal at h = 133.5 um. We therefore give the lane's core an
+aspect of 1.36 (height over width), which on the row grid makes it 492 rows,
+132.84 um tall and 97.36 um wide, and the sweep takes the same height. The
+tile floorplan script then gives a die of 320.06 x 316.98 um, an aspect ratio
+of 0.99. Square partitions would have given about 371 x 279 um, an aspect
+ratio of 0.75.
 
-The same numbers tell us what synthesis must deliver. A lane is 11,800 um².
-Its two SRAMs take 2 x 16.72 x 84 = 2,809 um² and the pin channel between them
-about 840 um², which leaves about 8,150 um² and, at 52%, about 4,240 um² of
-cells. The sweep is 8,024 um², less 1,404 um² of SRAM, which at 54% gives
-about 3,570 um² of cells. So 22,000 lane cells must average under about 0.19
-um² and 21,000 sweep cells under about 0.17 um². A scan flop is about 0.36 um²
-(SDFHx1), so a flop-heavy netlist can miss this, in which case the partition
-and the die grow at RTL freeze. These are estimates until the first synthesis.
+The tile's trial runs so far (``make tile-groute``) read early estimate views
+of the partitions at the first plan's size, lanes of 100 x 118 um, and their
+floorplan step made a die of 294.14 x 282.96 um. The outline is fixed at RTL
+freeze from the partitions' abstracts as they are then, as the smallest die
+with an aspect ratio between 0.9 and 1.1 that holds them.
 
 Station budget
 ~~~~~~~~~~~~~~
@@ -457,18 +542,18 @@ total                                                     1,225
 The other lane on the same side of the band takes the other half of its
 tracks, and M2 in the band is left to the band's own cells. The 562 crossbar
 and stream pins are 46% of the total, under the half that the pin tables
-allow. The lower lanes
-have it easier, since their stream crosses the channel straight from the
-distributor. The sweep's south edge carries about 710 pins on 68 um, against
-3,300 vertical tracks of M3 and M5 rising from the band, or 22%.
+allow. The lower lanes have it easier, since their stream crosses the
+channel straight from the distributor. The sweep's south edge carries about
+710 pins on 95 um, against about 4,600 vertical tracks of M3 and M5 rising
+from the band, or 15%.
 
 The south strip is 20 um tall, which gives 416 tracks on M4 and 312 on M6.
 About 310 bits move sideways under each lower lane, 43% of those 728 tracks,
 with M2 left to the strip's 1,400 or so port and skid flops. The 838 south pins
-use 8% of the M5 and M7 tracks along the 292 um edge.
+use 7% of the M5 and M7 tracks along the 320 um edge.
 
-Power, Vt and utilization
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Power and Vt
+~~~~~~~~~~~~
 
 The static IR drop limit is 2% per rail. A partition's drop is measured from
 its own M6 straps, which sit at whatever the top delivers, so the drops of the
@@ -477,5 +562,4 @@ partition, and every SRAM is counted at 4 mW. A lane therefore carries 8 mW of
 SRAM power in its centre corner, and the sweep 4 mW.
 
 SLVT cells are held to at most 35% of cells in each partition and over the
-tile. The lanes start at 52% utilization and the sweep at 54%, and the
-outline and the partition sizes are fixed at RTL freeze.
+tile. As placed, the lane uses 6.9% and the sweep 13.9%.

@@ -18,9 +18,9 @@ Reference model
 the error bits and the counters, and steps through the stream as the
 Lomami-SGS interface defines it in section Passes and segments. The lane
 dealing, the addition orders and the absent operands of the reduction are
-modelled exactly, so that the model is bit-exact with the RTL for ``MULTS`` = 4
-and for ``MULTS`` = 2. Timing is not modelled. ``model/fp32.py`` does the FP32
-arithmetic on bit patterns with the rules of the interface's section
+modelled exactly, so that the model is bit-exact with the RTL for ``MULTS`` =
+2, the value in the package, and would be for ``MULTS`` = 4. Timing is not
+modelled. ``model/fp32.py`` does the FP32 arithmetic on bit patterns with the rules of the interface's section
 Arithmetic.
 
 ``model/test_model.py`` checks the arithmetic rules one by one (rounding,
@@ -92,7 +92,7 @@ mutant.
        streaming and checked to rise and to lie within each access. Prints
        ``offdiag_macs_per_cycle`` and ``sweep_row_interval_max_cycles``, and
        gives the activity for power.
-     - DR-3, DR-10, DR-11
+     - DR-3, DR-10, DR-11, DR-14
    * - ``read_pairs``
      - One uncontended read for each of the twenty requester and bank pairs,
        with short streams dealt so that each lane reads the chosen bank, and
@@ -102,7 +102,7 @@ mutant.
    * - ``short_rows``
      - The ``short_rows`` case, where a row ends on every beat or every
        second beat.
-     - DR-3
+     - DR-3, DR-14
    * - ``diag_only``
      - The ``diag_only`` case.
      - DR-4
@@ -129,7 +129,7 @@ mutant.
        after the release. Then eight 1 ns core reset pulses at spread phases
        of both clocks against a request in flight, each answered within
        200 ns.
-     - DR-8, DR-13
+     - DR-8, DR-13, DR-15
    * - ``core_reset``
      - A core reset at a random point of a cycle in which a beat is offered
        and taken, then during a store and during a load. The three gated
@@ -146,18 +146,26 @@ mutant.
        while, during which no beat may be taken.
      -
 
-The testbench prints four figures, defined in the Lomami-SGS interface,
-section Monitors and figures. Sign-off reads each as ``bench_NAME`` and holds
-it to the specification's bound:
+All twelve runs pass on the RTL, in about 18 s of simulation together. The
+testbench prints four figures, defined in the Lomami-SGS interface, section
+Monitors and figures. Sign-off reads each as ``bench_NAME`` and holds it to
+the specification's bound:
 
-=================================  ===========  ===============
-figure                             run          bound
-=================================  ===========  ===============
-``offdiag_macs_per_cycle``         workload     at least 15.5
-``read_latency_max_cycles``        read_pairs   at most 7
-``read_pairs_checked``             read_pairs   at least 20
-``sweep_row_interval_max_cycles``  workload     at most 11
-=================================  ===========  ===============
+=================================  ===========  ===============  ========
+figure                             run          bound            result
+=================================  ===========  ===============  ========
+``offdiag_macs_per_cycle``         workload     at least 15.5    8.15
+``read_latency_max_cycles``        read_pairs   at most 7        7
+``read_pairs_checked``             read_pairs   at least 20      20
+``sweep_row_interval_max_cycles``  workload     at most 11       11
+=================================  ===========  ===============  ========
+
+The throughput bound was written for ``MULTS`` = 4. At ``MULTS`` = 2 the
+requirement is 8 multiply-adds per cycle, which the workload meets, and the
+bound of 15.5 stands as an open item in ``signoff/pending`` (the Lomami-SGS
+specification, section Throughput). The testbench tests the ``MULTS`` in the
+package, because it cannot override a parameter, so ``MULTS`` = 4 is checked
+in the model only.
 
 The sweep partition also has a unit testbench under ``tests/unit/sweep/``,
 which drives it alone from cases that a script makes with the same model.
@@ -170,27 +178,49 @@ and final netlists from random and all-ones starts. It grades the runs with
 mutants from the first landing whose testbench passes, and with line and
 branch coverage from RTL freeze. A surviving mutant is answered with a better
 test. CI runs ``signoff run --only lock,design,bench`` and the mutants on
-every landing, and ``signoff run --early`` on every level.
+every landing, and ``signoff run --early`` on every level. At the last run
+the testbench caught 25 of 30 mutants, one short of the bar of 26, and the
+control mutants passed. We are adding tests for the survivors.
 
-These checks are ours, because the command does not make them:
+These checks are ours, because the command does not make them. Each has a
+``--self-test`` option, or a bad input in CI, that shows it failing once.
 
-* A scan shift simulation through every chain, 4 in each partition and 29 at
-  the tile, which shifts a pattern through each chain with ``scan_en`` high
-  at 100 MHz and checks it at ``scan_out``.
-* A short four-state simulation in Icarus, in which no control output (the
-  valid and ready pins and ``reg_ack``) is unknown once reset has acted.
-* Flat timing across the hierarchy. It reads each level's final netlist and
-  SPEF, links the tile, and reports setup at SS and hold at FF for every
-  station of all 20 requester and bank pairs, since the tile's own sign-off
-  times the partitions through their Liberty only.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
 
-Not done yet
-------------
+   * - script
+     - what it checks
+     - result
+   * - ``scripts/check_x_after_reset.sh``
+     - A short four-state simulation of the tile's RTL in Icarus, in which
+       no control output (the valid and ready pins and ``reg_ack``) may be
+       unknown once reset has acted.
+     - XCHECK PASS
+   * - ``scripts/scan_shift_check.py``
+     - Shifts a pattern through every chain of a level's netlist with
+       ``scan_en`` high at 100 MHz and checks it at ``scan_out``, allowing
+       for the inversion at every stage.
+     - SCAN PASS on the placed lane and sweep
+   * - ``scripts/check_floorplan.py``
+     - Holds a placed partition and the flow's settings to the floorplan and
+       scan targets: utilization, keep-outs, pin sides, macro orientation,
+       chains and routing layers. CI runs it on the lane and on a copy of
+       the settings with a wrong layer, which must fail.
+     - 6 of 6 pass on the placed lane and sweep
 
-The testbench runs exist, and the README's table says which pass today. The
-scan shift simulation, the four-state simulation and the flat timing script
-are planned and not written. The flow runs that cover DR-1 and DR-2 (top
-global route with no overflow at the lane corners and in the south strip)
-and the SS timing of the reset gate on the three south outputs wait for the
-tile's floorplan. ``MULTS`` = 2 is checked in the model only, because the
-testbench cannot override a parameter and tests the value in the package.
+Flat timing across the hierarchy is also ours. It reads each level's final
+netlist and SPEF, links the tile, and reports setup at SS and hold at FF for
+every station of all 20 requester and bank pairs, since the tile's own
+sign-off times the partitions through their Liberty only.
+
+Not run yet
+-----------
+
+No level has a routed database yet, so these have not been run: coverage,
+the testbench on final netlists, equivalence, clock-domain crossings, flat
+timing, the layout checks, DRC and LVS. The scan shift simulation has not yet
+run on the tile. The flow runs that cover DR-1 and DR-2 (top global route
+with no overflow at the lane corners and in the south strip) and DR-9 (SS
+timing of the reset gate on the three south outputs) are not done, and the
+design review table says what the trial routes show.
