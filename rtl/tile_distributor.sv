@@ -60,6 +60,7 @@ module tile_distributor (
   logic [9:0]   head_row;
   logic [9:0]   head_col;
   logic         head_offdiag;
+  logic         head_diagonal;
 
   logic [1:0]   deal_lane;
   logic [3:0]   row_mask;
@@ -121,10 +122,12 @@ module tile_distributor (
 
   // Close lookahead. A lane's open block is not the last of its row when the
   // head is the lane's next block, and it is when the head shows a row end,
-  // a diagonal block or a pass end. We act on what the head shows whether or
-  // not it can be dispatched, because the lane it waits for may itself be
-  // waiting for this close.
-  assign row_closes = head_valid & (~head_offdiag | head_row_end | head_pass_end);
+  // a diagonal block or a pass end. A reserved beat closes nothing, since it
+  // is taken and ignored. We act on what the head shows whether or not it can
+  // be dispatched, because the lane it waits for may itself be waiting for
+  // this close.
+  assign head_diagonal = (head_kind == lomami_pkg::KIND_FORWARD) | (head_kind == lomami_pkg::KIND_BACKWARD);
+  assign row_closes = head_valid & (head_diagonal | (head_offdiag & head_row_end) | head_pass_end);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin

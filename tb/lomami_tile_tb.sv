@@ -170,11 +170,14 @@ module lomami_tile_tb;
   // knobs of one case run
   int store_mode;
   bit probe_cycles;
+  bit probe_monitors;
   bit mgmt_pulse;
   bit enable_toggle;
 
   // figures
   int probe_reads;
+  int monitor_reads;
+  int monitor_latency_max;
 
   //------------------------------------------------------------------
   // reporting
@@ -847,6 +850,27 @@ module lomami_tile_tb;
     end
   endtask
 
+  // Lanes that meet on one bank wait in their request registers, at most four grants each.
+  task automatic probe_read_monitors();
+    logic [31:0] value;
+    int lane;
+    lane = 0;
+    while (stream_next < stream_count) begin
+      core_wait(24);
+      read_register(ADDR_READ_MON + 12'(lane), value);
+      if (value[31] && value[9:8] == 2'd2) begin
+        monitor_reads++;
+        if (int'(value[7:0]) > monitor_latency_max) begin
+          monitor_latency_max = int'(value[7:0]);
+        end
+        if (value[7:0] < 8'd7 || value[7:0] > 8'd11) begin
+          fail($sformatf("READ_MON %0d reads 0x%08h during a one-bank stream, LATENCY outside 7 to 11", lane, value));
+        end
+      end
+      lane = (lane + 1) % 4;
+    end
+  endtask
+
   // A mgmt reset during streaming, then an access in the first mgmt cycle after its release.
   task automatic pulse_mgmt_reset();
     logic [31:0] value;
@@ -1020,6 +1044,7 @@ module lomami_tile_tb;
     fork
       stream_case();
       if (probe_cycles) probe_perf_cycles();
+      if (probe_monitors) probe_read_monitors();
       if (mgmt_pulse) pulse_mgmt_reset();
       if (enable_toggle) toggle_enable();
     join
@@ -1215,6 +1240,126 @@ module lomami_tile_tb;
 
     $display("FIGURE read_latency_max_cycles %0d", latency_max);
     $display("FIGURE read_pairs_checked %0d", pairs);
+  endtask
+
+  // Every block reads bank 2, with random gaps in the stream to shift the lanes against each other.
+  task automatic test_one_bank();
+    logic [31:0] monitor;
+    monitor_reads = 0;
+    monitor_latency_max = 0;
+    mtx_gap_percent = 20;
+    probe_monitors = 1'b1;
+    run_case("one_bank");
+    probe_monitors = 1'b0;
+    mtx_gap_percent = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(ADDR_READ_MON + 12'(lane), monitor);
+      if (!monitor[31] || monitor[9:8] !== 2'd2 || monitor[7:0] < 8'd7 || monitor[7:0] > 8'd11) begin
+        fail($sformatf("READ_MON %0d reads 0x%08h after a one-bank stream, expected VALID, BANK 2, LATENCY 7 to 11",
+                       lane, monitor));
+      end
+    end
+    if (monitor_reads < 8) begin
+      fail($sformatf("only %0d READ_MON reads of bank 2 during the one-bank stream", monitor_reads));
+    end
+    $display("one-bank stream: %0d READ_MON reads, largest LATENCY %0d", monitor_reads, monitor_latency_max);
+  endtask
+
+  //------------------------------------------------------------------
+  // unlisted addresses
+
+  function automatic bit listed(input logic [11:0] address);
+    return address <= ADDR_VEC_CMD
+           || (address >= ADDR_PERF_OFFDIAG && address <= ADDR_PERF_CYCLES)
+           || (address >= ADDR_READ_MON && address <= ADDR_READ_MON + 12'd4)
+           || address == ADDR_ROW_INTERVAL;
+  endfunction
+
+  // Each address one bit away from a register, where unlisted, must read 0 and ignore writes.
+  task automatic test_unlisted_addresses();
+    logic [11:0] writable [6];
+    logic [31:0] written [6];
+    logic [31:0] original [6];
+    logic [31:0] value;
+    logic [11:0] address;
+    bit seen [logic [11:0]];
+    int writes;
+    int reads;
+
+    case_name = "unlisted addresses";
+
+    // UNDERFLOW from a diagonal block on an empty stack, RESERVED_KIND from a reserved pass end
+    stream_mem[0] = {descriptor(1, 1'b0, 1'b1, 1'b0, 1'b0, 0, 0), identity_block()};
+    stream_mem[1] = {descriptor(3, 1'b0, 1'b1, 1'b1, 1'b0, 0, 0), identity_block()};
+    stream_gap[0] = 0;
+    stream_gap[1] = 0;
+    stream_count = 2;
+    stream_next = 0;
+    gap_index = -1;
+    stream_enable = 1'b1;
+    wait_stream_done();
+    stream_enable = 1'b0;
+    wait_idle();
+
+    // a START with VEC_COUNT 0 is ignored but sets the last written fields
+    write_register(ADDR_VEC_COUNT, 32'h0);
+    write_register(ADDR_VEC_CMD, CMD_START | CMD_TARGET_B);
+    write_register(ADDR_VEC_COUNT, 32'h3);
+    write_register(ADDR_VEC_BASE, 32'h155);
+    store_enable = 1'b1;
+    store_received = 0;
+
+    writable = '{ADDR_CTRL, ADDR_ERROR, ADDR_VEC_BASE, ADDR_VEC_COUNT, ADDR_VEC_CMD, ADDR_ROW_INTERVAL};
+    written = '{32'h0, 32'hF, 32'h2AA, 32'h7FF, CMD_START | CMD_STORE, 32'h0};
+    for (int n = 0; n < 6; n++) begin
+      read_register(writable[n], original[n]);
+    end
+    if (original[0] !== 32'h1 || original[1] !== 32'h6 || original[2] !== 32'h155 || original[3] !== 32'h3
+        || original[4] !== 32'h4 || original[5] == 32'h0) begin
+      fail($sformatf("before the writes CTRL 0x%0h ERROR 0x%0h VEC_BASE 0x%0h VEC_COUNT 0x%0h VEC_CMD 0x%0h ROW_INTERVAL 0x%0h",
+                     original[0], original[1], original[2], original[3], original[4], original[5]));
+    end
+
+    // writes
+    writes = 0;
+    for (int n = 0; n < 6; n++) begin
+      for (int k = 0; k < 12; k++) begin
+        address = writable[n] ^ (12'h1 << k);
+        if (!listed(address)) begin
+          write_register(address, written[n]);
+          writes++;
+        end
+      end
+    end
+    core_wait(40);
+    for (int n = 0; n < 6; n++) begin
+      read_register(writable[n], value);
+      if (value !== original[n]) begin
+        fail($sformatf("register 0x%03h went from 0x%08h to 0x%08h after writes to unlisted addresses",
+                       writable[n], original[n], value));
+      end
+    end
+    if (store_received != 0) begin
+      fail($sformatf("%0d store words after START written to unlisted addresses", store_received));
+    end
+
+    // reads
+    reads = 0;
+    for (int base = 0; base < 12'h20; base++) begin
+      if (listed(12'(base))) begin
+        for (int k = 0; k < 12; k++) begin
+          address = 12'(base) ^ (12'h1 << k);
+          if (!listed(address) && !seen.exists(address)) begin
+            seen[address] = 1'b1;
+            expect_register(address, 32'hFFFF_FFFF, 32'h0, $sformatf("unlisted address 0x%03h", address));
+            reads++;
+          end
+        end
+      end
+    end
+
+    check_error(32'h6);
+    $display("unlisted addresses: %0d writes and %0d reads", writes, reads);
   endtask
 
   //------------------------------------------------------------------
@@ -1789,6 +1934,7 @@ module lomami_tile_tb;
     vst_stall_percent = 0;
     store_mode = 0;
     probe_cycles = 1'b0;
+    probe_monitors = 1'b0;
     mgmt_pulse = 1'b0;
     enable_toggle = 1'b0;
     report_phases = 1'b0;
@@ -1852,6 +1998,7 @@ module lomami_tile_tb;
       end
       "read_pairs": begin
         test_read_pairs();
+        test_one_bank();
       end
       "short_rows": begin
         test_cases('{"short_rows"});
@@ -1866,7 +2013,8 @@ module lomami_tile_tb;
         test_cases('{"multicolour_1024", "overflow_257"});
       end
       "errors": begin
-        test_cases('{"underflow", "reserved_kind", "leftover"});
+        test_cases('{"underflow", "reserved_kind", "reserved_mid_row", "leftover"});
+        test_unlisted_addresses();
       end
       "vector_order": begin
         test_vector_order();
@@ -1878,7 +2026,7 @@ module lomami_tile_tb;
         test_core_reset();
       end
       "specials": begin
-        test_cases('{"specials"});
+        test_cases('{"specials", "small_normals", "cancellation"});
       end
       "backpressure": begin
         test_backpressure();

@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import fp32
+from fp32 import SIGN
 from lomami_model import (
     BLOCK_ROWS,
     KIND_BACKWARD,
@@ -28,6 +29,7 @@ from lomami_model import (
     LomamiTile,
     descriptor,
     pack_values,
+    row_sums,
 )
 from matrix_stream import (
     colour_segments,
@@ -228,6 +230,21 @@ def reserved_kind():
     return Case("reserved_kind", rows, first + second, random_vector(rows, 803), random_vector(rows, 804))
 
 
+def reserved_mid_row():
+    rows = 24
+    matrix = make_count_odd(random_block_matrix(rows, 2001, (5, 6)))
+    beats = encode_pass(matrix, [list(range(0, 8)), list(range(8, 16)), list(range(16, 24))])
+
+    # a reserved beat just before the row-end block of every third row, where
+    # the distributor still waits to learn which lane closes the row
+    stream = []
+    for beat in beats:
+        if beat.kind == KIND_OFFDIAG and beat.row_end and beat.row % 3 == 0:
+            stream.append(Beat(descriptor(KIND_RESERVED, beat.row, 0), 0))
+        stream.append(beat)
+    return Case("reserved_mid_row", rows, stream, random_vector(rows, 2002), random_vector(rows, 2003))
+
+
 def leftover():
     rows = 24
     matrix = make_count_odd(random_block_matrix(rows, 901, (1, 3)))
@@ -328,6 +345,168 @@ def specials():
     return Case("specials", rows, beats, x_init, b_init)
 
 
+def small_normals():
+    rows = 18
+    solved = 10
+    operands = range(solved, rows)
+    generator = random.Random(1201)
+
+    # positive normals of one exponent field, significand below 1.25
+    def normal(field):
+        return (field << 23) | generator.randrange(1 << 21)
+
+    # Operand rows hold x in exponent fields 1 to 64 and near 1, so that the off-diagonal
+    # elements land both near 1 and deep in the small normals.
+    classes = [1, 2, 4, 8, 16, 32, 64, 127]
+    x_init = random_vector(rows, 1202)
+    for j in operands:
+        x_init[j] = tuple(normal(classes[(j + c) % 8]) for c in range(4))
+    for i in range(solved):
+        x_init[i] = tuple(normal(126) for _ in range(4))
+
+    # Row r of row I sums four products of field E - 2 into a lane value of field E, or for
+    # E of 1 or 2 takes one product of field E, so every lane sees fields 1 to 10 in every row.
+    def offdiag_block(i, j):
+        elements = []
+        for r in range(4):
+            target = 1 + (i + 3 * r) % 10
+            product = target - 2 if target > 2 else target
+            columns = range(4) if target > 2 else range(1)
+            row = [0] * 4
+            for c in columns:
+                row[c] = normal(product + 127 - ((x_init[j][c] >> 23) & 0xFF))
+            elements.append(row)
+        return elements
+
+    # b and every solve term stay small normals, and the reciprocals bring x back up
+    b_init = random_vector(rows, 1203)
+    for i in range(solved):
+        b_init[i] = tuple(SIGN | normal(1 + (i + p) % 10) for p in range(4))
+
+    def diagonal_block(i):
+        elements = [[0] * 4 for _ in range(4)]
+        for p in range(4):
+            elements[p][p] = normal(222 + p)
+            for c in range(4):
+                if c > p:
+                    elements[p][c] = normal(1 + (i + c) % 8)
+                elif c < p:
+                    elements[p][c] = SIGN | normal(22 + (i + c) % 8)
+        return elements
+
+    beats = []
+    for i in range(solved):
+        for n in range(4):
+            j = operands[(i + 3 * n) % len(operands)]
+            beats.append(Beat.block(descriptor(KIND_OFFDIAG, i, j, row_end=n == 3), offdiag_block(i, j)))
+    for i in reversed(range(solved)):
+        desc = descriptor(KIND_FORWARD, i, seg_end=i == 0, pass_end=i == 0)
+        beats.append(Beat.block(desc, diagonal_block(i)))
+
+    # every lane value, in every position, takes the fields 1 to 8
+    fields = {(lane, r): set() for lane in range(4) for r in range(4)}
+    for n, beat in enumerate(beats[:4 * solved]):
+        for r, value in enumerate(row_sums(beat, x_init[beat.col])):
+            fields[(n % 4, r)].add((value >> 23) & 0xFF)
+    assert all(set(range(1, 9)) <= found for found in fields.values()), fields
+
+    return Case("small_normals", rows, beats, x_init, b_init)
+
+
+def one_bank():
+    rows = 64
+    generator = random.Random(1301)
+    lengths = [generator.randint(2, 8) for _ in range(rows)]
+
+    # every column in bank 2, so that lanes meet on it
+    def columns(i, count, _):
+        return generator.sample([j for j in range(2, rows, 4) if j != i], count)
+
+    matrix = random_block_matrix(rows, 1302, columns=lambda i, count, choose: columns(i, lengths[i], choose))
+    segments = [list(range(k, k + 16)) for k in range(0, rows, 16)]
+    return Case("one_bank", rows, encode_pass(matrix, segments), random_vector(rows, 1303), random_vector(rows, 1304))
+
+
+def cancellation():
+    rows = 14
+    operands = (12, 13)
+    generator = random.Random(1401)
+
+    def magnitude(field, fraction):
+        return (field << 23) | fraction
+
+    # lane sums of one value position, as (first lane, second lane)
+    def near(field, fraction, ulps, first_larger=False):
+        small = magnitude(field, fraction)
+        large = small + ulps
+        return (large, SIGN | small) if first_larger else (small, SIGN | large)
+
+    def exact(field, fraction):
+        return SIGN | magnitude(field, fraction), magnitude(field, fraction)
+
+    # Every row has two blocks, so even rows meet in the adders of lanes 0 and 1 and odd
+    # rows in those of lanes 2 and 3. Position 3 holds sums in the binade of 2^112 and sums
+    # that overflow, because an infinite x would turn the later positions into NaN.
+    huge = magnitude(254, 0x400000)
+    table = [
+        [near(127, 0x200000, 1), near(127, 0x200000, 1), near(127, 0x112305, 9), (magnitude(239, 0x400000), magnitude(227, 0))],
+        [near(150, 0x0F00AB, 300), exact(90, 0x2AAAAA), near(129, 0x24C1F5, 0xE, True), (huge, magnitude(254, 0))],
+        [exact(127, 0x400000), exact(140, 0x123456), near(100, 0x7FFF00, 700, True), (SIGN | huge, SIGN | huge)],
+        [near(135, 0x000001, 1), near(60, 0x3C0000, 0x1200), exact(20, 0x000001), (magnitude(239, 0x400000), SIGN | magnitude(227, 0))],
+    ]
+
+    # random depths and exponents, down to differences that flush to zero
+    for _ in range(8):
+        pairs = []
+        for _ in range(4):
+            field = generator.choice([1, 2, 30, 118, 127, 128, 200, 254])
+            ulps = generator.choice([1, 2, 3, 0x80, 0x1FF, 0x2001, 0x3FFFF])
+            pairs.append(near(field, generator.randrange(1 << 22), ulps, generator.random() < 0.5))
+        table.append(pairs)
+    table[4][3] = exact(200, 0x7FFFFF)
+    table[5][3] = exact(3, 0)
+    table[6][2] = exact(127, 0x654321)
+    table[7][0] = exact(250, 0x0F0F0F)
+
+    # both lane pairs see, in every position, a near cancellation, an exact one and an overflow
+    def field_of(value):
+        return (value >> 23) & 0xFF
+
+    for pair in range(2):
+        for p in range(4):
+            sums = [(table[i][p], fp32.add(*table[i][p])) for i in range(pair, len(table), 2)]
+            assert any(s != 0 and field_of(first) - field_of(s) >= 8 for (first, _), s in sums)
+            assert any(s == 0 for _, s in sums)
+        assert any(s & 0x7FFFFFFF == fp32.POSITIVE_INFINITY for s in [fp32.add(*table[i][3]) for i in range(pair, 4, 2)])
+
+    ones = tuple(fp32.to_bits(1.0) for _ in range(4))
+    x_init = [ones] * rows + [ZERO_WORD] * (BLOCK_ROWS - rows)
+    b_init = [(SIGN,) * 4] * rows + [ZERO_WORD] * (BLOCK_ROWS - rows)
+
+    # x of the operand rows is all ones, so lane sum k of a block is its element (k, k)
+    beats = []
+    for i, pairs in enumerate(table):
+        for n, j in enumerate(operands):
+            elements = [[pairs[r][n] if c == r else 0 for c in range(4)] for r in range(4)]
+            beats.append(Beat.block(descriptor(KIND_OFFDIAG, i, j, row_end=n == 1), elements))
+
+    # With b at -0, x(p) is -s(p) times a power of two, so a sum of +0 and one of -0 give
+    # different x. Each zero element below the diagonal takes the sign of the new x that it
+    # multiplies, so that every product is +0 and keeps the sign of a zero v.
+    for i in reversed(range(len(table))):
+        sums = [fp32.add(first, second) for first, second in table[i]]
+        elements = [[0] * 4 for _ in range(4)]
+        for p in range(4):
+            field = field_of(sums[p])
+            elements[p][p] = magnitude(254 - field if 1 < field < 254 else 125, 0)
+            for c in range(p):
+                elements[p][c] = SIGN ^ (sums[c] & SIGN)
+        desc = descriptor(KIND_FORWARD, i, seg_end=i == 0, pass_end=i == 0)
+        beats.append(Beat.block(desc, elements))
+
+    return Case("cancellation", rows, beats, x_init, b_init)
+
+
 # output
 
 def run(case):
@@ -399,9 +578,13 @@ CASES = [
     overflow_257,
     underflow,
     reserved_kind,
+    reserved_mid_row,
     leftover,
     back_to_back_load,
     specials,
+    small_normals,
+    one_bank,
+    cancellation,
 ]
 
 
