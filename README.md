@@ -19,18 +19,18 @@ work; `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +208 ps, sweep +147 ps after placement, ideal clocks | `make lane-place`, `make sweep-place` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +208 ps, sweep +57 ps after placement, ideal clocks | `make lane-place`, `make sweep-place` |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
 | cells per lane | estimate 22,000, limit 44,000 | 25,111 at MULTS = 2 (33,359 at MULTS = 4) | `make cell-counts` |
 | cells in the sweep | estimate 21,000, limit 42,000 | 35,559 | `make cell-counts` |
-| starting utilization | lanes 52%, sweep 54% | 51.9%, 53.5% | `make lane-place`, `make sweep-place` |
-| SLVT share | at most 35% per partition | lane 6.9%, sweep 13.9% | `make lane-place`, `make sweep-place` |
-| scan | full scan, chains of about 1,000 flops | lane 5 x 1,030, sweep 6 x 983 | `python3 scripts/scan_shift_check.py lane` |
+| starting utilization | lanes 52%, sweep 54% | 51.9%, 53.7% | `make lane-place`, `make sweep-place` |
+| SLVT share | at most 35% per partition | lane 6.9%, sweep 10.3% | `make lane-place`, `make sweep-place` |
+| scan | full scan, chains of about 1,000 flops | lane 5 x 1,030, sweep 6 x 1,050 | flow chain reports |
 | outline | square, aspect 0.9 to 1.1 | not measured yet | |
 | static IR drop | 2% per rail (1.5% top, 0.5% partition) | not measured yet | |
-| mutants | 85% of 30, 70% of 20 control | 25 of 30, control bar met (tile level) | `signoff run signoff/tile.toml --only mutants` |
+| mutants | 85% of 30, 70% of 20 control | lane and tile pass (tile 27 of 30); sweep 24 of 30, open | `signoff run signoff/LEVEL.toml --only mutants` |
 
 Figures from placement use ideal clocks. Figures that rest on the SRAM's
 typical-only Liberty (derated by 10%) are estimates.
