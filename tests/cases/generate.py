@@ -435,6 +435,9 @@ def cancellation():
     def magnitude(field, fraction):
         return (field << 23) | fraction
 
+    def field_of(value):
+        return (value >> 23) & 0xFF
+
     # lane sums of one value position, as (first lane, second lane)
     def near(field, fraction, ulps, first_larger=False):
         small = magnitude(field, fraction)
@@ -469,9 +472,6 @@ def cancellation():
     table[7][0] = exact(250, 0x0F0F0F)
 
     # both lane pairs see, in every position, a near cancellation, an exact one and an overflow
-    def field_of(value):
-        return (value >> 23) & 0xFF
-
     for pair in range(2):
         for p in range(4):
             sums = [(table[i][p], fp32.add(*table[i][p])) for i in range(pair, len(table), 2)]

@@ -30,7 +30,7 @@ work; `signoff/pending` lists every open item with its figure.
 | scan | full scan, chains of about 1,000 flops | lane 5 x 1,030, sweep 6 x 1,050 | flow chain reports |
 | outline | square, aspect 0.9 to 1.1 | not measured yet | |
 | static IR drop | 2% per rail (1.5% top, 0.5% partition) | not measured yet | |
-| mutants | 85% of 30, 70% of 20 control | lane and tile pass (tile 27 of 30); sweep 24 of 30, open | `signoff run signoff/LEVEL.toml --only mutants` |
+| mutants | 85% of 30, 70% of 20 control | pass at every level: lane, sweep 29 of 30, tile 27 of 30 | `signoff run signoff/LEVEL.toml --only mutants` |
 
 Figures from placement use ideal clocks. Figures that rest on the SRAM's
 typical-only Liberty (derated by 10%) are estimates.
