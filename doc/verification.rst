@@ -178,9 +178,16 @@ and final netlists from random and all-ones starts. It grades the runs with
 mutants from the first landing whose testbench passes, and with line and
 branch coverage from RTL freeze. A surviving mutant is answered with a better
 test. CI runs ``signoff run --only lock,design,bench`` and the mutants on
-every landing, and ``signoff run --early`` on every level. At the last run
-the testbench caught 25 of 30 mutants, one short of the bar of 26, and the
-control mutants passed. We are adding tests for the survivors.
+every landing, and ``signoff run --early`` on every level. The first mutant
+runs left survivors in the reduction adders (no lane sums that cancel or
+overflow), in the VEC_CMD decode (no aliased address) and in operand
+detection (no small normal numbers). The cases cancellation, small_normals
+and one_bank and the aliased-address check in the errors run answer them.
+The last runs caught 29 of 30 mutants in the sweep, 27 of 30 in the tile and
+passed in the lane, against a bar of 26, and passed the control bar at every
+level. The tile's three survivors need a lane whose crossbar request is
+refused, which no legal stream produces, or a stream that breaks the
+specification.
 
 These checks are ours, because the command does not make them. Each has a
 ``--self-test`` option, or a bad input in CI, that shows it failing once.
