@@ -15,6 +15,9 @@ FLOORPLAN_SCRIPTS = $(COMMON)/floorplan.mk flow/$(1)/floorplan.tcl flow/$(1)/pin
   $(COMMON)/scan_swap.tcl $(COMMON)/sdc_forward.tcl $(COMMON)/pdn.tcl
 PLACE_SCRIPTS = $(COMMON)/place.mk $(COMMON)/scan_stitch.tcl $(COMMON)/check_flow.tcl
 DETAIL_SCRIPTS = $(COMMON)/report_place.tcl
+CTS_SCRIPTS = $(COMMON)/cts.mk $(COMMON)/pre_cts.tcl $(COMMON)/post_cts.tcl $(COMMON)/sdc_forward.tcl
+GROUTE_SCRIPTS = $(COMMON)/route.mk $(COMMON)/pre_global_route.tcl $(COMMON)/sdc_forward.tcl $(COMMON)/post_global_route.tcl $(COMMON)/timing_summary.tcl
+FINAL_SCRIPTS = $(COMMON)/final_timing.tcl
 
 # Synthesis
 .PHONY: lane-synth sweep-synth
@@ -50,6 +53,64 @@ lane-place sweep-place: %-place:
 	$(STAMP) build/$*/place.stamp build/$*/global_place.stamp $(DETAIL_SCRIPTS) -- \
 	  "$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
 
+# Clock tree and its timing repair
+.PHONY: lane-cts sweep-cts
+lane-cts: lane-place
+sweep-cts: sweep-place
+lane-cts sweep-cts: %-cts:
+	$(STAMP) build/$*/cts.stamp build/$*/place.stamp $(CTS_SCRIPTS) -- \
+	  "$(call orfs,$*) do-cts"
+
+# Global routing, with repair on its parasitics
+# Detailed routing is worth starting only from a global route without
+# overflow, so this step stands alone.
+.PHONY: lane-groute sweep-groute
+lane-groute: lane-cts
+sweep-groute: sweep-cts
+lane-groute sweep-groute: %-groute:
+	$(STAMP) build/$*/groute.stamp build/$*/cts.stamp $(GROUTE_SCRIPTS) -- \
+	  "$(call orfs,$*) do-5_1_grt && grep -q '^setup' build/$*/reports/asap7/$*/base/5_1_grt_timing.rpt"
+
+# Detailed routing and filler cells
+.PHONY: lane-route sweep-route
+lane-route: lane-groute
+sweep-route: sweep-groute
+lane-route sweep-route: %-route:
+	$(STAMP) build/$*/route.stamp build/$*/groute.stamp -- \
+	  "$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Extraction, final timing at each corner and the GDS
+# The platform has no metal fill rules, so the fill step copies the database.
+.PHONY: lane-final sweep-final
+lane-final: lane-route
+sweep-final: sweep-route
+lane-final sweep-final: %-final:
+	$(STAMP) build/$*/final.stamp build/$*/route.stamp $(FINAL_SCRIPTS) -- \
+	  "$(call orfs,$*) do-finish && $(call orfs,$*) do-gds"
+
+# Abstract views of the routed partitions
+# Each corner is written in a session of its own, so that its view keeps its
+# own clock-to-output, and from the SDC less set_driving_cell, which would count
+# a driver into every arc. Both levels' views are also linked into one folder,
+# which the tile reads as TILE_VIEWS=build/abstract.
+.PHONY: lane-abstract sweep-abstract partition-abstracts
+lane-abstract: lane-final
+sweep-abstract: sweep-final
+lane-abstract sweep-abstract: %-abstract:
+	$(STAMP) build/$*/abstract.stamp build/$*/final.stamp $(COMMON)/abstract.tcl -- \
+	  "mkdir -p build/$*/abstract build/abstract && \
+	   grep -v '^set_driving_cell' $(call results,$*)/6_final.sdc > build/$*/abstract/lomami_$*.sdc && \
+	   for corner in slow typical fast; do \
+	     $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
+	       ABSTRACT_SDC=$(CURDIR)/build/$*/abstract/lomami_$*.sdc ABSTRACT_CORNER=\$$corner \
+	       ABSTRACT_OUT=$(CURDIR)/build/$*/abstract || exit 1; \
+	   done && \
+	   cp $(call results,$*)/6_final.gds build/$*/abstract/lomami_$*.gds && \
+	   ln -sf ../$*/abstract/lomami_$*.lef ../$*/abstract/lomami_$*_slow.lib ../$*/abstract/lomami_$*_typical.lib \
+	     ../$*/abstract/lomami_$*_fast.lib ../$*/abstract/lomami_$*.gds build/abstract/"
+
+partition-abstracts: lane-abstract sweep-abstract
+
 # The lane at each legal MULTS, for the cell counts only
 .PHONY: lane-synth-mults2 lane-synth-mults4
 lane-synth-mults2 lane-synth-mults4: lane-synth-mults%:
@@ -62,10 +123,16 @@ lane-synth-mults2 lane-synth-mults4: lane-synth-mults%:
 cell-counts: lane-synth-mults4 lane-synth-mults2 sweep-synth
 	$(PYTHON) $(COMMON)/cell_counts.py
 
-# Placement pictures
-.PHONY: lane-image sweep-image
+# Layout pictures
+.PHONY: lane-image sweep-image lane-route-image sweep-route-image
 lane-image: lane-place
 sweep-image: sweep-place
 lane-image sweep-image: %-image:
 	IMAGE_DB=$(call results,$*)/3_place.odb IMAGE_PNG=build/$*/$*_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(COMMON)/image.tcl
+
+lane-route-image: lane-final
+sweep-route-image: sweep-final
+lane-route-image sweep-route-image: %-route-image:
+	IMAGE_DB=$(call results,$*)/6_final.odb IMAGE_PNG=build/$*/$*_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(COMMON)/route_image.tcl

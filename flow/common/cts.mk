@@ -8,3 +8,5 @@ export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 # Hold inside a partition reads a few ps worse in flat timing than alone, so
 # the repair keeps 8 ps in hand.
 export HOLD_SLACK_MARGIN = 8
+
+include $(COMMON)/route.mk
