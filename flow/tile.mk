@@ -1,0 +1,76 @@
+# Tile top level: partition views, synthesis to global routing
+
+TILE_STAMP := $(PYTHON) flow/common/stamp.py
+TILE_FLOW := flow/tile
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it is set
+# on the command line. DFFHQx4 has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Views of the partitions. A run may name other ones, such as early estimates.
+TILE_VIEWS ?= build/tile/abstract
+TILE_VIEW_FILES = $(foreach block,lomami_lane lomami_sweep,$(addprefix $(TILE_VIEWS)/$(block),.lef _slow.lib _typical.lib _fast.lib))
+
+tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/build/tile TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(TILE_DONT_USE)'
+tile_rtl = $(shell $(PYTHON) flow/common/design_files.py designs/tile.json)
+
+# Partition views
+# Each comes from the partition's placed database, its timing from the
+# partition's SDC less set_driving_cell, which would otherwise count a driver
+# into every arc. One session per corner, so that each view keeps its own
+# corner's clock-to-output.
+partition_db = build/$(1)/results/asap7/$(1)/base/3_place
+define partition_views
+	$(TILE_STAMP) build/tile/abstract/$(1).stamp $(call partition_db,$(1)).odb $(call partition_db,$(1)).sdc \
+	  $(TILE_FLOW)/abstract.tcl -- \
+	  "mkdir -p build/tile/abstract && \
+	   grep -v '^set_driving_cell' $(call partition_db,$(1)).sdc > build/tile/abstract/lomami_$(1).sdc && \
+	   for corner in slow typical fast; do \
+	     $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	       WORK_HOME=$(CURDIR)/build/tile/abstract/$(1) DONT_USE_CELLS='$(TILE_DONT_USE)' run \
+	       RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
+	       ABSTRACT_DB=$(CURDIR)/$(call partition_db,$(1)).odb \
+	       ABSTRACT_SDC=$(CURDIR)/build/tile/abstract/lomami_$(1).sdc \
+	       ABSTRACT_CORNER=\$$corner ABSTRACT_OUT=$(CURDIR)/build/tile/abstract || exit 1; \
+	   done"
+endef
+
+.PHONY: tile-abstracts
+tile-abstracts:
+	$(call partition_views,lane)
+	$(call partition_views,sweep)
+
+# Synthesis, with the partitions as black boxes
+.PHONY: tile-synth
+tile-synth:
+	$(TILE_STAMP) build/tile/synth.stamp $(tile_rtl) designs/tile.json $(TILE_FLOW)/config.mk \
+	  $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc $(TILE_FLOW)/blackbox.py $(TILE_VIEW_FILES) -- \
+	  "mkdir -p build/tile && \
+	   $(PYTHON) $(TILE_FLOW)/blackbox.py build/tile/blackbox.sv rtl/lomami_lane.sv rtl/lomami_sweep.sv && \
+	   $(tile_orfs) clean_synth && $(tile_orfs) synth"
+
+# Floorplan, sized from the partitions' abstracts
+.PHONY: tile-floorplan
+tile-floorplan: tile-synth
+	$(TILE_STAMP) build/tile/floorplan.stamp build/tile/synth.stamp $(TILE_FLOW)/floorplan.py \
+	  $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl flow/common/scan_swap.tcl \
+	  scripts/south_pin_order.py $(TILE_VIEW_FILES) -- \
+	  "$(PYTHON) $(TILE_FLOW)/floorplan.py --lane $(TILE_VIEWS)/lomami_lane.lef \
+	     --sweep $(TILE_VIEWS)/lomami_sweep.lef --out build/tile/floorplan && \
+	   $(PYTHON) scripts/south_pin_order.py build/tile/floorplan/south_pins.txt && \
+	   $(tile_orfs) do-floorplan"
+
+# Placement
+.PHONY: tile-place
+tile-place: tile-floorplan
+	$(TILE_STAMP) build/tile/place.stamp build/tile/floorplan.stamp $(TILE_FLOW)/scan_stitch.tcl \
+	  $(TILE_FLOW)/fence_new_cells.tcl -- \
+	  "$(tile_orfs) do-place"
+
+# Clock tree and global routing
+.PHONY: tile-groute
+tile-groute: tile-place
+	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
+	  $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
+	  "$(tile_orfs) do-cts do-5_1_grt"

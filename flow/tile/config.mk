@@ -1,0 +1,90 @@
+# Tile top level
+
+export DESIGN_NAME = lomami_tile
+export DESIGN_NICKNAME = tile
+export PLATFORM = asap7
+
+ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TILE_FLOW := $(ROOT)/flow/tile
+TILE_BUILD ?= $(ROOT)/build/tile
+
+# Partition views: those made from the partitions' databases, unless a run
+# names other ones.
+TILE_VIEWS ?= $(TILE_BUILD)/abstract
+PARTITIONS = lomami_lane lomami_sweep
+
+# The partitions' own modules are replaced by black boxes with their ports.
+TILE_RTL = $(addprefix $(ROOT)/,$(shell $(PYTHON_EXE) $(ROOT)/flow/common/design_files.py $(ROOT)/designs/tile.json))
+export VERILOG_FILES = $(filter-out $(foreach block,$(PARTITIONS),$(ROOT)/rtl/$(block).sv),$(TILE_RTL)) $(TILE_BUILD)/blackbox.sv
+export SDC_FILE = $(TILE_FLOW)/flow.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# partitions as hardened blocks
+# The SRAM is not placed at the top, but the RTL names it in its wrapper.
+export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block).lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_slow.lib) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_fast.lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# The partitions are read as black boxes from their Liberty views. The top's
+# units keep their own modules so that the floorplan can fence them by name.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+TILE_UNITS = reset mgmt registers south distributor vector crossbar
+export SYNTH_KEEP_MODULES = $(foreach unit,$(TILE_UNITS),tile_$(unit)$$lomami_tile.u_$(unit))
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan
+export TILE_PLAN = $(TILE_BUILD)/floorplan/plan.tcl
+export TILE_SOUTH_PINS = $(TILE_BUILD)/floorplan/south_pins.txt
+export DIE_AREA = $(shell cat $(TILE_BUILD)/floorplan/die_area)
+export CORE_AREA = $(shell cat $(TILE_BUILD)/floorplan/core_area)
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# At 0.6 the distributor piled up along its edges toward the lanes' pins and
+# overflowed in global routing; every fence still fits its cells at 0.5.
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW)/fence_new_cells.tcl
+
+# Repair puts some buffers of long nets over a lane, up to 80 um from the
+# nearest free row, so the legalizer may move cells up to 100 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
+
+# Clock tree
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# once the tree exists and timing is repaired there instead.
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Small leaf clusters and levels balanced across the clock gates: the stock
+# settings left the gated registers up to 160 ps after the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 25
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.02
+
+# Global route
+export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/layer_rc.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,76 @@
+# Tile floorplan: partitions at their places, and fences for the top's units
+
+source $::env(TILE_PLAN)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Instances of a master, in name order
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# partitions
+# Lanes 0 to 3 go bottom left, bottom right, top left and top right. The
+# mirrored copies bring every lane's crossbar corner next to the centre.
+set lanes [instances_of lomami_lane]
+if {[llength $lanes] != 4} {
+  utl::error FLW 910 "expected four lomami_lane instances, found [llength $lanes]"
+}
+foreach name $lanes place [dict get $plan lanes] {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+set sweeps [instances_of lomami_sweep]
+if {[llength $sweeps] != 1} {
+  utl::error FLW 911 "expected one lomami_sweep instance, found [llength $sweeps]"
+}
+lassign [dict get $plan sweep] x y orientation
+place_macro -macro_name [lindex $sweeps 0] -location [list $x $y] -orientation $orientation
+
+foreach name [concat $lanes $sweeps] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set bbox [$inst getBBox]
+  puts [format "%-8s %-5s %9.3f %9.3f %9.3f %9.3f" $name [$inst getOrient] \
+    [expr {[$bbox xMin] / double($dbu)}] [expr {[$bbox yMin] / double($dbu)}] \
+    [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]
+}
+
+# fences
+set fence_units {
+  crossbar {u_crossbar u_vector}
+  register_port {u_mgmt u_registers}
+  distributor {u_distributor}
+  south {u_south}
+}
+foreach {fence units} $fence_units {
+  lassign [dict get $plan fence $fence] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $fence]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach unit $units {
+      if {[string match "$unit/*" $name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 912 "fence $fence holds no instance of $units"
+  }
+  puts "fence $fence: $members instances in {$x1 $y1 $x2 $y2}"
+}

@@ -1,0 +1,70 @@
+# Lomami-SGS tile, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# south edge, against the router on core_clk
+set router [at_mean_arrival core_clk]
+set south_in [get_ports {mtx_valid mtx_data[*] mtx_desc[*] vld_valid vld_data[*] vst_ready}]
+set south_out [get_ports {mtx_ready vld_ready vst_valid vst_data[*]}]
+set_input_delay {*}$router -max 500 $south_in
+set_input_delay {*}$router -min 0 $south_in
+set_output_delay {*}$router -max 500 $south_out
+set_output_delay {*}$router -min 0 $south_out
+
+# register port on mgmt_clk
+set host [at_mean_arrival mgmt_clk]
+set reg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$host -max 2000 $reg_in
+set_input_delay {*}$host -min 0 $reg_in
+set_output_delay {*}$host -max 2000 $reg_out
+set_output_delay {*}$host -min 0 $reg_out
+
+# scan ports: the last chain runs on mgmt_clk, every other one on core_clk
+set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$router -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$router -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$router -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$router -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$host -max 2000 [get_ports "scan_in\[$mgmt_chain\]"]
+set_input_delay {*}$host -min 0 [get_ports "scan_in\[$mgmt_chain\]"]
+set_output_delay {*}$host -max 2000 [get_ports "scan_out\[$mgmt_chain\]"]
+set_output_delay {*}$host -min 0 [get_ports "scan_out\[$mgmt_chain\]"]
+
+# asynchronous resets
+# Both resets are asynchronous inputs. Each is bounded to one core period up
+# to its synchronizer and the pin gates of the ready and valid outputs, and
+# has no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# core_clk and mgmt_clk crossings
+# The two clocks are asynchronous. Every crossing ends in a two-flop
+# synchronizer or in a hold register that a synchronized level qualifies, so
+# each is bounded to one core period and has no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
