@@ -8,3 +8,5 @@ lane-groute-1,2026-12-21,lane,global route (failed),,,-0.076,0,,,93e0240,SRAM cl
 lane-groute-2,2026-12-21,lane,global route (stopped),,,,0,,,93e0240,legalizer reach 100 um; all cells placed but wire length +12%; incremental route unfinished after 24 min
 sweep-groute-1,2026-12-21,sweep,global route,0.0056,0,0.0079,0,,6017.9,1d729ce,4066 hold buffers at the tree and 121 at global route; routing scripts uncommitted
 sweep-route-1,2026-12-21,sweep,detailed route (stopped),,,,0,13202,,1d729ce,violations after the first of 64 passes (20 min on 4 threads); stopped in the second pass for time
+tile-place-base,2026-12-21,tile,detailed placement,0.1006,0,-0.039,,,,-,early partition views; die 294.1 x 283.0 um; run before the tile flow was committed
+tile-groute-band30,2026-12-21,tile,global route (overflow),,,,1437,,,-,early partition views; overflow in the distributor column (1119 on M7); run before the tile flow was committed

@@ -12,14 +12,19 @@ the register port. The tile has nine 256x128 SRAMs.
 ![Tile after placement: lanes in blue, sweep at the top middle, crossbar band across the centre, distributor below it, south port strip](doc/images/tile_placed.png)
 
 **Status: not signed off.** Every level is synthesized and placed at
-1.25 ns. Clock trees, routing, GDS and the whole sign-off run are the next
-work; `signoff/pending` lists every open item with its figure.
+1.25 ns, and the testbench passes all twelve runs. The top was placed on
+early partition views and its global route still overflows in the
+distributor column. The sweep reached global routing with no overflow; the
+lane's global route did not legalize its hold buffers. Routing, GDS and the
+whole sign-off run are the next work, and `signoff/pending` lists every open
+item with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +208 ps, sweep +57 ps after placement, ideal clocks | `make lane-place`, `make sweep-place` |
+| top placement and global route | setup slack at least 0; no overflow at the lane corners and in the south strip | +100.6 ps after placement on early partition views; global route overflows (1,437, in the distributor column) | `make tile-place`, `make tile-groute` |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
