@@ -45,8 +45,8 @@ adds its rows here.
        at most half of the tracks reaching it.
      - Track count in the specification, section Pin tracks. Pin tables of
        both placed partitions held by ``scripts/check_floorplan.py`` (pass).
-       Top global route with no overflow at the lane corners (not yet run,
-       see below).
+       Top global route with no overflow at the lane corners (run on early
+       partition views, overflow in the distributor column, open).
    * - DR-2
      - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
        tracks for the 310 or so bits that move sideways under each lower lane,
@@ -54,8 +54,9 @@ adds its rows here.
      - serious
      - The strip is about 20 um tall, and the die grows to about 292 x 285 um
        (about 320 x 317 um with the partitions as now placed).
-     - Top placement and global route with no overflow in the strip (not yet
-       run, see below). South-edge port timing at SS (not yet run).
+     - Top placement and global route with no overflow in the strip (run on
+       early partition views, overflow in the distributor column, open).
+       South-edge port timing at SS (not yet run).
    * - DR-3
      - A red-black segment of two-block rows ends a row every 2 beats, but the
        reduction closed one row every 4 cycles. That is 2 blocks in 4 cycles,
@@ -200,10 +201,11 @@ adds its rows here.
      - ``register_resets`` run, with a request in the first cycle after each
        reset ends (pass).
 
-The top's global route has not yet run to completion, so DR-1 and DR-2 are
-open. Trial routes of the top on early estimate views of the partitions, at
-the first plan's lane size of 100 x 118 um and a die of 294.14 x 282.96 um,
-were stopped while the router was still removing overflow. At its fifth
-congestion iteration the latest still listed 1,201 overflowing gcells. Of
-these, 1,082 lay in the distributor column below the band, and the other 119
-in the band, the channels, the strip and over ``u_lane0``.
+The top's global route is open, so DR-1 and DR-2 are open. Four runs of the
+top on early partition views (100 x 118 um lanes, a die of 294.1 x 283.0 um)
+placed with +100.6 ps of setup slack, but their global routes overflowed in
+the distributor column below the band, where the four lane feeds cross the
+lower lanes' bank and requester wires. The last one ended with 1,437
+overflowing gcells, 1,119 of them on M7 (Tile placement and global route,
+in runs/). The next run uses the current partition views, which widen the
+middle column.
