@@ -360,7 +360,7 @@ instance       size (um)       orientation  lower left (um)
 ``u_lane1``    99.52 x 135.00  MY           (219.46, 21.06)
 ``u_lane2``    99.52 x 135.00  MX           (1.08, 180.90)
 ``u_lane3``    99.52 x 135.00  R180         (219.46, 180.90)
-``u_sweep``    94.88 x 135.00  R0           (112.59, 180.90)
+``u_sweep``    97.04 x 135.00  R0           (112.59, 180.90)
 =============  ==============  ===========  ===================
 
 The sizes are those of the partitions as now placed, and the positions are
@@ -431,14 +431,14 @@ so the placed utilization lands a little below the start. The placement runs
 ==========================  ===============  ===============
 figure                      lane             sweep
 ==========================  ===============  ===============
-core (um)                   97.36 x 132.84   92.72 x 132.84
-die (um)                    99.52 x 135.00   94.88 x 135.00
-utilization as placed       51.9%            53.5%
-cell area (um²)             3,907.7          5,185.2
+core (um)                   97.36 x 132.84   94.88 x 132.84
+die (um)                    99.52 x 135.00   97.04 x 135.00
+utilization as placed       51.9%            53.7%
+cell area (um²)             3,907.7          5,357.6
 SRAM area (um²)             2,809.0          1,404.5
-cells, without taps         25,066           36,070
-SLVT share of cells         6.9%             13.9%
-setup slack at SS           +208 ps          +147 ps
+cells, without taps         25,066           36,933
+SLVT share of cells         6.9%             10.3%
+setup slack at SS           +208 ps          +57 ps
 ==========================  ===============  ===============
 
 Utilization counts cells, taps and SRAMs over the core. The setup slack is
@@ -451,16 +451,16 @@ Outline
 The width of the tile is two lanes, two channels and the middle column, and
 its height is the strip, two lanes and the band, with 1.08 um margins for the
 tile and for each partition. The lanes and the sweep share one core height
-h, so with core areas of about 12,930 um² for a lane and 12,320 um² for the sweep:
+h, so with core areas of about 12,930 um² for a lane and 12,600 um² for the sweep:
 
-* width: 2 (12,930 / h + 2.16) + (12,320 / h + 2.16) + 2 x 12 + 2.16 = 38,180 / h + 32.6 um
+* width: 2 (12,930 / h + 2.16) + (12,600 / h + 2.16) + 2 x 12 + 2.16 = 38,460 / h + 32.6 um
 * height: 20 + 2 (h + 2.16) + 25 + 2.16 = 2h + 51.5 um
 
-The two are equal at h = 133.5 um. We therefore give the lane's core an
+The two are equal at h = 134 um. We therefore give the lane's core an
 aspect of 1.36 (height over width), which on the row grid makes it 492 rows,
 132.84 um tall and 97.36 um wide, and the sweep takes the same height. The
-tile floorplan script then gives a die of 320.06 x 316.98 um, an aspect ratio
-of 0.99. Square partitions would have given about 371 x 279 um, an aspect
+tile comes out near 322 x 317 um, an aspect ratio of 0.98 (a derivation:
+no tile run has read these views yet). Square partitions would have given about 371 x 279 um, an aspect
 ratio of 0.75.
 
 The tile's trial runs so far (``make tile-groute``) read early estimate views
@@ -562,4 +562,4 @@ partition, and every SRAM is counted at 4 mW. A lane therefore carries 8 mW of
 SRAM power in its centre corner, and the sweep 4 mW.
 
 SLVT cells are held to at most 35% of cells in each partition and over the
-tile. As placed, the lane uses 6.9% and the sweep 13.9%.
+tile. As placed, the lane uses 6.9% and the sweep 10.3%.
