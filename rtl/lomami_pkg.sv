@@ -1,4 +1,4 @@
-// Shared sizes and codes of the Lomami-SGS tile
+// Common sizes and codes of the Lomami-SGS tile
 package lomami_pkg;
 
   // sizing

@@ -28,4 +28,4 @@ in ``signoff/pending`` with the measured figure. We did not pad or cut the
 lane to move the count.
 
 The same run gave the sweep 48,951 cells, over its 42,000-cell ceiling. See
-``runs/sweep-area.rst``.
+Sweep area, in the run records.

@@ -33,6 +33,7 @@ fp32_add worst stage (ps)   481     748
 ==========================  ======  ======
 
 The adder's worst stage is the price: 748 ps alone at SS with no wires. The
-placed sweep still meets timing with +147 ps (``runs/partition-placement.rst``).
+placed sweep still meets timing, with +57 ps after the later changes of the
+record Partition placement.
 The fp32_add unit test passed 250,589 vectors, and the sweep unit test ten
 seeds, after the change.
