@@ -50,8 +50,9 @@ The test command is `bash .ci/run`. It checks the lock, runs the design,
 testbench and mutant checks of every level through `signoff`, synthesizes the
 partitions, takes the lane through global placement with the flow's own
 checks, runs the early sign-off of every level, and holds the placed lane to
-the floorplan and scan targets. It prints `N passed, M failed` and takes about
-an hour on this machine, most of it in the three mutant runs.
+the floorplan and scan targets. It prints `N passed, M failed` and took
+16 minutes on a clean checkout of this machine (15 cores), most of it in the
+three mutant runs, which go side by side.
 
 | command | what it does |
 |---|---|
