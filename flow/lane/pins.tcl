@@ -11,11 +11,15 @@ lassign [sram_box *u_bank_b*] b_left
 place_edge_pins east M6 [expr {$core_top - 0.5}] -1 {bk_*} [expr {$sram_bottom + 1.0}]
 
 # East edge below the SRAMs, toward the distributor: the lane's blocks
-place_edge_pins east {M4 M6} [expr {$sram_bottom - 2.0}] -1 {blk_*} $core_bottom
+# The edge uses M6 alone. The mirrored copies at the top flip it, and pins on
+# two layers of different pitch cannot all land on the top's tracks.
+place_edge_pins east M6 [expr {$sram_bottom - 2.0}] -1 {blk_*} $core_bottom
 
-# North edge, toward the band: requests over the pin channel, then sums and control
-set west [place_edge_pins north M5 [expr {$x_left - 0.5}] -1 {rq_* rs_*}]
-set west [place_edge_pins north M5 [expr {min($west, $b_left - 2.0)}] -1 {ps_*}]
+# North edge, toward the band: requests from over the b SRAM's west end, then sums and control
+# The request registers stay out of the pin channel, which the bank port
+# fills, and the last request pin stays within 60 um of the inner corner.
+set west [place_edge_pins north M5 [expr {$b_left + 4.0}] -1 {rq_* rs_*}]
+set west [place_edge_pins north M5 [expr {$west - 1}] -1 {ps_*}]
 place_edge_pins north M5 [expr {$west - 1}] -1 {sts_* core_clk core_rst_n scan_*} $core_left
 
 # Pin table as placed
