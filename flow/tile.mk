@@ -7,8 +7,9 @@ TILE_FLOW := flow/tile
 # on the command line. DFFHQx4 has no scan twin.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Views of the partitions. A run may name other ones, such as early estimates.
-TILE_VIEWS ?= build/tile/abstract
+# Views of the partitions: those of the routed partitions by default. CI and
+# early runs name the placed ones (build/tile/abstract) or estimates.
+TILE_VIEWS ?= build/abstract
 TILE_VIEW_FILES = $(foreach block,lomami_lane lomami_sweep,$(addprefix $(TILE_VIEWS)/$(block),.lef _slow.lib _typical.lib _fast.lib))
 
 tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
@@ -53,7 +54,7 @@ tile-synth:
 # Floorplan, sized from the partitions' abstracts
 .PHONY: tile-floorplan
 tile-floorplan: tile-synth
-	$(TILE_STAMP) build/tile/floorplan.stamp build/tile/synth.stamp $(TILE_FLOW)/floorplan.py \
+	$(TILE_STAMP) build/tile/floorplan.stamp build/tile/synth.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/floorplan.py \
 	  $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl flow/common/scan_swap.tcl \
 	  scripts/south_pin_order.py $(TILE_VIEW_FILES) -- \
 	  "$(PYTHON) $(TILE_FLOW)/floorplan.py --lane $(TILE_VIEWS)/lomami_lane.lef \
@@ -64,13 +65,38 @@ tile-floorplan: tile-synth
 # Placement
 .PHONY: tile-place
 tile-place: tile-floorplan
-	$(TILE_STAMP) build/tile/place.stamp build/tile/floorplan.stamp $(TILE_FLOW)/scan_stitch.tcl \
-	  $(TILE_FLOW)/fence_new_cells.tcl -- \
+	$(TILE_STAMP) build/tile/place.stamp build/tile/floorplan.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/scan_stitch.tcl \
+	  $(TILE_FLOW)/fence_release.tcl flow/common/report_place.tcl -- \
 	  "$(tile_orfs) do-place"
 
 # Clock tree and global routing
 .PHONY: tile-groute
 tile-groute: tile-place
-	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
+	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
 	  $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
-	  "$(tile_orfs) do-cts do-5_1_grt"
+	  "$(tile_orfs) do-cts do-5_1_grt && grep -q '^setup' build/tile/reports/asap7/tile/base/5_1_grt_timing.rpt"
+
+# Detailed routing and filler cells
+.PHONY: tile-route
+tile-route: tile-groute
+	$(TILE_STAMP) build/tile/route.stamp build/tile/groute.stamp $(TILE_FLOW)/config.mk -- \
+	  "$(tile_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Extraction, final timing and the GDS with the partitions' layouts merged
+.PHONY: tile-final
+tile-final: tile-route
+	$(TILE_STAMP) build/tile/final.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/layer_rc.tcl -- \
+	  "$(tile_orfs) do-finish && $(tile_orfs) do-gds"
+
+# The tile's own views for integration: LEF with the south pins in the
+# router's order, and Liberty at each corner, one session a corner
+.PHONY: tile-abstract
+tile-abstract: tile-final
+	$(TILE_STAMP) build/tile/tile_abstract.stamp build/tile/final.stamp flow/common/abstract.tcl -- \
+	  "mkdir -p build/tile/views && \
+	   grep -v '^set_driving_cell' build/tile/results/asap7/tile/base/6_final.sdc > build/tile/views/lomami_tile.sdc && \
+	   for corner in slow typical fast; do \
+	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
+	       ABSTRACT_SDC=$(CURDIR)/build/tile/views/lomami_tile.sdc ABSTRACT_CORNER=\$$corner \
+	       ABSTRACT_OUT=$(CURDIR)/build/tile/views || exit 1; \
+	   done"

@@ -2,7 +2,7 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
 [vars]
-views = "build/tile/abstract"
+views = "build/abstract"
 
 [files]
 synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
@@ -88,7 +88,7 @@ reason = "read data held from the acknowledge until the request falls; the mgmt 
 # Bumps: a 36 um array over the die, VDD and VSS in a checkerboard, so that
 # bumps of one rail stand 51 um apart. Each bump feeds the M9 straps of its
 # rail under its 16 um pad. The array covers the die of the partitions'
-# current outlines (322 x 317 um).
+# current outlines (322 x 322 um).
 [power]
 sources.VDD = [
   ["M9", 19.98, 15.0],

@@ -5,7 +5,13 @@ set name $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
-  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typical {
+    if {[info exists ::env(TYPICAL_LIB_FILES)]} {
+      set libraries $::env(TYPICAL_LIB_FILES)
+    } else {
+      set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+  }
   fast { set libraries $::env(FAST_LIB_FILES) }
 }
 foreach library $libraries {

@@ -71,9 +71,16 @@ set classes [list \
 puts $report "\ntightest path of each class at the slow corner"
 puts $report [format "%-22s %9s %6s  %s" class slack_ps cells "start -> end"]
 foreach {label from to} $classes {
-  set path_end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -scenes slow]
-  if {![llength $path_end]} {
+  set path_ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -scenes slow]
+  if {![llength $path_ends]} {
     continue
+  }
+  # one path for each clock group; the tightest is reported
+  set path_end [lindex $path_ends 0]
+  foreach candidate $path_ends {
+    if {[$candidate slack] < [$path_end slack]} {
+      set path_end $candidate
+    }
   }
   lassign [path_cells $path_end] start end cells
   puts $report [format "%-22s %9.1f %6d  %s -> %s" $label [sta::time_sta_ui [$path_end slack]] $cells $start $end]

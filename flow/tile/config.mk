@@ -8,9 +8,8 @@ ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export TILE_FLOW := $(ROOT)/flow/tile
 TILE_BUILD ?= $(ROOT)/build/tile
 
-# Partition views: those made from the partitions' databases, unless a run
-# names other ones.
-TILE_VIEWS ?= $(TILE_BUILD)/abstract
+# Partition views: those of the routed partitions, unless a run names others
+TILE_VIEWS ?= $(ROOT)/build/abstract
 PARTITIONS = lomami_lane lomami_sweep
 
 # The partitions' own modules are replaced by black boxes with their ports.
@@ -29,6 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block)_typical.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
@@ -62,9 +62,10 @@ export MAX_ROUTING_LAYER = M7
 # overflowed in global routing; every fence still fits its cells at 0.5.
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW)/fence_new_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW)/fence_release.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/report_place.tcl
 
-# Repair puts some buffers of long nets over a lane, up to 80 um from the
+# Repair puts some buffers of long nets over a lane, up to 60 um from the
 # nearest free row, so the legalizer may move cells up to 100 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
@@ -83,6 +84,9 @@ export HOLD_SLACK_MARGIN = 0.02
 
 # Global route
 export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
+
+# Layouts of the partitions for the merged GDS
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block).gds)
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/layer_rc.tcl

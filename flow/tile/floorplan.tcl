@@ -44,6 +44,34 @@ foreach name [concat $lanes $sweeps] {
     [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]
 }
 
+# Partition outlines as placed
+# place_macro puts each copy's pins on the top's tracks, which can move it by
+# up to a track pitch from the plan, so the fences below give way to the
+# partitions as placed.
+set partition_boxes {}
+foreach name [concat $lanes $sweeps] {
+  set bbox [[$block findInst $name] getBBox]
+  lappend partition_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+}
+
+proc clear_of_partitions {fence_box boxes} {
+  lassign $fence_box x1 y1 x2 y2
+  foreach box $boxes {
+    lassign $box px1 py1 px2 py2
+    set overlap_x [expr {min($x2, $px2) - max($x1, $px1)}]
+    set overlap_y [expr {min($y2, $py2) - max($y1, $py1)}]
+    if {$overlap_x <= 0 || $overlap_y <= 0} {
+      continue
+    }
+    if {$overlap_y < $overlap_x} {
+      if {$py1 < $y1} { set y1 $py2 } else { set y2 $py1 }
+    } else {
+      if {$px1 < $x1} { set x1 $px2 } else { set x2 $px1 }
+    }
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
 # fences
 set fence_units {
   crossbar {u_crossbar u_vector}
@@ -55,8 +83,9 @@ foreach {fence units} $fence_units {
   lassign [dict get $plan fence $fence] x1 y1 x2 y2
   set region [odb::dbRegion_create $block $fence]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  lassign [clear_of_partitions [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]] $partition_boxes] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $fence]
   set members 0
   foreach inst [$block getInsts] {
@@ -72,5 +101,5 @@ foreach {fence units} $fence_units {
   if {$members == 0} {
     utl::error FLW 912 "fence $fence holds no instance of $units"
   }
-  puts "fence $fence: $members instances in {$x1 $y1 $x2 $y2}"
+  puts "fence $fence: $members instances in {[expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]}"
 }
