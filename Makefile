@@ -9,3 +9,4 @@ all: lane-place sweep-place
 
 include flow/partition.mk
 -include flow/tile.mk
+include flow/handoff.mk
