@@ -56,16 +56,17 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
 class Checks:
-    def __init__(self, level, pending):
+    def __init__(self, level, pending, prefix="floorplan"):
         self.level = level
         self.pending = pending
+        self.prefix = prefix
         self.failed = 0
         self.passed = 0
         self.open = 0
 
     def item(self, key, name, problems, note=""):
         if problems:
-            reason = self.pending.get(f"floorplan.{self.level}.{key}")
+            reason = self.pending.get(f"{self.prefix}.{self.level}.{key}")
             if reason:
                 self.open += 1
                 print(f"OPEN {name}  (pending: {reason})")
@@ -237,6 +238,55 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def pin_sides(target, facts):
+    """A partition's signal pins against its pin table and the edge tracks."""
+    die = facts["die"]
+    problems = []
+    width = die[2] - die[0]
+    by_edge = {}
+    for pin in facts["pins"]:
+        if pin["type"] in ("POWER", "GROUND"):
+            continue
+        edge = edge_of(pin, die)
+        by_edge.setdefault((edge, pin["layer"]), []).append(pin)
+        name = pin["name"]
+        if edge not in target["inner"]:
+            problems.append(f"{name} on the {edge} edge, which faces away from the tile's core")
+        for prefix, edges in target["edges"].items():
+            if name.startswith(prefix) and edge not in edges:
+                problems.append(f"{name} on the {edge} edge, not {' or '.join(edges)}")
+        if name.startswith(target["crossbar"]):
+            x = (pin["box"][0] + pin["box"][2]) / 2
+            y = (pin["box"][1] + pin["box"][3]) / 2
+            if "corner" in target:
+                reach = (die[2] - x) + (die[3] - y)
+                if reach > CROSSBAR_REACH:
+                    problems.append(f"{name} lies {reach:.1f} um from the inner corner")
+            else:
+                if edge != target["middle"] or abs(x - width / 2) > 20.0:
+                    problems.append(f"{name} is {x - width / 2:+.1f} um from the {target['middle']} edge's middle")
+    problems += track_problems(by_edge, facts)
+    return problems, by_edge
+
+
+def track_problems(by_edge, facts):
+    """Pins of one edge and layer: two tracks apart, at most half the tracks."""
+    die = facts["die"]
+    problems = []
+    for (edge, layer), pins in sorted(by_edge.items()):
+        pitch = facts["pitch"][layer]
+        along = 0 if edge in ("north", "south") else 1
+        spans = sorted((p["box"][along] + p["box"][along + 2]) / 2 for p in pins)
+        gaps = [b - a for a, b in zip(spans, spans[1:])]
+        tight = [g for g in gaps if g < 2 * pitch - 0.001]
+        length = (die[2] - die[0]) if along == 0 else (die[3] - die[1])
+        if tight:
+            problems.append(f"{len(tight)} {layer} pins on the {edge} edge closer than two tracks")
+        if len(pins) > length / pitch / 2:
+            problems.append(f"{len(pins)} {layer} pins on the {edge} edge, over half its tracks")
+    return problems
+
+
 def package_constant(name):
     """A scan chain count of the package, the RTL's own figure."""
     with open("rtl/lomami_pkg.sv") as handle:
@@ -247,13 +297,13 @@ def package_constant(name):
     return None
 
 
-def pending_rows():
+def pending_rows(prefix="floorplan"):
     rows = {}
     if os.path.isfile("signoff/pending"):
         with open("signoff/pending") as handle:
             for line in handle:
                 key, _, reason = line.strip().partition(" ")
-                if key.startswith("floorplan."):
+                if key.startswith(prefix + "."):
                     rows[key] = reason.strip()
     return rows
 
@@ -342,41 +392,7 @@ def check(level, facts, settings, floorplan):
     checks.item("keepouts", f"keep-outs: {halo_x:g} x {halo_y:g} um around every SRAM", problems)
 
     # Pin sides
-    problems = []
-    width = die[2] - die[0]
-    by_edge = {}
-    for pin in facts["pins"]:
-        if pin["type"] in ("POWER", "GROUND"):
-            continue
-        edge = edge_of(pin, die)
-        by_edge.setdefault((edge, pin["layer"]), []).append(pin)
-        name = pin["name"]
-        if edge not in target["inner"]:
-            problems.append(f"{name} on the {edge} edge, which faces away from the tile's core")
-        for prefix, edges in target["edges"].items():
-            if name.startswith(prefix) and edge not in edges:
-                problems.append(f"{name} on the {edge} edge, not {' or '.join(edges)}")
-        if name.startswith(target["crossbar"]):
-            x = (pin["box"][0] + pin["box"][2]) / 2
-            y = (pin["box"][1] + pin["box"][3]) / 2
-            if "corner" in target:
-                reach = (die[2] - x) + (die[3] - y)
-                if reach > CROSSBAR_REACH:
-                    problems.append(f"{name} lies {reach:.1f} um from the inner corner")
-            else:
-                if edge != target["middle"] or abs(x - width / 2) > 20.0:
-                    problems.append(f"{name} is {x - width / 2:+.1f} um from the {target['middle']} edge's middle")
-    for (edge, layer), pins in sorted(by_edge.items()):
-        pitch = facts["pitch"][layer]
-        along = 0 if edge in ("north", "south") else 1
-        spans = sorted((p["box"][along] + p["box"][along + 2]) / 2 for p in pins)
-        gaps = [b - a for a, b in zip(spans, spans[1:])]
-        tight = [g for g in gaps if g < 2 * pitch - 0.001]
-        length = (die[2] - die[0]) if along == 0 else (die[3] - die[1])
-        if tight:
-            problems.append(f"{len(tight)} {layer} pins on the {edge} edge closer than two tracks")
-        if len(pins) > length / pitch / 2:
-            problems.append(f"{len(pins)} {layer} pins on the {edge} edge, over half its tracks")
+    problems, by_edge = pin_sides(target, facts)
     checks.item("pins", "pins: inner edges, crossbar pins near the crossbar, at most half the tracks", problems,
                 ", ".join(f"{edge} {layer} {len(pins)}" for (edge, layer), pins in sorted(by_edge.items())))
 
