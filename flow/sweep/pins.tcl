@@ -16,10 +16,16 @@ set west [place_edge_pins south M5 [expr {$start - 1}] -1 {rr_* blk_*}]
 set west [place_edge_pins south M5 [expr {$west - 1}] -1 {sts_* cfg_*}]
 place_edge_pins south M5 [expr {$west - 1}] -1 {core_clk core_rst_n scan_*} $core_left
 
-# Side edges next to the band: the lanes' sums, lanes 0 and 2 to the west,
-# lanes 1 and 3 to the east under the stack SRAM
-place_edge_pins west {M4 M6} [expr {$core_bottom + 1}] 1 {ps0_* ps2_*} [expr {$core_top - 1}]
-place_edge_pins east {M4 M6} [expr {$core_bottom + 1}] 1 {ps1_* ps3_*} [expr {$stack_bottom - 2.0}]
+# Side edges: the lanes' sums, lanes 0 and 2 to the west, lanes 1 and 3 to the east
+# The lower lanes' sums climb the channels from the band, so their pins stand
+# at the foot of each edge. The upper lanes are mirrored copies whose sum pins
+# face these edges across the channel, so their pins stand at the same
+# height, in the same order, on M6 as the lanes' own.
+set mirrored_top [expr {$core_top + $core_bottom - ($stack_bottom + 1.0)}]
+place_edge_pins west {M4 M6} [expr {$core_bottom + 1}] 1 {ps0_*} [expr {$mirrored_top - 25.0}]
+place_edge_pins east {M4 M6} [expr {$core_bottom + 1}] 1 {ps1_*} [expr {$mirrored_top - 25.0}]
+place_edge_pins west M6 $mirrored_top -1 {ps2_*} [expr {$mirrored_top - 24.0}]
+place_edge_pins east M6 $mirrored_top -1 {ps3_*} [expr {$mirrored_top - 24.0}]
 
 # Pin table as placed
 report_pin_table $::env(REPORTS_DIR)/pin_table.rpt
