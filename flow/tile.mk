@@ -16,6 +16,14 @@ tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(CURDIR)/build/tile TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(TILE_DONT_USE)'
 tile_rtl = $(shell $(PYTHON) flow/common/design_files.py designs/tile.json)
 
+# Synthesis reads the partitions as black boxes and maps no path through them,
+# so it always takes the views of the placed partitions, which exist as soon
+# as the partitions are placed.
+PLACED_VIEWS := build/tile/abstract
+PLACED_VIEW_FILES = $(foreach block,lomami_lane lomami_sweep,$(addprefix $(PLACED_VIEWS)/$(block),.lef _slow.lib _typical.lib _fast.lib))
+tile_synth_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/build/tile TILE_VIEWS=$(CURDIR)/$(PLACED_VIEWS) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
 # Partition views
 # Each comes from the partition's placed database, its timing from the
 # partition's SDC less set_driving_cell, which would otherwise count a driver
@@ -46,12 +54,14 @@ tile-abstracts:
 .PHONY: tile-synth
 tile-synth:
 	$(TILE_STAMP) build/tile/synth.stamp $(tile_rtl) designs/tile.json $(TILE_FLOW)/config.mk \
-	  $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc $(TILE_FLOW)/blackbox.py $(TILE_VIEW_FILES) -- \
+	  $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc $(TILE_FLOW)/blackbox.py $(PLACED_VIEW_FILES) -- \
 	  "mkdir -p build/tile && \
 	   $(PYTHON) $(TILE_FLOW)/blackbox.py build/tile/blackbox.sv rtl/lomami_lane.sv rtl/lomami_sweep.sv && \
-	   $(tile_orfs) clean_synth && $(tile_orfs) synth"
+	   $(tile_synth_orfs) clean_synth && $(tile_synth_orfs) synth"
 
 # Floorplan, sized from the partitions' abstracts
+# The netlist is read again with the views of this run, since synthesis wrote
+# its database with the placed partitions' LEF.
 .PHONY: tile-floorplan
 tile-floorplan: tile-synth
 	$(TILE_STAMP) build/tile/floorplan.stamp build/tile/synth.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/floorplan.py \
@@ -60,7 +70,7 @@ tile-floorplan: tile-synth
 	  "$(PYTHON) $(TILE_FLOW)/floorplan.py --lane $(TILE_VIEWS)/lomami_lane.lef \
 	     --sweep $(TILE_VIEWS)/lomami_sweep.lef --out build/tile/floorplan && \
 	   $(PYTHON) scripts/south_pin_order.py build/tile/floorplan/south_pins.txt && \
-	   $(tile_orfs) do-floorplan"
+	   $(tile_orfs) do-1_synth && $(tile_orfs) do-floorplan"
 
 # Placement
 .PHONY: tile-place

@@ -75,12 +75,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Small leaf clusters and levels balanced across the clock gates: the stock
-# settings left the gated registers up to 160 ps after the free ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Small leaf clusters: the stock settings left the gated registers up to
+# 160 ps after the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 25
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.02
+# Hold margin in ps, as in the partitions: flat timing reads hold inside a
+# level a few ps worse than the level alone.
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
