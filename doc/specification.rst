@@ -377,12 +377,33 @@ column are plain channels of 11.99 um, 12 um on the site grid.
 All four lanes share one abstract. The mirrored copies keep every lane's
 crossbar pins at the corner nearest the die centre and its stream and
 partial-sum pins on its two inner edges. The crossbar sits at the centre of
-the band, about (160, 168), where the four inner corners, the sweep's south
-edge and the distributor's north end meet. From the inner corner of
-``u_lane0`` at (100.6, 156.1) that is 59.4 + 12.4 = 72 um, so every wire of
-stations 1, 3, 6 and 7 is under about 72 um. Each lane's x SRAM sits in that
-corner against the lane's edge, pins facing the logic, with a pin channel of
-about 10 um to the b SRAM beside it.
+the band, where the four inner corners, the sweep's south edge and the
+distributor's north end meet. Each lane's x SRAM sits in that corner against
+the lane's edge, pins facing the logic, with a pin channel of 12 um to the b
+SRAM beside it. The channel holds the bank port's registers and the hold
+buffers in front of the x SRAM's inputs.
+
+The lane's pins are drawn for lane 0 (R0), whose inner corner is north-east:
+
+=====  =====  ========================================================
+edge   layer  pins, from the inner corner outward
+=====  =====  ========================================================
+east   M6     ``bk_`` over the upper part of the x SRAM, ``ps_`` over its
+              lower part, then ``blk_`` below the SRAMs
+north  M5     ``rq_`` and ``rs_`` from over the b SRAM's west end, then
+              status, clock, reset and scan
+=====  =====  ========================================================
+
+M4 is blocked over the SRAMs, so the wires of pins over the x SRAM cross it
+on M6. The bank port's wires end in the pin channel, where its registers
+sit. Pins on the north edge over either SRAM left only M6 for all of their
+wires and overflowed the lane's global route. In the upper lanes the east
+edge faces the sweep, whose ``ps2_`` and ``ps3_`` pins stand at the same
+height, in the same order, so those partial sums cross the channel
+straight. The lower lanes' sums climb the channels from the band to the
+sweep's ``ps0_`` and ``ps1_`` pins at the foot of its side edges. The east
+edge carries M6 alone, because a mirrored copy must land on the top's
+tracks, and pins on two layers of different pitch cannot all do so.
 
 The south strip holds the port registers in the router's pin order, which
 interleaves the four block-row words of ``mtx_data`` bit by bit along the
@@ -401,10 +422,10 @@ level  pins                                                        edge and laye
 =====  ==========================================================  ================
 tile   ``mtx_*``, ``vld_*``, ``vst_*``                             south, M5 and M7
 tile   ``reg_*``, clocks, resets, ``scan_*``                       west, M4 and M6
-lane   ``rq_``, ``rs_``, ``bk_``                                   inner corner
-lane   ``blk_``, ``ps_``                                           inner edges
-sweep  ``blk_``, ``rr_``, ``ps0_``, ``ps1_``, ``rq_``, ``rs_``     south
-sweep  ``ps2_``, ``ps3_``                                          west and east
+lane   ``rq_``, ``rs_``                                            north, M5
+lane   ``bk_``, ``ps_``, ``blk_``                                  east, M6
+sweep  ``blk_``, ``rr_``, ``rq_``, ``rs_``                         south, M5
+sweep  ``ps0_``, ``ps2_`` and ``ps1_``, ``ps3_``                   west and east, M4 and M6
 =====  ==========================================================  ================
 
 ``core_clk`` enters at the middle of the west edge. The top's tree drives the
