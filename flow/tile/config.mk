@@ -69,6 +69,12 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/report_place.tcl
 # nearest free row, so the legalizer may move cells up to 100 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
+# Repair margins
+# Extraction after routing raised some high-fanout nets past the 320 ps slew
+# limit in the partitions, so the top's repairs aim 20% inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree exists and timing is repaired there instead.
