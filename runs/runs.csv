@@ -10,3 +10,19 @@ sweep-groute-1,2026-12-21,sweep,global route,0.0056,0,0.0079,0,,6017.9,1d729ce,4
 sweep-route-1,2026-12-21,sweep,detailed route (stopped),,,,0,13202,,1d729ce,violations after the first of 64 passes (20 min on 4 threads); stopped in the second pass for time
 tile-place-base,2026-12-21,tile,detailed placement,0.1006,0,-0.039,,,,-,early partition views; die 294.1 x 283.0 um; run before the tile flow was committed
 tile-groute-band30,2026-12-21,tile,global route (overflow),,,,1437,,,-,early partition views; overflow in the distributor column (1119 on M7); run before the tile flow was committed
+sweep-route-2,2026-12-21,sweep,detailed route,,,,0,0,,a5ad9f7,0 violations after 54 min on 8 threads; pin plan before sweep-groute-4
+sweep-signoff-2,2026-12-21,sweep,sign-off,0.0509,0,-0.0018,,0,5967.6,a5ad9f7,whole run of sweep-route-2: hold miss at ps0_data[45] and 72 pins over the 320 ps slew limit on one net of fanout 112
+lane-groute-3,2026-12-21,lane,global route,0.0194,0,0.0064,0,,4438.0,ff2bd01,12 um pin channel; request pins west of the b SRAM
+tile-place-s2,2026-12-21,tile,detailed placement,0.3969,0,-0.0008,,,4983.1,ef2c34e,views of the placed partitions of lane-groute-3; die 322.65 um square; ideal clocks
+tile-groute-s2,2026-12-21,tile,global route (stopped),,,,5642,,,ef2c34e,congested gcells after five iterations at the mouths of the channels beside the sweep; stopped
+lane-groute-4,2026-12-21,lane,global route (overflow),,,,149,,,c896cbf,bank pins north over the x SRAM; sums east over its upper part; pin plan superseded in the same commit
+lane-groute-5,2026-12-21,lane,global route (overflow),,,,16,,,c896cbf,bank pins north over the x SRAM; sums east over its lower part; pin plan superseded in the same commit
+lane-groute-6,2026-12-21,lane,global route (overflow),,,,192,,,c896cbf,request pins north over x every third track; bank pins north over the channel and b; pin plan superseded in the same commit
+lane-groute-7,2026-12-21,lane,global route,0.0349,0,0.0080,0,,4433.5,c896cbf,bank and sum pins east over the x SRAM; request pins north
+sweep-groute-4,2026-12-21,sweep,global route,0.0097,0,0.0036,0,,5960.6,c896cbf,ps2_ and ps3_ at the height of the upper lanes' sums
+lane-route-7,2026-12-21,lane,detailed route,,,,0,0,,c896cbf,0 violations after 38 min on 7 threads
+sweep-route-4,2026-12-21,sweep,detailed route,,,,0,0,,c896cbf,0 violations after 49 min on 6 threads
+lane-signoff-7,2026-12-21,lane,sign-off,0.0692,0,-0.0002,,0,4373.9,c896cbf,whole run: hold miss of 0.16 ps at scan_in[3] to a chain's first flop; every other check passes
+sweep-signoff-4,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,whole run: every check passes; the verdict failed only on open-list rows that no longer applied
+lane-groute-8,2026-12-21,lane,global route,0.0348,0,0.0148,0,,4530.4,69bfdfb,hold margin 15 ps; 3004 hold buffers at the tree
+tile-place-6,2026-12-21,tile,detailed placement,0.0991,0,0.0020,,,5028.8,69bfdfb,views of lane-route-7 and sweep-route-4; ideal clocks

@@ -1,0 +1,35 @@
+name,figure,value
+lane,bench_cycles,53201
+lane,bench_offdiag_macs_per_cycle,8.145
+lane,bench_read_latency_max_cycles,7
+lane,bench_read_pairs_checked,20
+lane,bench_sweep_row_interval_max_cycles,11
+lane,cell_area_um2,4373.88
+lane,core_area_um2,12933.6
+lane,die_area_um2,13435.5
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,-0.000159
+lane,period_ns,1.25
+lane,power_mw,16.3524
+lane,setup_slack_ns,0.069181
+lane,synth_cells,25111
+lane,timed_endpoints,21816
+lane,wire_length_um,172438
+sweep,bench_cycles,53201
+sweep,bench_offdiag_macs_per_cycle,8.145
+sweep,bench_read_latency_max_cycles,7
+sweep,bench_read_pairs_checked,20
+sweep,bench_sweep_row_interval_max_cycles,11
+sweep,cell_area_um2,5910.29
+sweep,core_area_um2,12603.6
+sweep,die_area_um2,13100.1
+sweep,excepted_endpoints,0
+sweep,exceptions,2
+sweep,hold_slack_ns,0.003259
+sweep,period_ns,1.25
+sweep,power_mw,13.9276
+sweep,setup_slack_ns,0.098132
+sweep,synth_cells,37230
+sweep,timed_endpoints,25926
+sweep,wire_length_um,201094

@@ -1,0 +1,54 @@
+Tile on the routed partitions
+=============================
+
+Runs: ``make tile-abstracts tile-groute`` (``tile-place-6``, ``tile-groute-6``)
+on the views of ``lane-route-7`` and ``sweep-route-4``, and one global route
+of the same placed and clocked database with other layer adjustments
+(``tile-groute-adj``), at the commits in ``runs/runs.csv``.
+
+The floorplan script reads the partitions' abstracts and makes a die of
+322.65 x 322.65 um (aspect 1.00), with a 30 um band, a 20 um south strip
+and 11.99 um channels. All four lane copies, mirrored ones included, went on
+the top's tracks with ``place_macro``::
+
+   u_lane0  R0      1.296   21.120  100.818  156.120
+   u_lane2  MX      1.296  186.056  100.818  321.056
+   u_sweep  R0    112.848  186.048  209.886  321.048
+
+Placement met setup with ideal clocks at SS:
+
+==========================  ==============================================
+figure                      ``tile-place-6``
+==========================  ==============================================
+setup slack, SS             +99.1 ps (``u_south/vst_data[121]`` to its pin)
+hold slack before repair    +2.0 ps
+top cells                   28,403 and 5,416 taps; 8,311 scan flops
+SLVT share                  11.7% of cells
+==========================  ==============================================
+
+The tree balanced the partitions' clock pins against the views' own
+insertion delay (219 to 302 ps), and the partitions' registers arrive 47 ps
+before to 6 ps after the mean of the top's flops at SS
+(``scripts/clock_report.sh``). The top's own tree is long: 584 ps on
+average, 124 ps from its earliest to its latest flop, 12 to 19 stages. Hold
+repair after the tree added 6,910 buffers, which we have not yet traced to
+their paths.
+
+Global routing overflowed at the mouths of the two channels beside the
+sweep, though about a third as much as on the earlier pin plan::
+
+   2,317 congested gcells after five iterations (5,642 before the pin change),
+   at x 100 to 120 and 200 to 220 um, y 180 to 200 um; nets lane_ps_data,
+   bk_rdata, lane_blk_data
+
+Each mouth still carries the upper lane's bank port (268 wires), its stream
+(153) and the lower lane's partial sums (140), about 560 wires, where the
+channel has some 770 vertical tracks before the router's 25% reserve and the
+power straps. The bank write data is one register for all four lanes, so its
+nets to the two upper lanes also try to cross the sweep, which no layer of
+the top can do.
+
+Open: the overflow, and with it detailed routing, the GDS and the whole
+sign-off of the top. Moving the sweep's ``ps0_`` and ``ps1_`` pins to its
+south edge would take the lower lanes' sums out of the channels (about 140
+wires a mouth); the south edge then carries some 750 pins on 95 um.

@@ -9,62 +9,79 @@ them and solves each diagonal block, and the top holds the south-edge ports,
 the stream distributor, the five-by-four bank crossbar, the vector port and
 the register port. The tile has nine 256x128 SRAMs.
 
-![Tile after placement: lanes in blue, sweep at the top middle, crossbar band across the centre, distributor below it, south port strip](doc/images/tile_placed.png)
+![Tile placed on the routed partitions: lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_placed.png)
+![Routed lane](doc/images/lane_routed.png)
+![Routed sweep](doc/images/sweep_routed.png)
 
-**Status: not signed off.** Every level is synthesized and placed at
-1.25 ns, and the testbench passes all twelve runs. The top was placed on
-early partition views and its global route still overflows in the
-distributor column. The sweep reached global routing with no overflow; the
-lane's global route did not legalize its hold buffers. Routing, GDS and the
-whole sign-off run are the next work, and `signoff/pending` lists every open
-item with its figure.
+**Status: not signed off.** The lane and the sweep are routed, have their
+GDS and views at SS, TT and FF, and have been through the whole sign-off
+run. The sweep passes every check. The lane passes every check but hold at
+FF, missed by 0.16 ps at one scan-in port; a run with a 15 ps hold margin
+follows. The top is placed on the routed partitions' views, but its global
+route still overflows at the mouths of the two channels beside the sweep, so
+it is not routed and its sign-off checks stand open. `signoff/pending` lists
+each open item with its figure, and `runs/` has the run records.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +208 ps, sweep +57 ps after placement, ideal clocks | `make lane-place`, `make sweep-place` |
-| top placement and global route | setup slack at least 0; no overflow at the lane corners and in the south strip | +100.6 ps after placement on early partition views; global route overflows (1,437, in the distributor column) | `make tile-place`, `make tile-groute` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.2 ps, sweep +98.1 ps (routed, extracted); top +99.1 ps after placement with ideal clocks | `lane-signoff-7`, `sweep-signoff-4`, `tile-place-6` |
+| hold, FF | slack at least 0 | lane -0.16 ps (one scan-in port), sweep +3.3 ps | `lane-signoff-7`, `sweep-signoff-4` |
+| top global route (R1, R2) | no overflow at the lane corners and in the south strip | overflows at the mouths of the channels beside the sweep | `tile-groute-6` (runs/tile-route.rst) |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
-| cells per lane | estimate 22,000, limit 44,000 | 25,111 at MULTS = 2 (33,359 at MULTS = 4) | `make cell-counts` |
-| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 | `make cell-counts` |
-| starting utilization | lanes 52%, sweep 54% | 51.9%, 53.7% | `make lane-place`, `make sweep-place` |
-| SLVT share | at most 35% per partition | lane 6.9%, sweep 10.3% | `make lane-place`, `make sweep-place` |
-| scan | full scan, chains of about 1,000 flops | lane 5 x 1,030, sweep 6 x 1,050 | flow chain reports |
-| outline | square, aspect 0.9 to 1.1 | not measured yet | |
-| static IR drop | 2% per rail (1.5% top, 0.5% partition) | not measured yet | |
-| mutants | 85% of 30, 70% of 20 control | pass at every level: lane, sweep 29 of 30, tile 27 of 30 | `signoff run signoff/LEVEL.toml --only mutants` |
+| cells per lane | estimate 22,000, limit 44,000 | 25,111 synthesized at MULTS = 2 (33,359 at MULTS = 4), 28,144 placed | `make cell-counts`, `lane-signoff-7` |
+| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 at first synthesis, 41,528 placed | `make cell-counts`, `sweep-signoff-4` |
+| starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.0% and 58.4% routed | `lane-signoff-7`, `sweep-signoff-4` |
+| SLVT share | at most 35% of cells per partition and overall | lane 6.5%, sweep 9.6% routed; top 11.7% placed | `scripts/check_physical.py`, `tile-place-6` |
+| outline | square, aspect 0.9 to 1.1 | tile 322.65 x 322.65 um (1.00); lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um | `make tile-floorplan` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 20.6 ps, sweep 29.7 ps | `lane-signoff-7`, `sweep-signoff-4` |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.21%, sweep 0.15%; top not measured | `lane-signoff-7`, `sweep-signoff-4` |
+| power, sustained workload | none given | lane 16.4 mW, sweep 13.9 mW (4 mW per SRAM) | `lane-signoff-7`, `sweep-signoff-4` |
+| DRC and LVS | clean | lane and sweep clean; top not routed | `lane-signoff-7`, `sweep-signoff-4` |
+| mutants | 26 of 30, 14 of 20 control | lane 26 and 14, sweep 29 and 17, tile 27 and 18 | `signoff run signoff/LEVEL.toml --only mutants` |
+| coverage | 90% of lines and of branches | lane 96.9% and 90.8%, sweep 100% and 97.6%, tile 98.3% and 95.6% | `signoff run signoff/LEVEL.toml --only coverage` |
 
-Figures from placement use ideal clocks. Figures that rest on the SRAM's
-typical-only Liberty (derated by 10%) are estimates.
+Run names are rows of `runs/runs.csv`, which gives each run's commit. Figures
+that rest on the SRAM's typical-only Liberty (derated by 10%) are estimates.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `/opt/orfs/flow` with the ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick's
+`convert` for the small pictures, and Python 3.
 
 The test command is `bash .ci/run`. It checks the lock, runs the design,
-testbench and mutant checks of every level through `signoff`, synthesizes the
-partitions, takes the lane through global placement with the flow's own
-checks, runs the early sign-off of every level, and holds the placed lane to
-the floorplan and scan targets. It prints `N passed, M failed` and took
-16 minutes on a clean checkout of this machine (15 cores), most of it in the
-three mutant runs, which go side by side.
+testbench, mutant and coverage checks of every level through `signoff`,
+synthesizes and places both partitions, takes the lane through global
+placement with the flow's own checks, synthesizes the top on the placed
+partitions' views, runs the early sign-off of every level, and holds the
+placed partitions to the floorplan and physical targets, with each check's
+failing bad input. It prints `N passed, M failed`.
 
 | command | what it does |
 |---|---|
-| `make lane-place`, `make sweep-place` | synthesis, floorplan, scan, power grid and placement of a partition |
+| `make lane-abstract`, `make sweep-abstract` | a partition from synthesis to its GDS, LEF and Liberty at SS, TT and FF |
 | `make cell-counts` | the first-synthesis counts in `runs/cell_counts.csv` |
-| `make tile-place` | the top on the partitions' abstracts |
+| `make tile-abstracts tile-groute` | the top's synthesis, floorplan, placement, clock tree and global route on the routed partitions |
+| `make tile-final`, `make tile-abstract` | the top's detailed route, GDS and its own views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make lane-route-image sweep-route-image tile-image` | the pictures above |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff` |
 | `python3 model/test_model.py` | the reference model against float64 Gauss-Seidel |
 | `python3 tests/cases/generate.py` | rewrites the testbench cases |
 | `scripts/check_x_after_reset.sh` | four-state simulation: no control output unknown after reset |
 | `python3 scripts/scan_shift_check.py LEVEL` | shifts a pattern through every scan chain at 100 MHz |
+| `python3 scripts/check_physical.py LEVEL... --stage final` | utilization, SLVT share, channels, outline, pin sides and layers |
+| `scripts/clock_report.sh LEVEL DB --spef FILE` | insertion delay, skew and port registers of a level, at the tile with the partitions' own latency |
+| `scripts/flat_timing.sh --out DIR` | flat timing of the tile from every level's netlist and SPEF, with the seven read stations of all 20 pairs |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of a level |
+
+The hand-off, flat timing and the top's own views need the routed top, which
+does not exist yet.
 
 ## Layout of the repository
 
