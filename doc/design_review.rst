@@ -40,23 +40,26 @@ adds its rows here.
      - serious
      - The distributor sends each lane only its own blocks, one 128-bit row
        per beat (about 150 stream pins). The sweep is no taller than a lane,
-       so the band runs through the centre as a 25 um placement region. The
+       so the band runs through the centre as a 30 um placement region. The
        channels are 12 um, and every partition edge has a pin table that uses
        at most half of the tracks reaching it.
      - Track count in the specification, section Pin tracks. Pin tables of
-       both placed partitions held by ``scripts/check_floorplan.py`` (pass).
-       Top global route with no overflow at the lane corners (run on early
-       partition views, overflow in the distributor column, open).
+       both routed partitions held by ``scripts/check_physical.py`` (pass).
+       Top global route on the routed partitions (``tile-groute-6``): no
+       overflow in the distributor column, but 917 congested gcells at the
+       mouths of the two channels beside the sweep, at the upper lanes'
+       inner corners (open).
    * - DR-2
      - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
        tracks for the 310 or so bits that move sideways under each lower lane,
        beside about 1,400 port and skid flops.
      - serious
      - The strip is about 20 um tall, and the die grows to about 292 x 285 um
-       (about 320 x 317 um with the partitions as now placed).
-     - Top placement and global route with no overflow in the strip (run on
-       early partition views, overflow in the distributor column, open).
-       South-edge port timing at SS (not yet run).
+       (322.65 x 322.65 um with the routed partitions).
+     - Top placement and global route on the routed partitions
+       (``tile-groute-6``): no overflow in the strip (pass). South-edge port
+       timing at SS after routing (not yet run; +99.1 ps after placement with
+       ideal clocks).
    * - DR-3
      - A red-black segment of two-block rows ends a row every 2 beats, but the
        reduction closed one row every 4 cycles. That is 2 blocks in 4 cycles,
@@ -201,11 +204,12 @@ adds its rows here.
      - ``register_resets`` run, with a request in the first cycle after each
        reset ends (pass).
 
-The top's global route is open, so DR-1 and DR-2 are open. Four runs of the
-top on early partition views (100 x 118 um lanes, a die of 294.1 x 283.0 um)
-placed with +100.6 ps of setup slack, but their global routes overflowed in
-the distributor column below the band, where the four lane feeds cross the
-lower lanes' bank and requester wires. The last one ended with 1,437
-overflowing gcells, 1,119 of them on M7 (Tile placement and global route,
-in runs/). The next run uses the current partition views, which widen the
-middle column.
+DR-2 is closed at global routing and DR-1 is open. Four runs of the top on
+early partition views overflowed in the distributor column below the band
+(Tile placement and global route, in runs/). On the routed partitions, with a
+30 um band and the partitions' pins moved so that the upper lanes' sums cross
+their channels straight (Partition pin plan for the top's channels, in
+runs/), the distributor column and the south strip route without overflow.
+What remains is at the mouths of the two channels beside the sweep, where
+each upper lane's bank port and stream meet the lower lane's partial sums,
+about 560 wires on some 770 tracks (Tile on the routed partitions, in runs/).

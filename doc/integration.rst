@@ -3,7 +3,7 @@ Lomami-SGS integration notes
 
 The tile is hardened in two levels. Each lane and the sweep are hardened
 partitions, and the tile places them with its own logic into one block of
-about 320 x 317 um that abuts the network router on its south edge. That
+322.65 x 322.65 um that abuts the network router on its south edge. That
 outline is derived in the Lomami-SGS specification, section Outline, and is
 fixed at RTL freeze. The chip sees only the tile. The partitions' views are
 handed over as well, because the tile's flat timing and any later ECO work

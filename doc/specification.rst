@@ -343,33 +343,37 @@ Floorplan
        |   u_lane2   |    |  u_sweep  |    |   u_lane3   |  135.0
        |    (MX)     |    |           |    |   (R180)    |
        +-------------+----+---xbar----+----+-------------+
-    W  | reg port          central band                  |   24.8
+    W  | reg port          central band                  |   30.0
        +-------------+----+-----------+----+-------------+
        |   u_lane0   |    |  stream   |    |   u_lane1   |  135.0
        |    (R0)     |    |  distrib. |    |    (MY)     |
        +-------------+----+-----------+----+-------------+
        |            south port register strip            |   20.0
        +-------------------------------------------------+
-            99.5       12      94.9       12       99.5
+            99.5       12      97.0       12       99.5
                      south: mtx_*, vld_*, vst_*
 
 =============  ==============  ===========  ===================
 instance       size (um)       orientation  lower left (um)
 =============  ==============  ===========  ===================
-``u_lane0``    99.52 x 135.00  R0           (1.08, 21.06)
-``u_lane1``    99.52 x 135.00  MY           (219.46, 21.06)
-``u_lane2``    99.52 x 135.00  MX           (1.08, 180.90)
-``u_lane3``    99.52 x 135.00  R180         (219.46, 180.90)
-``u_sweep``    97.04 x 135.00  R0           (112.59, 180.90)
+``u_lane0``    99.52 x 135.00  R0           (1.30, 21.12)
+``u_lane1``    99.52 x 135.00  MY           (221.86, 21.12)
+``u_lane2``    99.52 x 135.00  MX           (1.30, 186.06)
+``u_lane3``    99.52 x 135.00  R180         (221.86, 186.06)
+``u_sweep``    97.04 x 135.00  R0           (112.85, 186.05)
 =============  ==============  ===========  ===================
 
-The sizes are those of the partitions as now placed, and the positions are
-what the tile floorplan script (``flow/tile/floorplan.py``) makes of them. The
-script reads the partitions' abstracts, so the tile follows whenever a
-partition changes. The sweep is no taller than a lane, so the central band
-runs straight across the die between the two rows of partitions. The band is
-a placement region of the top, 24.84 um tall (92 rows), with the crossbar in
-its middle and the register port at its west end. The south strip is 19.98
+The sizes are those of the routed partitions, and the positions are where
+the tile floorplan script (``flow/tile/floorplan.py``) and ``place_macro`` put
+them in the run ``tile-place-6``. The script reads the partitions' abstracts,
+so the tile follows whenever a partition changes. ``place_macro`` moves each
+copy by up to a track pitch so that its pins land on the top's tracks, and
+the core keeps two rows above the upper row and four sites beside the outer
+lanes for that. The sweep is no taller than a lane, so the central band runs
+straight across the die between the two rows of partitions. The band is a
+placement region of the top, 29.97 um tall (111 rows), with the crossbar in
+its middle and the register port at its west end. At 25 um the lanes' bank
+data overflowed global routing west of the crossbar. The south strip is 19.98
 um tall and holds the port registers. The stream distribution fills the
 middle column below the band. The gaps between the lanes and the middle
 column are plain channels of 11.99 um, 12 um on the site grid.
@@ -475,20 +479,25 @@ tile and for each partition. The lanes and the sweep share one core height
 h, so with core areas of about 12,930 um² for a lane and 12,600 um² for the sweep:
 
 * width: 2 (12,930 / h + 2.16) + (12,600 / h + 2.16) + 2 x 12 + 2.16 = 38,460 / h + 32.6 um
-* height: 20 + 2 (h + 2.16) + 25 + 2.16 = 2h + 51.5 um
+* height: 20 + 2 (h + 2.16) + 30 + 2.16 = 2h + 56.5 um
 
-The two are equal at h = 134 um. We therefore give the lane's core an
+The two are equal at h = 133 um. We therefore give the lane's core an
 aspect of 1.36 (height over width), which on the row grid makes it 492 rows,
-132.84 um tall and 97.36 um wide, and the sweep takes the same height. The
-tile comes out near 322 x 317 um, an aspect ratio of 0.98 (a derivation:
-no tile run has read these views yet). Square partitions would have given about 371 x 279 um, an aspect
-ratio of 0.75.
+132.84 um tall and 97.36 um wide, and the sweep takes the same height.
+Square partitions would have given about 372 x 284 um, an aspect ratio of
+0.76.
 
-The tile's trial runs so far (``make tile-groute``) read early estimate views
-of the partitions at the first plan's size, lanes of 100 x 118 um, and their
-floorplan step made a die of 294.14 x 282.96 um. The outline is fixed at RTL
-freeze from the partitions' abstracts as they are then, as the smallest die
-with an aspect ratio between 0.9 and 1.1 that holds them.
+With the routed partitions' abstracts the floorplan script makes a die of
+322.65 x 322.65 um, an aspect ratio of 1.00 (``tile-place-6``). That is the
+outline to fix at RTL freeze, with the partitions' die and core as follows:
+
+=====  ====================  ====================  ===========
+level  die (um)              core (um)             utilization
+=====  ====================  ====================  ===========
+lane   99.52 x 135.00        97.36 x 132.84        52% at the start
+sweep  97.04 x 135.00        94.88 x 132.84        54% at the start
+tile   322.65 x 322.65       320.49 x 320.49
+=====  ====================  ====================  ===========
 
 Station budget
 ~~~~~~~~~~~~~~
@@ -555,16 +564,19 @@ use these tracks:
 =============================  ========================  ======
 route                          layers                    tracks
 =============================  ========================  ======
-half of the 25 um band         M4 (48 nm), M6 (64 nm)       455
+half of the 30 um band         M4 (48 nm), M6 (64 nm)       546
 the 12 um channel              M3, M5, M7                   770
-total                                                     1,225
+total                                                     1,316
 =============================  ========================  ======
 
 The other lane on the same side of the band takes the other half of its
 tracks, and M2 in the band is left to the band's own cells. The 562 crossbar
-and stream pins are 46% of the total, under the half that the pin tables
-allow. The lower lanes have it easier, since their stream crosses the
-channel straight from the distributor. The sweep's south edge carries about
+and stream pins are 43% of the total, under the half that the pin tables
+allow. The channel alone is the tighter measure. At its mouth the upper
+lane's bank port and stream meet the lower lane's partial sums, about 560
+wires on the 770 tracks, and the top's global route overflows there
+(``tile-groute-6``). The lower lanes have it easier, since their stream
+crosses the channel straight from the distributor. The sweep's south edge carries about
 710 pins on 95 um, against about 4,600 vertical tracks of M3 and M5 rising
 from the band, or 15%.
 

@@ -26,3 +26,4 @@ lane-signoff-7,2026-12-21,lane,sign-off,0.0692,0,-0.0002,,0,4373.9,c896cbf,whole
 sweep-signoff-4,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,whole run: every check passes; the verdict failed only on open-list rows that no longer applied
 lane-groute-8,2026-12-21,lane,global route,0.0348,0,0.0148,0,,4530.4,69bfdfb,hold margin 15 ps; 3004 hold buffers at the tree
 tile-place-6,2026-12-21,tile,detailed placement,0.0991,0,0.0020,,,5028.8,69bfdfb,views of lane-route-7 and sweep-route-4; ideal clocks
+tile-groute-6,2026-12-21,tile,global route (overflow),,,,2526,,,69bfdfb,917 of 939 congested gcells at the mouths of the channels beside the sweep; none in the south strip; 6910 hold buffers after the tree

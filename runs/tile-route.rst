@@ -35,11 +35,18 @@ repair after the tree added 6,910 buffers, which we have not yet traced to
 their paths.
 
 Global routing overflowed at the mouths of the two channels beside the
-sweep, though about a third as much as on the earlier pin plan::
+sweep, about a third as much as on the earlier pin plan (2,317 congested
+gcells after five iterations, 5,642 before the pin change), and ended after
+its 30 extra iterations with::
 
-   2,317 congested gcells after five iterations (5,642 before the pin change),
-   at x 100 to 120 and 200 to 220 um, y 180 to 200 um; nets lane_ps_data,
-   bk_rdata, lane_blk_data
+   M6      683230    95675   14.00%   6 /  0 /  580
+   M7      699705    59268    8.47%   0 /  7 / 1427
+   Total  5742095  1356841   23.63%   9 / 15 / 2526
+
+Of the 939 congested gcells in its last report, 917 lie at the two channel
+mouths (x 75 to 125 and 195 to 245 um, y 170 to 215 um), on the nets
+lane_ps_data, bk_rdata and lane_blk_data, and 22 in the band beside them.
+None is in the south strip or the distributor column.
 
 Each mouth still carries the upper lane's bank port (268 wires), its stream
 (153) and the lower lane's partial sums (140), about 560 wires, where the
