@@ -92,6 +92,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/pre_global_route.tcl
 
 # Layouts of the partitions for the merged GDS
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(TILE_VIEWS)/$(block).gds)
