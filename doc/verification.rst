@@ -176,16 +176,25 @@ Sign-off and our own checks
 The sign-off command runs the testbench on the RTL, and on the synthesized
 and final netlists from random and all-ones starts. It grades the runs with
 mutants from the first landing whose testbench passes, and with line and
-branch coverage from RTL freeze. A surviving mutant is answered with a better
-test. CI runs ``signoff run --only lock,design,bench`` and the mutants on
-every landing, and ``signoff run --early`` on every level. The first mutant
+branch coverage. A surviving mutant is answered with a better test. CI runs
+``signoff run --only lock,design,bench,mutants,coverage`` on every level and
+``signoff run --early`` on every level. Coverage is 96.9% of lines and 90.8%
+of branches in the lane, 100% and 97.6% in the sweep and 98.3% and 95.6% in
+the tile, against 90%. What no run reaches is listed in coverage/uncovered.txt
+of each run. In the lane it is the multiplier's rounding carry into the next
+power of two (no case has such a product, though one exists, for example
+0x3FFFFFFE x 0x3F800001), the accumulator's output queue behind the port
+register, which no run holds back while a closing block's sums arrive, and a
+refused request. The tile adds the crossbar's refusal paths, which need the
+bank contention described below, and a register request taken while the
+core is in reset. These are tests to add, not exclusions. The first mutant
 runs left survivors in the reduction adders (no lane sums that cancel or
 overflow), in the VEC_CMD decode (no aliased address) and in operand
 detection (no small normal numbers). The cases cancellation, small_normals
 and one_bank and the aliased-address check in the errors run answer them.
 The last runs caught 29 of 30 mutants in the sweep, 27 of 30 in the tile and
-passed in the lane, against a bar of 26, and passed the control bar at every
-level. The tile's three survivors need a lane whose crossbar request is
+26 of 30 in the lane, against a bar of 26, and 17, 18 and 14 of 20 control
+mutants, against a bar of 14. The lane meets both bars exactly. The tile's three survivors need a lane whose crossbar request is
 refused, which no legal stream produces, or a stream that breaks the
 specification.
 
@@ -208,13 +217,28 @@ These checks are ours, because the command does not make them. Each has a
      - Shifts a pattern through every chain of a level's netlist with
        ``scan_en`` high at 100 MHz and checks it at ``scan_out``, allowing
        for the inversion at every stage.
-     - SCAN PASS on the placed lane and sweep
+     - SCAN PASS on the final netlists of the lane (``lane-route-7``) and
+       the sweep (``sweep-route-4``)
    * - ``scripts/check_floorplan.py``
      - Holds a placed partition and the flow's settings to the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
        chains and routing layers. CI runs it on the lane and on a copy of
        the settings with a wrong layer, which must fail.
-     - 6 of 6 pass on the placed lane and sweep
+     - 6 of 6 pass on the placed lane
+   * - ``scripts/check_physical.py``
+     - Holds placed or final databases of every level to utilization, SLVT
+       share of cells per partition and over the tile, channel widths,
+       outline, pin sides and layers, and at the final stage that every
+       signal net is routed. Its self-test feeds 23 bad inputs.
+     - 6 of 6 pass on the final lane and sweep
+   * - ``scripts/clock_report.sh``
+     - Insertion delay, SRAM and clock-gate arrivals, port registers against
+       the mean and skew of one level at SS and FF, and at the tile the
+       partitions' registers with their own latency added.
+     - lane and sweep final, tile after its tree (runs/)
+   * - ``scripts/flat_timing.sh``
+     - Flat timing across the hierarchy, below.
+     - not run on final netlists
 
 Flat timing across the hierarchy is also ours. It reads each level's final
 netlist and SPEF, links the tile, and reports setup at SS and hold at FF for
@@ -224,10 +248,11 @@ sign-off times the partitions through their Liberty only.
 Not run yet
 -----------
 
-No level has a routed database yet, so these have not been run: coverage,
-the testbench on final netlists, equivalence, clock-domain crossings, flat
-timing, the layout checks, DRC and LVS. The scan shift simulation has not yet
-run on the tile. The flow runs that cover DR-1 and DR-2 (top global route
-with no overflow at the lane corners and in the south strip) and DR-9 (SS
-timing of the reset gate on the three south outputs) are not done, and the
-design review table says what the trial routes show.
+The top is not routed, so its whole sign-off run, flat timing across the
+levels, the scan shift simulation of the tile and the hand-off of the top
+have not been run. The lane and the sweep have been through the whole
+sign-off run (Partition routing and sign-off, in runs/). The flow run that
+covers DR-1 (top global route with no overflow at the lane corners) has no
+overflow with a smaller reserve on the vertical layers, but the channels
+have not been routed in detail, and DR-9 (SS timing of the reset gate on the
+three south outputs) waits for the routed top.

@@ -23,7 +23,11 @@ only on rows of the open list that no longer applied. The first routed lane
 ``scan_in[3]`` to the first flop of its chain. Global routing had repaired that
 path to its 8 ps margin on estimated wires, so the lane now repairs hold to
 15 ps (``lane-groute-8``: +14.8 ps at FF, 3,004 hold buffers at the tree
-against 1,628).
+against 1,628). That lane routed clean in 58 minutes and passes the whole
+run, and so does the second sweep once the open list names only the top::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS sweep: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 We tried to repair such leftovers by an ECO on the routed database (repair
 on extracted parasitics, incremental global route, detailed route of the
@@ -33,17 +37,17 @@ we stopped it. The margins above take its place, and no ECO stage is in the
 flow.
 
 =============================  ==================  ==================
-figure (sign-off)              lane-signoff-7      sweep-signoff-4
+figure (sign-off)              lane-signoff-8      sweep-signoff-4b
 =============================  ==================  ==================
-setup slack, SS                +69.2 ps            +98.1 ps
-hold slack, FF                 -0.16 ps            +3.3 ps
+setup slack, SS                +69.1 ps            +98.1 ps
+hold slack, FF                 +7.3 ps             +3.3 ps
 clock latency, SS              271 ps              279 ps
-clock skew                     32.7 ps             51.4 ps
-port registers from the mean   20.6 ps             29.7 ps
-clock-pin slew                 37.0 ps             42.0 ps
-utilization                    56.0%               58.4%
-placed cells                   28,144              41,528
-wire length                    172,438 um          201,094 um
+clock skew                     32.2 ps             51.4 ps
+port registers from the mean   20.1 ps             29.7 ps
+clock-pin slew                 35.3 ps             42.0 ps
+utilization                    56.7%               58.4%
+placed cells                   29,474              41,528
+wire length                    173,573 um          201,094 um
 router and DRC violations      0 and 0             0 and 0
 power, workload at 800 MHz     16.4 mW             13.9 mW
 static IR drop                 0.21%               0.15%
@@ -55,5 +59,10 @@ Sign-off holds the port registers to 62.5 ps of the mean (5% of the period)
 in the functional mode, so both partitions keep more than half of it. Power counts 4 mW for each SRAM, as the
 specification states, and the drop is fed over each partition's own M6 pins,
 so the top's drop adds to it.
+
+Global routing of the sweep gave another database on a second run at the
+same six threads (its first 20 hex digits of SHA-1 4c0ece72 in
+``sweep-groute-4``, d6da0e39 on the rerun), from the same clocked database,
+so a rebuild of the sweep routes differently and must be signed off again.
 
 Not run here: flat timing across the levels, which needs the routed top.

@@ -27,3 +27,8 @@ sweep-signoff-4,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,whol
 lane-groute-8,2026-12-21,lane,global route,0.0348,0,0.0148,0,,4530.4,69bfdfb,hold margin 15 ps; 3004 hold buffers at the tree
 tile-place-6,2026-12-21,tile,detailed placement,0.0991,0,0.0020,,,5028.8,69bfdfb,views of lane-route-7 and sweep-route-4; ideal clocks
 tile-groute-6,2026-12-21,tile,global route (overflow),,,,2526,,,69bfdfb,917 of 939 congested gcells at the mouths of the channels beside the sweep; none in the south strip; 6910 hold buffers after the tree
+tile-groute-adj,2026-12-21,tile,global route,,,,0,,,69bfdfb,the clocked database of tile-groute-6 with 10% reserve on M3 and M5 and 5% on M7 (PRE_GLOBAL_ROUTE_TCL) and without the stage's repair; no overflow on any layer at the end of its 30 extra iterations
+lane-route-8,2026-12-21,lane,detailed route,,,,0,0,,69bfdfb,0 violations after 58 min on 6 threads
+lane-signoff-8,2026-12-21,lane,sign-off,0.0691,0,0.0073,,0,4470.8,69bfdfb,SIGNOFF PASS lane: 27 passed
+sweep-signoff-4b,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,SIGNOFF PASS sweep: 27 passed; the database of sweep-route-4 with the open list of b322544
+tile-place-7,2026-12-21,tile,detailed placement,0.1285,0,0.0019,,,,4c4a954,views of lane-route-8 and sweep-route-4 with the pre-route hook of tile-groute-adj in the flow; ideal clocks; 7754 hold buffers at the tree

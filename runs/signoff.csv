@@ -4,18 +4,18 @@ lane,bench_offdiag_macs_per_cycle,8.145
 lane,bench_read_latency_max_cycles,7
 lane,bench_read_pairs_checked,20
 lane,bench_sweep_row_interval_max_cycles,11
-lane,cell_area_um2,4373.88
+lane,cell_area_um2,4470.84
 lane,core_area_um2,12933.6
 lane,die_area_um2,13435.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,-0.000159
+lane,hold_slack_ns,0.007263
 lane,period_ns,1.25
-lane,power_mw,16.3524
-lane,setup_slack_ns,0.069181
+lane,power_mw,16.3616
+lane,setup_slack_ns,0.06914
 lane,synth_cells,25111
 lane,timed_endpoints,21816
-lane,wire_length_um,172438
+lane,wire_length_um,173573
 sweep,bench_cycles,53201
 sweep,bench_offdiag_macs_per_cycle,8.145
 sweep,bench_read_latency_max_cycles,7

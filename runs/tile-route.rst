@@ -3,8 +3,10 @@ Tile on the routed partitions
 
 Runs: ``make tile-abstracts tile-groute`` (``tile-place-6``, ``tile-groute-6``)
 on the views of ``lane-route-7`` and ``sweep-route-4``, and one global route
-of the same placed and clocked database with other layer adjustments
-(``tile-groute-adj``), at the commits in ``runs/runs.csv``.
+of the same placed and clocked database with other layer reserves
+(``tile-groute-adj``: the ORFS step ``do-5_1_grt`` with
+``PRE_GLOBAL_ROUTE_TCL`` and ``SKIP_INCREMENTAL_REPAIR=1``), at the commits in
+``runs/runs.csv``.
 
 The floorplan script reads the partitions' abstracts and makes a die of
 322.65 x 322.65 um (aspect 1.00), with a 30 um band, a 20 um south strip
@@ -55,7 +57,23 @@ power straps. The bank write data is one register for all four lanes, so its
 nets to the two upper lanes also try to cross the sweep, which no layer of
 the top can do.
 
-Open: the overflow, and with it detailed routing, the GDS and the whole
-sign-off of the top. Moving the sweep's ``ps0_`` and ``ps1_`` pins to its
-south edge would take the lower lanes' sums out of the channels (about 140
-wires a mouth); the south edge then carries some 750 pins on 95 um.
+The overflow is all on the vertical layers and in the channels, where the
+router's stock reserve of 25% of every layer's tracks is taken from the
+only layers a channel has. In ``tile-groute-adj`` we routed the same
+clocked database again with 10% reserve on M3 and M5, 5% on M7 and the
+stock 25% on the horizontal layers, set in the stage's pre-route hook, and
+without the stage's own repair. It ended with no overflow on any layer::
+
+   M3     1561879   422338   27.04%   0 / 0 / 0
+   M5     1105377   180733   16.35%   0 / 0 / 0
+   M7      918742    52231    5.69%   0 / 0 / 0
+
+The hook is now part of the top's flow (``flow/tile/pre_global_route.tcl``).
+The smaller reserve leaves the detailed router less room in the channels,
+which only a detailed route can show.
+
+Open: a run of the whole flow with the hook, its detailed route, the GDS and
+the top's whole sign-off. Should the channels not route in detail, moving
+the sweep's ``ps0_`` and ``ps1_`` pins to its south edge would take the
+lower lanes' sums out of them (about 140 wires a mouth); that edge would
+then carry some 750 pins on 95 um.

@@ -13,34 +13,35 @@ the register port. The tile has nine 256x128 SRAMs.
 ![Routed lane](doc/images/lane_routed.png)
 ![Routed sweep](doc/images/sweep_routed.png)
 
-**Status: not signed off.** The lane and the sweep are routed, have their
-GDS and views at SS, TT and FF, and have been through the whole sign-off
-run. The sweep passes every check. The lane passes every check but hold at
-FF, missed by 0.16 ps at one scan-in port; a run with a 15 ps hold margin
-follows. The top is placed on the routed partitions' views, but its global
-route still overflows at the mouths of the two channels beside the sweep, so
-it is not routed and its sign-off checks stand open. `signoff/pending` lists
-each open item with its figure, and `runs/` has the run records.
+**Status: the partitions are signed off, the tile is not.** The lane and
+the sweep are routed, have their GDS and views at SS, TT and FF, and pass
+their whole sign-off run (`SIGNOFF PASS` for both, runs `lane-signoff-8` and
+`sweep-signoff-4b`). The top is placed on the routed partitions' views. Its
+global route with the stock reserve overflowed at the mouths of the two
+channels beside the sweep, and with a smaller reserve on the vertical layers
+it routes globally with no overflow (`tile-groute-adj`). The top has no
+detailed route, GDS or whole sign-off run yet, so its checks stand open in
+`signoff/pending`, and `runs/` has the run records.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.2 ps, sweep +98.1 ps (routed, extracted); top +99.1 ps after placement with ideal clocks | `lane-signoff-7`, `sweep-signoff-4`, `tile-place-6` |
-| hold, FF | slack at least 0 | lane -0.16 ps (one scan-in port), sweep +3.3 ps | `lane-signoff-7`, `sweep-signoff-4` |
-| top global route (R1, R2) | no overflow at the lane corners and in the south strip | overflows at the mouths of the channels beside the sweep | `tile-groute-6` (runs/tile-route.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.1 ps, sweep +98.1 ps (routed, extracted); top +128.5 ps after placement with ideal clocks | `lane-signoff-8`, `sweep-signoff-4b`, `tile-place-7` |
+| hold, FF | slack at least 0 | lane +7.3 ps, sweep +3.3 ps | `lane-signoff-8`, `sweep-signoff-4b` |
+| top global route (R1, R2) | no overflow at the lane corners and in the south strip | none in the south strip; at the channel mouths 2,526 with the stock reserve, none with 10% on M3 and M5 and 5% on M7 | `tile-groute-6`, `tile-groute-adj` (runs/tile-route.rst) |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
-| cells per lane | estimate 22,000, limit 44,000 | 25,111 synthesized at MULTS = 2 (33,359 at MULTS = 4), 28,144 placed | `make cell-counts`, `lane-signoff-7` |
-| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 at first synthesis, 41,528 placed | `make cell-counts`, `sweep-signoff-4` |
-| starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.0% and 58.4% routed | `lane-signoff-7`, `sweep-signoff-4` |
-| SLVT share | at most 35% of cells per partition and overall | lane 6.5%, sweep 9.6% routed; top 11.7% placed | `scripts/check_physical.py`, `tile-place-6` |
+| cells per lane | estimate 22,000, limit 44,000 | 25,111 synthesized at MULTS = 2 (33,359 at MULTS = 4), 29,474 placed | `make cell-counts`, `lane-signoff-8` |
+| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 at first synthesis, 41,528 placed | `make cell-counts`, `sweep-signoff-4b` |
+| starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.7% and 58.4% routed | `lane-signoff-8`, `sweep-signoff-4b` |
+| SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.6% routed; top 11.7% placed | `scripts/check_physical.py`, `tile-place-6` |
 | outline | square, aspect 0.9 to 1.1 | tile 322.65 x 322.65 um (1.00); lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um | `make tile-floorplan` |
-| port registers against the mean clock arrival | within 62.5 ps | lane 20.6 ps, sweep 29.7 ps | `lane-signoff-7`, `sweep-signoff-4` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.21%, sweep 0.15%; top not measured | `lane-signoff-7`, `sweep-signoff-4` |
-| power, sustained workload | none given | lane 16.4 mW, sweep 13.9 mW (4 mW per SRAM) | `lane-signoff-7`, `sweep-signoff-4` |
-| DRC and LVS | clean | lane and sweep clean; top not routed | `lane-signoff-7`, `sweep-signoff-4` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 20.1 ps, sweep 29.7 ps | `lane-signoff-8`, `sweep-signoff-4b` |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.21%, sweep 0.15%; top not measured | `lane-signoff-8`, `sweep-signoff-4b` |
+| power, sustained workload | none given | lane 16.4 mW, sweep 13.9 mW (4 mW per SRAM) | `lane-signoff-8`, `sweep-signoff-4b` |
+| DRC and LVS | clean | lane and sweep clean; top not routed | `lane-signoff-8`, `sweep-signoff-4b` |
 | mutants | 26 of 30, 14 of 20 control | lane 26 and 14, sweep 29 and 17, tile 27 and 18 | `signoff run signoff/LEVEL.toml --only mutants` |
 | coverage | 90% of lines and of branches | lane 96.9% and 90.8%, sweep 100% and 97.6%, tile 98.3% and 95.6% | `signoff run signoff/LEVEL.toml --only coverage` |
 
