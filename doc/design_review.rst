@@ -49,8 +49,9 @@ adds its rows here.
        overflow in the distributor column, but 917 congested gcells at the
        mouths of the two channels beside the sweep, at the upper lanes'
        inner corners. With 10% reserve on M3 and M5 and 5% on M7 the same
-       database routes globally with no overflow (``tile-groute-adj``).
-       Detailed route of the channels (open).
+       database routed globally with no overflow (``tile-groute-adj``), but
+       the whole flow with that reserve overflowed again (``tile-groute-7``,
+       3,822, open).
    * - DR-2
      - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
        tracks for the 310 or so bits that move sideways under each lower lane,
@@ -206,7 +207,7 @@ adds its rows here.
      - ``register_resets`` run, with a request in the first cycle after each
        reset ends (pass).
 
-DR-2 is closed at global routing. DR-1 routes globally without overflow but stays open until the channels route in detail. Four runs of the top on
+DR-2 is closed at global routing and DR-1 is open. Four runs of the top on
 early partition views overflowed in the distributor column below the band
 (Tile placement and global route, in runs/). On the routed partitions, with a
 30 um band and the partitions' pins moved so that the upper lanes' sums cross
@@ -215,6 +216,6 @@ runs/), the distributor column and the south strip route without overflow.
 What remained was at the mouths of the two channels beside the sweep, where
 each upper lane's bank port and stream meet the lower lane's partial sums,
 about 560 wires on some 770 tracks. With the router's reserve on the
-vertical layers cut from 25% to 10% (M3, M5) and 5% (M7), that global route
-has no overflow (Tile on the routed partitions, in runs/). DR-1 stays open
-until the channels route in detail.
+vertical layers cut from 25% to 10% (M3, M5) and 5% (M7), one global route
+had no overflow and the whole flow's next run overflowed again (Tile on the
+routed partitions, in runs/), so DR-1 stays open.

@@ -252,7 +252,7 @@ The top is not routed, so its whole sign-off run, flat timing across the
 levels, the scan shift simulation of the tile and the hand-off of the top
 have not been run. The lane and the sweep have been through the whole
 sign-off run (Partition routing and sign-off, in runs/). The flow run that
-covers DR-1 (top global route with no overflow at the lane corners) has no
-overflow with a smaller reserve on the vertical layers, but the channels
-have not been routed in detail, and DR-9 (SS timing of the reset gate on the
+covers DR-1 (top global route with no overflow at the lane corners) still
+overflows at the channel mouths beside the sweep in the whole flow's run,
+and DR-9 (SS timing of the reset gate on the
 three south outputs) waits for the routed top.

@@ -32,3 +32,4 @@ lane-route-8,2026-12-21,lane,detailed route,,,,0,0,,69bfdfb,0 violations after 5
 lane-signoff-8,2026-12-21,lane,sign-off,0.0691,0,0.0073,,0,4470.8,69bfdfb,SIGNOFF PASS lane: 27 passed
 sweep-signoff-4b,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,SIGNOFF PASS sweep: 27 passed; the database of sweep-route-4 with the open list of b322544
 tile-place-7,2026-12-21,tile,detailed placement,0.1285,0,0.0019,,,,4c4a954,views of lane-route-8 and sweep-route-4 with the pre-route hook of tile-groute-adj in the flow; ideal clocks; 7754 hold buffers at the tree
+tile-groute-7,2026-12-21,tile,global route (overflow),,,,3822,,,4c4a954,the whole flow with the pre-route hook on the views of lane-route-8; 3472 of it on M7; the congestion report lists 7 gcells at the mouth west of the sweep

@@ -69,11 +69,20 @@ without the stage's own repair. It ended with no overflow on any layer::
    M7      918742    52231    5.69%   0 / 0 / 0
 
 The hook is now part of the top's flow (``flow/tile/pre_global_route.tcl``).
-The smaller reserve leaves the detailed router less room in the channels,
-which only a detailed route can show.
+The whole flow with it, on the views of ``lane-route-8`` (``tile-place-7``,
+``tile-groute-7``), placed with +128.5 ps, took 7,754 hold buffers at the
+tree and then overflowed again::
 
-Open: a run of the whole flow with the hook, its detailed route, the GDS and
-the top's whole sign-off. Should the channels not route in detail, moving
-the sweep's ``ps0_`` and ``ps1_`` pins to its south edge would take the
-lower lanes' sums out of them (about 140 wires a mouth); that edge would
+   M7      918742    60559    6.59%   0 / 9 / 3472
+   Total  6313320  1317759   20.87%   6 / 14 / 3822
+
+Its congestion report lists only 7 gcells, at the mouth west of the sweep,
+against that total, which we have not yet explained. One run without
+overflow and one with it show that the channels sit at the edge of what the
+router can do, so the reserve alone does not close them.
+
+Open: a global route of the whole flow without overflow, then the detailed
+route, the GDS and the top's whole sign-off. The next change is to move the
+sweep's ``ps0_`` and ``ps1_`` pins to its south edge, which takes the lower
+lanes' sums out of the channels (about 140 wires a mouth); that edge would
 then carry some 750 pins on 95 um.
