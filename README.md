@@ -30,7 +30,7 @@ detailed route, GDS or whole sign-off run yet, so its checks stand open in
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.1 ps, sweep +98.1 ps (routed, extracted); top +128.5 ps after placement with ideal clocks | `lane-signoff-8`, `sweep-signoff-4b`, `tile-place-7` |
 | hold, FF | slack at least 0 | lane +7.3 ps, sweep +3.3 ps | `lane-signoff-8`, `sweep-signoff-4b` |
-| top global route (R1, R2) | no overflow at the lane corners and in the south strip | none in the south strip; at the channel mouths 2,526 with the stock reserve; with 10% on M3 and M5 and 5% on M7 none in one run and 3,822 in the whole flow's | `tile-groute-6`, `tile-groute-adj`, `tile-groute-7` (runs/tile-route.rst) |
+| top global route (R1, R2) | no overflow at the lane corners and in the south strip | none in the south strip; at the channel mouths 2,526 with the stock reserve; with 10% on M3 and M5 and 5% on M7 none in one run and 3,822 in the whole flow's | `tile-groute-6`, `tile-groute-adj`, `tile-groute-7` (record Tile on the routed partitions, in runs/) |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
