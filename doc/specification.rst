@@ -404,8 +404,10 @@ sit. Pins on the north edge over either SRAM left only M6 for all of their
 wires and overflowed the lane's global route. In the upper lanes the east
 edge faces the sweep, whose ``ps2_`` and ``ps3_`` pins stand at the same
 height, in the same order, so those partial sums cross the channel
-straight. The lower lanes' sums climb the channels from the band to the
-sweep's ``ps0_`` and ``ps1_`` pins at the foot of its side edges. The east
+straight. The lower lanes' sums rise through the middle column to the
+sweep's ``ps0_`` and ``ps1_`` pins on its south edge, west and east of the
+requester group, so that they stay out of the channels beside the sweep,
+whose mouths carry the upper lanes' bank ports and streams. The east
 edge carries M6 alone, because a mirrored copy must land on the top's
 tracks, and pins on two layers of different pitch cannot all do so.
 
@@ -429,7 +431,8 @@ tile   ``reg_*``, clocks, resets, ``scan_*``                       west, M4 and 
 lane   ``rq_``, ``rs_``                                            north, M5
 lane   ``bk_``, ``ps_``, ``blk_``                                  east, M6
 sweep  ``blk_``, ``rr_``, ``rq_``, ``rs_``                         south, M5
-sweep  ``ps0_``, ``ps2_`` and ``ps1_``, ``ps3_``                   west and east, M4 and M6
+sweep  ``ps0_``, ``ps1_``                                          south, M3 and M5
+sweep  ``ps2_`` and ``ps3_``                                       west and east, M6
 =====  ==========================================================  ================
 
 ``core_clk`` enters at the middle of the west edge. The top's tree drives the

@@ -48,8 +48,8 @@ LEVELS = {
         "inner": ("south", "east", "west"),
         "middle": "south",
         "crossbar": ("rq_", "rs_"),
-        "edges": {"blk_": ("south",), "rr_": ("south",), "ps0_": ("west",),
-                  "ps1_": ("east",), "ps2_": ("west",), "ps3_": ("east",)},
+        "edges": {"blk_": ("south",), "rr_": ("south",), "ps0_": ("south",),
+                  "ps1_": ("south",), "ps2_": ("west",), "ps3_": ("east",)},
     },
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
