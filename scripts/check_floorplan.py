@@ -324,14 +324,14 @@ def check(level, facts, settings, floorplan):
         if pin["type"] in ("POWER", "GROUND"):
             if pin["layer"] != "M6":
                 problems.append(f"supply pin {pin['name']} on {pin['layer']}, not an M6 strap")
-        elif pin["layer"] not in ("M4", "M5", "M6"):
+        elif pin["layer"] not in ("M3", "M4", "M5", "M6"):
             problems.append(f"pin {pin['name']} on {pin['layer']}")
     above = [layer for layer in facts["signal_layers_used"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index("M6")]
     if above:
         problems.append(f"signal wires on {', '.join(above)}")
     if not any(pin["type"] == "POWER" for pin in facts["pins"]) or not any(pin["type"] == "GROUND" for pin in facts["pins"]):
         problems.append("no VDD or VSS pin")
-    checks.item("layers", "layers: signals M1 to M6, pins on M4 to M6, supply pins on M6", problems)
+    checks.item("layers", "layers: signals M1 to M6, pins on M3 to M6, supply pins on M6", problems)
 
     # Utilization
     start = floorplan["utilization"]

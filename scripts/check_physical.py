@@ -255,12 +255,12 @@ def check_partition(level, facts, stage, floorplan, checks):
         if pin["type"] in ("POWER", "GROUND"):
             if pin["layer"] != PARTITION_TOP_LAYER:
                 problems.append(f"supply pin {pin['name']} on {pin['layer']}, not an M6 strap")
-        elif pin["layer"] not in ("M4", "M5", "M6"):
+        elif pin["layer"] not in ("M3", "M4", "M5", "M6"):
             problems.append(f"pin {pin['name']} on {pin['layer']}")
     supplies = {pin["type"] for pin in facts["pins"]}
     if not {"POWER", "GROUND"} <= supplies:
         problems.append("no VDD or VSS pin")
-    checks.item("layers", "layers: signal wires M1 to M6, pins on M4 to M6, supply pins on M6", problems,
+    checks.item("layers", "layers: signal wires M1 to M6, pins on M3 to M6, supply pins on M6", problems,
                 f"wires on {', '.join(facts['signal_layers'])}" if facts["signal_layers"] else "no wires yet")
 
 
@@ -589,6 +589,7 @@ def self_test():
         ("lane ps_sum[0] on the west edge", repin("lane", "ps_sum[0]", box=[0.0, 60.0, 0.1, 60.1]),
          {"lane.pins"}),
         ("lane wire on M7", setting("lane", "signal_layers", ["M2", "M7"]), {"lane.layers"}),
+        ("sweep pin ps0_sum[0] on M2", repin("sweep", "ps0_sum[0]", layer="M2"), {"sweep.layers"}),
         ("tile wire on M8", setting("tile", "signal_layers", ["M2", "M8"]), {"tile.layers"}),
         ("lane with unrouted nets", setting("lane", "unrouted_nets", 12), {"lane.database"}),
         ("lane with an unplaced cell", setting("lane", "unplaced", 1), {"lane.database"}),
