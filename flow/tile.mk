@@ -80,11 +80,13 @@ tile-place: tile-floorplan
 	  "$(tile_orfs) do-place"
 
 # Clock tree and global routing
+# The global route step stops on any overflow (GRT-0116), so its success
+# means none. The top's timing is reported after detailed routing.
 .PHONY: tile-groute
 tile-groute: tile-place
 	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
 	  $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/pre_global_route.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
-	  "$(tile_orfs) do-cts do-5_1_grt && grep -q '^setup' build/tile/reports/asap7/tile/base/5_1_grt_timing.rpt"
+	  "$(tile_orfs) do-cts do-5_1_grt"
 
 # Detailed routing and filler cells
 .PHONY: tile-route

@@ -53,6 +53,22 @@ bank port, the stream and the lower lanes' sums, about 560 wires.
 ``sweep-groute-4`` ended with +9.7 ps setup at SS and +3.6 ps hold at FF and
 no overflow.
 
-Unchecked here: the top's global route on the new partition views, which is
-the next run, and detailed routing of the runs above, which is recorded
-with the partitions' sign-off.
+The top's global route then overflowed at those mouths (record Tile on the
+routed partitions, in runs/). ``sweep-groute-5`` moves the lower lanes'
+sums, ``ps0_`` and ``ps1_``, from the foot of the sweep's side edges to its
+south edge, where those wires end in the band instead of climbing the
+channels. They stand on M3 and M5, two tracks apart on each, west and east
+of the requester group, so that each group of 140 pins takes under 9 um::
+
+   east   M6      140    6.6%  ps3_ 62.9-83.6
+   south  M3      140    5.2%  ps0_ 8.7-13.9, ps1_ 67.8-73.2
+   south  M5      611   30.2%  blk_ 14.6-30.3, ... ps0_ 6.6-13.9, ps1_ 67.8-75.3, rq_ 32.9-48.1, ...
+   west   M6      140    6.6%  ps2_ 62.9-83.6
+
+The floorplan and physical checks allowed partition pins on M4 to M6 only;
+they now allow M3 as well, and the physical check's self-test has a case of
+a sweep pin on M2 that fails. ``sweep-groute-5`` ended with +13.3 ps setup
+at SS and +8.0 ps hold at FF and no overflow, in 14 minutes on six threads.
+
+Detailed routing of the runs above is recorded with the partitions'
+sign-off.

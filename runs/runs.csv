@@ -33,3 +33,11 @@ lane-signoff-8,2026-12-21,lane,sign-off,0.0691,0,0.0073,,0,4470.8,69bfdfb,SIGNOF
 sweep-signoff-4b,2026-12-21,sweep,sign-off,0.0981,0,0.0033,,0,5960.6,c896cbf,SIGNOFF PASS sweep: 27 passed; the database of sweep-route-4 with the open list of b322544
 tile-place-7,2026-12-21,tile,detailed placement,0.1285,0,0.0019,,,,4c4a954,views of lane-route-8 and sweep-route-4 with the pre-route hook of tile-groute-adj in the flow; ideal clocks; 7754 hold buffers at the tree
 tile-groute-7,2026-12-21,tile,global route (overflow),,,,3822,,,4c4a954,the whole flow with the pre-route hook on the views of lane-route-8; 3472 of it on M7; the congestion report lists 7 gcells at the mouth west of the sweep
+sweep-groute-5,2026-12-21,sweep,global route,0.0133,0,0.0080,0,,5996.0,f4d57ae,ps0_ and ps1_ on the south edge on M3 and M5; 14 min on 6 threads
+tile-place-8,2026-12-21,tile,detailed placement,0.0883,0,0.0016,,,5022.1,f4d57ae,routed lane view and the placed view of sweep-groute-5; ideal clocks
+tile-cts-8,2026-12-21,tile,clock tree (stopped),,,-1.7257,,,,f4d57ae,hold repair stopped at its buffer limit (RSZ-0060) with 14370 buffers; the placed sweep view has no tree (74 ps clock-to-output against 233)
+tile-probe-8,2026-12-21,tile,global route (probe),,,,0,,,f4d57ae,global route of tile-place-8 without tree or hold buffers and with the top's layer reserves; no overflow after 9 extra iterations
+sweep-route-5,2026-12-21,sweep,detailed route,0.0438,0,0.0047,,0,,f4d57ae,0 violations after 49 min of detailed routing on 6 threads; final timing of the flow at SS and FF
+sweep-signoff-5,2026-12-21,sweep,sign-off,0.0565,0,0.0047,,0,5945.6,f4d57ae,whole run of sweep-route-5: one register clock pin at 94.2 ps of slew at TT against 60 (clocks); every other check passes
+tile-place-9,2026-12-21,tile,detailed placement,0.1000,0,0.0014,,,5028.7,f4d57ae,views of lane-route-8 and sweep-route-5; ideal clocks
+tile-groute-9,2026-12-21,tile,global route,,,,0,,,f4d57ae,the whole flow on the views of lane-route-8 and sweep-route-5; 7293 hold buffers at the tree; no overflow after 9 extra iterations; 764360 um
