@@ -79,14 +79,23 @@ lane-route sweep-route: %-route:
 	$(STAMP) build/$*/route.stamp build/$*/groute.stamp -- \
 	  "$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
+# ECO on the routed sweep: flow/sweep/eco.tcl lists the clock sinks that get
+# a local buffer and why. It reads the routed database and writes 5_route.odb.
+.PHONY: sweep-eco
+sweep-eco: sweep-route
+	$(STAMP) build/sweep/eco.stamp build/sweep/route.stamp $(COMMON)/eco.tcl flow/sweep/eco.tcl -- \
+	  "$(call orfs,sweep) run RUN_SCRIPT=$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	     ECO_LIST=$(CURDIR)/flow/sweep/eco.tcl"
+
 # Extraction, final timing at each corner and the GDS
 # The platform has no metal fill rules, so the fill step copies the database.
 .PHONY: lane-final sweep-final
 lane-final: lane-route
-sweep-final: sweep-route
-lane-final sweep-final: %-final:
-	$(STAMP) build/$*/final.stamp build/$*/route.stamp $(FINAL_SCRIPTS) -- \
-	  "$(call orfs,$*) do-finish && $(call orfs,$*) do-gds"
+	$(STAMP) build/lane/final.stamp build/lane/route.stamp $(FINAL_SCRIPTS) -- \
+	  "$(call orfs,lane) do-finish && $(call orfs,lane) do-gds"
+sweep-final: sweep-eco
+	$(STAMP) build/sweep/final.stamp build/sweep/eco.stamp $(FINAL_SCRIPTS) -- \
+	  "$(call orfs,sweep) do-finish && $(call orfs,sweep) do-gds"
 
 # Abstract views of the routed partitions
 # Each corner is written in a session of its own, so that its view keeps its

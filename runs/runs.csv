@@ -41,3 +41,4 @@ sweep-route-5,2026-12-21,sweep,detailed route,0.0438,0,0.0047,,0,,f4d57ae,0 viol
 sweep-signoff-5,2026-12-21,sweep,sign-off,0.0565,0,0.0047,,0,5945.6,f4d57ae,whole run of sweep-route-5: one register clock pin at 94.2 ps of slew at TT against 60 (clocks); every other check passes
 tile-place-9,2026-12-21,tile,detailed placement,0.1000,0,0.0014,,,5028.7,f4d57ae,views of lane-route-8 and sweep-route-5; ideal clocks
 tile-groute-9,2026-12-21,tile,global route,,,,0,,,f4d57ae,the whole flow on the views of lane-route-8 and sweep-route-5; 7293 hold buffers at the tree; no overflow after 9 extra iterations; 764360 um
+sweep-eco-5,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0016,,0,5996.1,1ac5f87,one local clock buffer ahead of u_stack_control.ram_write; 323 nets routed again; 0 violations after 36 min on 4 threads; final timing of the flow at SS and FF
