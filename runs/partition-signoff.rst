@@ -33,8 +33,7 @@ We tried to repair such leftovers by an ECO on the routed database (repair
 on extracted parasitics, incremental global route, detailed route of the
 changed nets). On the sweep the repair touched 235 nets, but the detailed
 router's first pass then reported 485,118 markers at 40% and took 16 GB, so
-we stopped it. The margins above take its place, and no ECO stage is in the
-flow.
+we stopped it. The margins above took its place for timing.
 
 =============================  ==================  ==================
 figure (sign-off)              lane-signoff-8      sweep-signoff-4b

@@ -41,4 +41,6 @@ sweep-route-5,2026-12-21,sweep,detailed route,0.0438,0,0.0047,,0,,f4d57ae,0 viol
 sweep-signoff-5,2026-12-21,sweep,sign-off,0.0565,0,0.0047,,0,5945.6,f4d57ae,whole run of sweep-route-5: one register clock pin at 94.2 ps of slew at TT against 60 (clocks); every other check passes
 tile-place-9,2026-12-21,tile,detailed placement,0.1000,0,0.0014,,,5028.7,f4d57ae,views of lane-route-8 and sweep-route-5; ideal clocks
 tile-groute-9,2026-12-21,tile,global route,,,,0,,,f4d57ae,the whole flow on the views of lane-route-8 and sweep-route-5; 7293 hold buffers at the tree; no overflow after 9 extra iterations; 764360 um
-sweep-eco-5,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0016,,0,5996.1,1ac5f87,one local clock buffer ahead of u_stack_control.ram_write; 323 nets routed again; 0 violations after 36 min on 4 threads; final timing of the flow at SS and FF
+sweep-eco-5,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0016,,0,5996.1,a40dbba,one local clock buffer ahead of u_stack_control.ram_write; 323 nets routed again; 0 violations after 36 min on 4 threads; final timing of the flow at SS and FF
+sweep-signoff-6,2026-12-21,sweep,sign-off,0.0565,0,0.0016,,0,5945.7,a40dbba,whole run of sweep-eco-5: the slew passes; the buffered register's clock arrives 80.0 ps after the port registers' mean at SS against 62.5 (clocks); every other check passes
+sweep-eco-6,2026-12-21,sweep,ECO (detailed route),0.0435,0,-0.0123,,0,5996.1,a40dbba,the buffer fed from the net ahead of the leaf buffer (eco_clock_from_parent); 0 violations; ram_write to the stack SRAM's write enable misses the SRAM's 50 ps hold by 12.3 ps at FF in the flow's final report

@@ -1,5 +1,6 @@
 # ECO on the routed database: a local clock buffer ahead of each listed
-# clock sink whose leaf wire is too long for the clock slew limit.
+# clock sink whose leaf wire is too long for the clock slew limit, and delay
+# buffers ahead of listed pins that miss hold.
 #
 # Reads 5_3_fillcell.odb and writes 5_route.odb, so that running it again
 # starts from the same routed database. ECO_LIST names the level's own Tcl
@@ -63,10 +64,72 @@ foreach name $eco_clock_sinks {
   }
   $new_net setSigType CLOCK
   lappend changed $net $new_net
+  # With eco_clock_from_parent, the new buffer is a leaf of its own: its
+  # input moves from the leaf net to the net that feeds the leaf's driver, so
+  # that the sink keeps about the latency of the leaf's other sinks.
+  if {[info exists eco_clock_from_parent] && $eco_clock_from_parent} {
+    set buffer {}
+    foreach other [$new_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && $buffer ne {} && [$other getInst] ne $buffer} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || $buffer eq {}} {
+      utl::error FLW 929 "ECO: no leaf driver or buffer for $name"
+    }
+    set parent "NULL"
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        set parent [$other getNet]
+      }
+    }
+    if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK"} {
+      utl::error FLW 930 "ECO: the leaf driver [$driver getName] has no clock input net"
+    }
+    foreach other [$buffer getITerms] {
+      if {[$other isInputSignal]} {
+        $other disconnect
+        $other connect $parent
+      }
+    }
+    lappend changed $parent
+    utl::info FLW 931 "ECO: [$buffer getName] now fed from [$parent getName], ahead of [$driver getName]"
+  }
   utl::info FLW 922 "ECO: $buffer_cell $buffer_name ahead of $name on [$net getName]"
 }
+# Hold: eco_hold_pins lists {pin cell count}, and count cells of that kind go
+# in series ahead of the pin, beside it.
+if {[info exists eco_hold_pins]} {
+  foreach entry $eco_hold_pins {
+    lassign $entry name cell count
+    for {set step 0} {$step < $count} {incr step} {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 932 "ECO: no connected pin $name"
+      }
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] ok x y
+      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_holdbuf_$index -net_name eco_holdnet_$index
+      incr index
+      set new_net [[$block findITerm $name] getNet]
+      if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+        utl::error FLW 933 "ECO: no buffer ahead of $name"
+      }
+      lappend changed $net $new_net
+      utl::info FLW 934 "ECO: $cell ahead of $name on [$net getName]"
+    }
+  }
+}
 if {$changed eq {}} {
-  utl::error FLW 923 "ECO: no clock sink listed"
+  utl::error FLW 923 "ECO: no clock sink or hold pin listed"
 }
 
 detailed_placement
@@ -79,7 +142,7 @@ check_placement -verbose
 # router then stops (DRT-1231) on nets that were not touched. The nets of
 # every cell within 3 um of a new buffer are routed again with it.
 set reach [expr {round(3.0 * $dbu)}]
-foreach index_name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] eco_clkbuf_*] {
+foreach index_name [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^eco_(clk|hold)buf_}] {
   set buffer [$block findInst $index_name]
   set box [$buffer getBBox]
   set x0 [expr {[$box xMin] - $reach}]
