@@ -51,7 +51,9 @@ adds its rows here.
        inner corners. With 10% reserve on M3 and M5 and 5% on M7 the same
        database routed globally with no overflow (``tile-groute-adj``), but
        the whole flow with that reserve overflowed again (``tile-groute-7``,
-       3,822, open).
+       3,822). With the lower lanes' sums moved to the sweep's south edge,
+       the whole flow routed globally with no overflow (``tile-groute-9``)
+       and in detail with no violation (``tile-route-9``) (pass).
    * - DR-2
      - The south strip was 265 - (118 + 12 + 130) = 5 um tall, which gave 321
        tracks for the 310 or so bits that move sideways under each lower lane,
@@ -207,7 +209,8 @@ adds its rows here.
      - ``register_resets`` run, with a request in the first cycle after each
        reset ends (pass).
 
-DR-2 is closed at global routing and DR-1 is open. Four runs of the top on
+DR-1 and DR-2 are closed: the top routes globally without overflow and in
+detail without violation (``tile-groute-9``, ``tile-route-9``). Four runs of the top on
 early partition views overflowed in the distributor column below the band
 (Tile placement and global route, in runs/). On the routed partitions, with a
 30 um band and the partitions' pins moved so that the upper lanes' sums cross
@@ -218,4 +221,6 @@ each upper lane's bank port and stream meet the lower lane's partial sums,
 about 560 wires on some 770 tracks. With the router's reserve on the
 vertical layers cut from 25% to 10% (M3, M5) and 5% (M7), one global route
 had no overflow and the whole flow's next run overflowed again (Tile on the
-routed partitions, in runs/), so DR-1 stays open.
+routed partitions, in runs/). Moving the lower lanes' partial-sum pins from
+the foot of the sweep's side edges to its south edge took about 140 wires
+out of each mouth, and the whole flow's global route then had no overflow.

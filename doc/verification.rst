@@ -217,8 +217,9 @@ These checks are ours, because the command does not make them. Each has a
      - Shifts a pattern through every chain of a level's netlist with
        ``scan_en`` high at 100 MHz and checks it at ``scan_out``, allowing
        for the inversion at every stage.
-     - SCAN PASS on the final netlists of the lane (``lane-route-7``) and
-       the sweep (``sweep-route-4``)
+     - SCAN PASS on the final netlists of the lane (``lane-route-7``), the
+       sweep (``sweep-route-4``) and the tile with its partitions
+       (``tile-route-9``, 35 chains, 2,120 cycles at 10 ns)
    * - ``scripts/check_floorplan.py``
      - Holds a placed partition and the flow's settings to the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
@@ -229,30 +230,42 @@ These checks are ours, because the command does not make them. Each has a
      - Holds placed or final databases of every level to utilization, SLVT
        share of cells per partition and over the tile, channel widths,
        outline, pin sides and layers, and at the final stage that every
-       signal net is routed. Its self-test feeds 23 bad inputs.
-     - 6 of 6 pass on the final lane and sweep
+       signal net is routed. Its self-test feeds 24 bad inputs. At the
+       final top, whose fences are released before legalization, it
+       measures the lower lanes' channels against the fences of the
+       floorplan's plan.
+     - 6 of 6 pass on the final lane and sweep; on the final tile 5 pass and
+       the channels stand open (12.078 um against 12, ``signoff/pending``)
    * - ``scripts/clock_report.sh``
      - Insertion delay, SRAM and clock-gate arrivals, port registers against
        the mean and skew of one level at SS and FF, and at the tile the
        partitions' registers with their own latency added.
-     - lane and sweep final, tile after its tree (runs/)
+     - lane and sweep final, tile final (``clock-tile-final-1``: the top's
+       flops 492.6 to 596.4 ps at SS, port registers -23.3 to +33.6 ps
+       from their mean, partitions' registers -35.8 to -0.8 ps)
    * - ``scripts/flat_timing.sh``
      - Flat timing across the hierarchy, below.
-     - not run on final netlists
+     - ``flat-timing-1``: MISS, setup +38.7 ps at SS, hold -26.6 ps at SS
+       and -18.1 ps at FF; all 20 pairs reported
 
 Flat timing across the hierarchy is also ours. It reads each level's final
 netlist and SPEF, links the tile, and reports setup at SS and hold at FF for
 every station of all 20 requester and bank pairs, since the tile's own
 sign-off times the partitions through their Liberty only.
 
+The first flat run on the final netlists (``flat-timing-1``, excerpt in
+``runs/excerpts/flat-timing-1.txt``) reads both modes at SS and FF and every
+station of all 20 pairs. Setup meets everywhere (+38.7 ps at SS). Hold
+misses at six endpoints at SS (worst -26.6 ps, ``mtx_data[122]`` into the
+south skid) and 57 at FF (worst -18.1 ps, ``scan_in[4]`` into lane 0's
+first chain flop), and at one in the shift mode at FF. The read stations
+all meet; the tightest hold is +1 ps at FF, at station 2 (arbitration) of
+requester 4 to bank 3, and the tightest setup +261 ps at SS.
+
 Not run yet
 -----------
 
-The top is not routed, so its whole sign-off run, flat timing across the
-levels, the scan shift simulation of the tile and the hand-off of the top
-have not been run. The lane and the sweep have been through the whole
-sign-off run (Partition routing and sign-off, in runs/). The flow run that
-covers DR-1 (top global route with no overflow at the lane corners) still
-overflows at the channel mouths beside the sweep in the whole flow's run,
-and DR-9 (SS timing of the reset gate on the
-three south outputs) waits for the routed top.
+The tile's whole sign-off run (``tile-signoff-1``) fails; its open items
+stand in ``signoff/pending``. No hold or slew ECO has been run on the routed
+top. DR-9 (SS timing of the reset gate on the three south outputs) is met
+in that run's setup at SS.

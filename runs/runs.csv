@@ -44,3 +44,6 @@ tile-groute-9,2026-12-21,tile,global route,,,,0,,,f4d57ae,the whole flow on the 
 sweep-eco-5,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0016,,0,5996.1,a40dbba,one local clock buffer ahead of u_stack_control.ram_write; 323 nets routed again; 0 violations after 36 min on 4 threads; final timing of the flow at SS and FF
 sweep-signoff-6,2026-12-21,sweep,sign-off,0.0565,0,0.0016,,0,5945.7,a40dbba,whole run of sweep-eco-5: the slew passes; the buffered register's clock arrives 80.0 ps after the port registers' mean at SS against 62.5 (clocks); every other check passes
 sweep-eco-6,2026-12-21,sweep,ECO (detailed route),0.0435,0,-0.0123,,0,5996.1,a40dbba,the buffer fed from the net ahead of the leaf buffer (eco_clock_from_parent); 0 violations; ram_write to the stack SRAM's write enable misses the SRAM's 50 ps hold by 12.3 ps at FF in the flow's final report
+tile-route-9,2026-12-21,tile,detailed route,,,,,0,,1ac5f87,0 violations after 39 min of detailed routing on 8 threads (22 GB); from the global route of tile-groute-9
+sweep-eco-7,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0046,,0,5996.2,e99136e,as sweep-eco-6 with two BUFx2 ahead of the stack SRAM's write enable; 327 nets routed again; 0 violations; final timing of the flow at SS and FF
+sweep-signoff-7,2026-12-21,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,e99136e,SIGNOFF PASS sweep: 27 passed; the database of sweep-eco-7; port skew 27.3 ps; clock-pin slew 25.4 ps

@@ -81,8 +81,33 @@ against that total, which we have not yet explained. One run without
 overflow and one with it show that the channels sit at the edge of what the
 router can do, so the reserve alone does not close them.
 
-Open: a global route of the whole flow without overflow, then the detailed
-route, the GDS and the top's whole sign-off. The next change is to move the
-sweep's ``ps0_`` and ``ps1_`` pins to its south edge, which takes the lower
-lanes' sums out of the channels (about 140 wires a mouth); that edge would
-then carry some 750 pins on 95 um.
+The sweep's lower-lane sums moved to its south edge (``sweep-groute-5``,
+record Partition pin plan for the top's channels, in runs/). Before the sweep was routed, the top
+ran on the routed lane's view and the placed sweep's (``tile-place-8``). Its
+tree then stopped in hold repair at the buffer limit (RSZ-0060, 14,370
+buffers, -1.73 ns at requester 4's skid): a placed view has no clock tree,
+so its clock-to-output (74 ps against 233 ps routed) does not match what
+the top's tree allows for. A global route of that placement without tree or
+hold buffers (``tile-probe-8``, the stage's own layer settings, run by hand)
+ended with no overflow after 9 extra iterations.
+
+On the routed sweep's views (``tile-place-9``, ``tile-groute-9``) the whole
+flow placed with +100.0 ps setup at SS (ideal clocks), added 7,293 hold
+buffers at the tree, and ended global routing with no overflow on any
+layer after 9 extra iterations::
+
+   M3             1563664        376303           24.07%             0 /  0 /  0
+   M5             1106927        171342           15.48%             0 /  0 /  0
+   M7              920152         57244            6.22%             0 /  0 /  0
+   Total          6322800       1204692           19.05%             0 /  0 /  0
+
+Detailed routing then ran out of memory once, beside two runs of the
+sweep's ECO (the kernel stopped it with signal 9 at 34 minutes, 23 GB
+peak). Run again alone beside one ECO, from the same global route
+(``tile-route-9``), it ended with no violation after 39 minutes on eight
+threads::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+R1 of the design review is closed at global route and detailed route.
+

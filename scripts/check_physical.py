@@ -15,6 +15,7 @@ import copy
 import io
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -662,6 +663,29 @@ def main():
             print(f"FAIL {problem}")
         print(f"0 passed, {len(problems)} failed")
         return 1
+
+    # The top's fences hold its units through global placement and are
+    # released before legalization, so a later database has none. The
+    # channels beside the lower lanes are then measured against the fences
+    # of the floorplan's plan.
+    if "tile" in levels and not facts["tile"]["regions"]:
+        plan = "build/tile/floorplan/plan.tcl"
+        if not os.path.isfile(plan):
+            print(f"FAIL no {plan} for the fences that the database no longer holds")
+            print("0 passed, 1 failed")
+            return 1
+        fences = {}
+        with open(plan) as handle:
+            for line in handle:
+                match = re.match(r"dict set plan fence (\w+) \{([-\d. ]+)\}", line)
+                if match:
+                    fences[match.group(1)] = [[float(value) for value in match.group(2).split()]]
+        if not fences:
+            print(f"FAIL {plan} names no fence")
+            print("0 passed, 1 failed")
+            return 1
+        facts["tile"]["regions"] = fences
+        print(f"tile fences from {plan}: {', '.join(sorted(fences))}")
 
     if arguments.facts:
         print(f"dumps read from {arguments.facts}")

@@ -54,6 +54,28 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after synthesis and stitched into the chains the RTL leaves open after placement"
 
+# Inputs that the interface leaves unread: the descriptor's zero fields
+# (bits 15:6, 31:26 and 63:42 are ignored, in the interface's descriptor
+# table), and the register port's write data above bit 10, since the widest
+# writable field, VEC_COUNT, is [10:0] (the interface's register table).
+[[allow]]
+what = "unread_input"
+names = [
+  "mtx_desc[6]", "mtx_desc[7]", "mtx_desc[8]", "mtx_desc[9]", "mtx_desc[10]", "mtx_desc[11]",
+  "mtx_desc[12]", "mtx_desc[13]", "mtx_desc[14]", "mtx_desc[15]", "mtx_desc[26]", "mtx_desc[27]",
+  "mtx_desc[28]", "mtx_desc[29]", "mtx_desc[30]", "mtx_desc[31]", "mtx_desc[42]", "mtx_desc[43]",
+  "mtx_desc[44]", "mtx_desc[45]", "mtx_desc[46]", "mtx_desc[47]", "mtx_desc[48]", "mtx_desc[49]",
+  "mtx_desc[50]", "mtx_desc[51]", "mtx_desc[52]", "mtx_desc[53]", "mtx_desc[54]", "mtx_desc[55]",
+  "mtx_desc[56]", "mtx_desc[57]", "mtx_desc[58]", "mtx_desc[59]", "mtx_desc[60]", "mtx_desc[61]",
+  "mtx_desc[62]", "mtx_desc[63]",
+  "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+  "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+  "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]",
+]
+reason = "fields that the interface defines as ignored: the descriptor's zero fields and write data above the widest writable register field"
+
 # Clock-domain crossings of the register port and the resets
 [[crossing]]
 scheme = "reset"
