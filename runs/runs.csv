@@ -47,3 +47,7 @@ sweep-eco-6,2026-12-21,sweep,ECO (detailed route),0.0435,0,-0.0123,,0,5996.1,a40
 tile-route-9,2026-12-21,tile,detailed route,,,,,0,,1ac5f87,0 violations after 39 min of detailed routing on 8 threads (22 GB); from the global route of tile-groute-9
 sweep-eco-7,2026-12-21,sweep,ECO (detailed route),0.0435,0,0.0046,,0,5996.2,e99136e,as sweep-eco-6 with two BUFx2 ahead of the stack SRAM's write enable; 327 nets routed again; 0 violations; final timing of the flow at SS and FF
 sweep-signoff-7,2026-12-21,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,e99136e,SIGNOFF PASS sweep: 27 passed; the database of sweep-eco-7; port skew 27.3 ps; clock-pin slew 25.4 ps
+tile-final-9,2026-12-21,tile,final and GDS,,,,,,6043.1,3a5f452,do-finish and do-gds on tile-route-9 with the final partition views; GDS 168 MB
+tile-signoff-1,2026-12-21,tile,sign-off,0.0186,0,-0.0145,,557,6043.1,3a5f452,SIGNOFF FAIL tile: 20 passed; failed structure macros power ir drc slack electrical levels; open goals
+tile-levels-1,2026-12-21,tile,sign-off (levels only),,,,,,,3a5f452,signoff --only levels after sweep-signoff-7 ended: PASS
+flat-timing-1,2026-12-21,tile,flat timing,0.0387,0,-0.0266,,,,3a5f452,scripts/flat_timing.sh on the final netlists and SPEF of every level: MISS; hold -26.6 ps at SS and -18.1 ps at FF; all 20 pairs reported

@@ -21,15 +21,32 @@ sweep,bench_offdiag_macs_per_cycle,8.145
 sweep,bench_read_latency_max_cycles,7
 sweep,bench_read_pairs_checked,20
 sweep,bench_sweep_row_interval_max_cycles,11
-sweep,cell_area_um2,5910.29
+sweep,cell_area_um2,5945.87
 sweep,core_area_um2,12603.6
 sweep,die_area_um2,13100.1
 sweep,excepted_endpoints,0
 sweep,exceptions,2
-sweep,hold_slack_ns,0.003259
+sweep,hold_slack_ns,0.004599
 sweep,period_ns,1.25
-sweep,power_mw,13.9276
-sweep,setup_slack_ns,0.098132
+sweep,power_mw,13.9415
+sweep,setup_slack_ns,0.056544
 sweep,synth_cells,37230
 sweep,timed_endpoints,25926
-sweep,wire_length_um,201094
+sweep,wire_length_um,201768
+tile,bench_cycles,53201
+tile,bench_offdiag_macs_per_cycle,8.145
+tile,bench_read_latency_max_cycles,7
+tile,bench_read_pairs_checked,20
+tile,bench_sweep_row_interval_max_cycles,11
+tile,cell_area_um2,6043.13
+tile,core_area_um2,102714
+tile,die_area_um2,104103
+tile,excepted_endpoints,408
+tile,exceptions,14
+tile,hold_slack_ns,-0.014535
+tile,max_delays_ns,1.25
+tile,period_ns,1.25
+tile,setup_slack_ns,0.01857
+tile,synth_cells,26140
+tile,timed_endpoints,38846
+tile,wire_length_um,691825

@@ -111,3 +111,72 @@ threads::
 
 R1 of the design review is closed at global route and detailed route.
 
+Final stage, views and sign-off of the routed top
+-------------------------------------------------
+
+The sweep's ECO (record Partition routing and sign-off, in runs/) changed
+its views after the top's route: its LEF's obstructions end 0.07 um lower
+and numbers in its SS Liberty view moved by up to 5.4 ps (one table entry
+from 311.6 to 306.2 ps). Since every top stage's stamp
+holds the views' content, ``make tile-final`` would now rebuild the top from
+its floorplan. The top's route of ``tile-route-9`` was therefore carried on
+by the ORFS steps of ``make tile-route``, ``make tile-final`` and ``make
+tile-abstract`` run one by one (``do-5_2_route do-5_3_fillcell do-5_route``
+on the views from before the ECO, then ``do-finish``, ``do-gds`` and the
+three view sessions on the final views), and the hand-off's tile folder was
+copied as ``make handoff-tile`` does. A rebuild from the committed files
+reruns the top from its floorplan on the final views.
+
+``signoff run signoff/tile.toml --record -j 8`` (``tile-signoff-1``) ran
+whole in both modes at SS, TT and FF in 37 minutes::
+
+   SIGNOFF FAIL tile (not signed off): 20 passed; failed: structure, macros, power, ir, drc, slack, electrical, levels; open: goals
+
+=============================  ====================================================
+figure (sign-off)              ``tile-signoff-1``
+=============================  ====================================================
+setup slack, SS                +18.6 ps
+hold slack                     -14.5 ps at FF (52 endpoints), -4.8 at TT, -7.1 at SS
+clock latency, SS              529 ps; skew 103.8 ps; clock-pin slew 35.5 ps
+port registers from the mean   33.6 ps
+slew                           114 pins over 320 ps at SS (worst 425 ps), distributor
+top cells, placed              38,244 (24,578 logic cells)
+utilization of the core        71.1% with the partitions
+wire length                    691,825 um; router violations 0
+DRC                            557 markers of M6.W.2 in 218 of 1,089 windows
+LVS                            7 of 7 pass
+mutants, all and control       90%, 90%
+=============================  ====================================================
+
+What failed, and why:
+
+- structure: 59 inputs unread, the descriptor's zero fields and the write
+  data above bit 10. They are the interface's ignored fields, and the
+  configuration now lists them under ``[[allow]]``; ``--only structure``
+  then passes.
+- levels: the sweep's own run was still running when the top's began.
+  ``--only levels`` after it passes (``tile-levels-1``).
+- macros: the sweep's LEF against the one the top was routed on (above).
+- power and ir: signoff stops on the locked SRAM power, which names a macro
+  that the top's layout does not hold (``signoff/pending``).
+- drc: M6.W.2 at the crossings of the top's M5 straps with its M8 straps,
+  where the M5-to-M8 via stack lands on M6 pads as tall as the 1.6 um M8
+  strap, against 0.64 um.
+- slack and electrical: hold and slew after extraction at the top's own
+  registers and distributor nets. The top's repairs ran on global-route
+  parasitics with 5 ps of hold margin and 20% of slew margin, and no ECO has
+  followed its detailed route.
+
+Flat timing of the whole hierarchy (``scripts/flat_timing.sh --out
+build/flat``, ``flat-timing-1``, excerpt in ``runs/excerpts``) reads the same
+picture: setup +38.7 ps at SS, hold -26.6 ps at SS and -18.1 ps at FF, all at
+the top's registers and at lane 0's first scan flop from ``scan_in[4]``; all
+20 requester-bank pairs are reported, and every read station meets. The
+shift simulation passes on the tile's 35 chains with the partitions' final
+netlists (``SCAN PASS tile``). The clock report of the final top
+(``clock-tile-final-1``, excerpt in ``runs/excerpts``) puts the partitions'
+registers 0.8 to 35.8 ps before the mean of the top's flops at SS.
+
+Open, in order: a hold and slew ECO on the routed top; the top grid's M5 to
+M8 landing; the partitions' positions rounded toward the channels; then the
+top rerun from its floorplan on the final views and signed off again.

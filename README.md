@@ -9,40 +9,45 @@ them and solves each diagonal block, and the top holds the south-edge ports,
 the stream distributor, the five-by-four bank crossbar, the vector port and
 the register port. The tile has nine 256x128 SRAMs.
 
-![Tile placed on the routed partitions: lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_placed.png)
+![Routed tile: lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_routed.png)
 ![Routed lane](doc/images/lane_routed.png)
 ![Routed sweep](doc/images/sweep_routed.png)
 
-**Status: the partitions are signed off, the tile is not.** The lane and
-the sweep are routed, have their GDS and views at SS, TT and FF, and pass
-their whole sign-off run (`SIGNOFF PASS` for both, runs `lane-signoff-8` and
-`sweep-signoff-4b`). The top is placed on the routed partitions' views. Its
-global route overflows at the mouths of the two channels beside the sweep.
-With a smaller reserve on the vertical layers one run of the global route
-had no overflow (`tile-groute-adj`), but the whole flow's run with it
-overflowed again (`tile-groute-7`). The top has no
-detailed route, GDS or whole sign-off run yet, so its checks stand open in
-`signoff/pending`, and `runs/` has the run records.
+**Status: the partitions are signed off; the tile is routed and has its GDS
+and a whole sign-off run, which fails.** The lane and the sweep pass their
+whole sign-off run (`SIGNOFF PASS`, runs `lane-signoff-8` and
+`sweep-signoff-7`). The top routes globally with no overflow and in detail
+with no violation on their views (`tile-groute-9`, `tile-route-9`), and its
+whole run in both modes at SS, TT and FF (`tile-signoff-1`) meets setup but
+fails hold at the top's own registers (52 endpoints at FF, worst -14.5 ps),
+the slew limit on nets in the distributor (114 pins at SS, worst 425 ps
+against 320), the comparison of the sweep's LEF with the one the top was
+routed on (the sweep's ECO lowered its obstructions by 0.07 um after the
+top's route), and further items listed in `signoff/pending` with their
+figures. The top was not repaired after detailed routing. Flat timing of
+the whole hierarchy (`flat-timing-1`) meets setup (+38.7 ps at SS) and misses
+hold by up to 26.6 ps at the south port's input registers. `runs/` has the
+run records.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.1 ps, sweep +98.1 ps (routed, extracted); top +128.5 ps after placement with ideal clocks | `lane-signoff-8`, `sweep-signoff-4b`, `tile-place-7` |
-| hold, FF | slack at least 0 | lane +7.3 ps, sweep +3.3 ps | `lane-signoff-8`, `sweep-signoff-4b` |
-| top global route (R1, R2) | no overflow at the lane corners and in the south strip | none in the south strip; at the channel mouths 2,526 with the stock reserve; with 10% on M3 and M5 and 5% on M7 none in one run and 3,822 in the whole flow's | `tile-groute-6`, `tile-groute-adj`, `tile-groute-7` (record Tile on the routed partitions, in runs/) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +69.1 ps, sweep +56.5 ps, top +18.6 ps (routed, extracted; the top on the partitions' views); flat +38.7 ps | `lane-signoff-8`, `sweep-signoff-7`, `tile-signoff-1`, `flat-timing-1` |
+| hold, FF | slack at least 0 | lane +7.3 ps, sweep +4.6 ps; top -14.5 ps (52 endpoints, open); flat -18.1 ps | `lane-signoff-8`, `sweep-signoff-7`, `tile-signoff-1`, `flat-timing-1` |
+| top global route (R1, R2) | no overflow at the lane corners and in the south strip | none on any layer (whole flow); detailed route with no violation | `tile-groute-9`, `tile-route-9` (record Tile on the routed partitions, in runs/) |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; the locked bound is 15.5 (written for MULTS = 4) | 8.15 at MULTS = 2 (ceiling 8) | bench `+test=workload` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
 | cells per lane | estimate 22,000, limit 44,000 | 25,111 synthesized at MULTS = 2 (33,359 at MULTS = 4), 29,474 placed | `make cell-counts`, `lane-signoff-8` |
-| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 at first synthesis, 41,528 placed | `make cell-counts`, `sweep-signoff-4b` |
-| starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.7% and 58.4% routed | `lane-signoff-8`, `sweep-signoff-4b` |
-| SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.6% routed; top 11.7% placed | `scripts/check_physical.py`, `tile-place-6` |
-| outline | square, aspect 0.9 to 1.1 | tile 322.65 x 322.65 um (1.00); lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um | `make tile-floorplan` |
-| port registers against the mean clock arrival | within 62.5 ps | lane 20.1 ps, sweep 29.7 ps | `lane-signoff-8`, `sweep-signoff-4b` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.21%, sweep 0.15%; top not measured | `lane-signoff-8`, `sweep-signoff-4b` |
-| power, sustained workload | none given | lane 16.4 mW, sweep 13.9 mW (4 mW per SRAM) | `lane-signoff-8`, `sweep-signoff-4b` |
-| DRC and LVS | clean | lane and sweep clean; top not routed | `lane-signoff-8`, `sweep-signoff-4b` |
+| cells in the sweep | estimate 21,000, limit 42,000 | 35,559 at first synthesis, 42,092 placed | `make cell-counts`, `sweep-signoff-7` |
+| starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.7% and 58.7% routed | `lane-signoff-8`, `sweep-signoff-7` |
+| SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.5%, top 8.9%, overall 7.4% of cells (routed) | `scripts/check_physical.py lane tile --stage final` on `tile-route-9` |
+| outline | square, aspect 0.9 to 1.1 | tile 322.65 x 322.65 um (1.00); lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um; channels 12.078 um at most against 12 (open) | `make tile-floorplan`, `scripts/check_physical.py` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 20.1 ps, sweep 27.3 ps, top 33.6 ps | `lane-signoff-8`, `sweep-signoff-7`, `tile-signoff-1` |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.21%, sweep 0.17%; top not measured (open: signoff stops on the locked SRAM power at a level without SRAMs) | `lane-signoff-8`, `sweep-signoff-7`, `tile-signoff-1` |
+| power, sustained workload | none given | lane 16.4 mW, sweep 13.9 mW (4 mW per SRAM); top not measured | `lane-signoff-8`, `sweep-signoff-7` |
+| DRC and LVS | clean | lane and sweep clean; top LVS passes, DRC 557 markers of M6.W.2 at the top grid's M5-to-M8 vias (open) | `lane-signoff-8`, `sweep-signoff-7`, `tile-signoff-1` |
 | mutants | 26 of 30, 14 of 20 control | lane 26 and 14, sweep 29 and 17, tile 27 and 18 | `signoff run signoff/LEVEL.toml --only mutants` |
 | coverage | 90% of lines and of branches | lane 96.9% and 90.8%, sweep 100% and 97.6%, tile 98.3% and 95.6% | `signoff run signoff/LEVEL.toml --only coverage` |
 
@@ -84,8 +89,11 @@ after 1,216 s.
 | `scripts/flat_timing.sh --out DIR` | flat timing of the tile from every level's netlist and SPEF, with the seven read stations of all 20 pairs |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of a level |
 
-The hand-off, flat timing and the top's own views need the routed top, which
-does not exist yet.
+`make handoff` builds the hand-off from the routed levels. The top's part
+of it (`build/handoff/tile`) was last made from `tile-route-9` by the steps
+of `make tile-final tile-abstract` run one by one, since the top was routed
+on the sweep's views from before its ECO and `make` would rebuild the top
+from its floorplan (record Tile on the routed partitions, in runs/).
 
 ## Layout of the repository
 
