@@ -63,8 +63,10 @@ adds its rows here.
        (322.65 x 322.65 um with the routed partitions).
      - Top placement and global route on the routed partitions
        (``tile-groute-6``): no overflow in the strip (pass). South-edge port
-       timing at SS after routing (not yet run; +99.1 ps after placement with
-       ideal clocks).
+       timing at SS after routing: setup met in the tile's whole run
+       (``tile-signoff-1``, +18.6 ps worst at SS over every path); hold at
+       the south skid's input registers misses by 7.1 ps at SS there and by
+       26.6 ps in flat timing (``flat-timing-1``, open).
    * - DR-3
      - A red-black segment of two-block rows ends a row every 2 beats, but the
        reduction closed one row every 4 cycles. That is 2 blocks in 4 cycles,
@@ -149,7 +151,7 @@ adds its rows here.
      - ``core_reset`` run, with the reset asserted at random points of a cycle
        in which ``mtx_ready`` and ``mtx_valid`` (then ``vld_ready``, then
        ``vst_valid``) are high (pass). Timing of the gate at SS in the tile's
-       sign-off (not yet run).
+       whole run: setup met at SS (``tile-signoff-1``, pass).
    * - DR-10
      - A performance counter read during streaming could tear, giving
        0x0001FFFF for the step from 0x0000FFFF to 0x00010000, when the read
