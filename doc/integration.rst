@@ -133,8 +133,13 @@ patterns are part of this hand-off.
 Status
 ------
 
-The tile is not signed off yet, and no level has a routed database. The
-README's table of targets against measured results gives what has been
+The lane and the sweep are signed off. The tile is routed and has its GDS,
+views and hand-off (``make handoff``, into ``build/handoff``), but its whole
+sign-off run fails: hold and slew at the top's own registers after
+extraction, the top grid's M5-to-M8 landings in DRC, the sweep's LEF against
+the one the top was routed on, and power and IR drop, which the sign-off
+could not measure at the top. Until those are closed the tile's views are
+for trial integration only. The README's table of targets against measured results gives what has been
 measured so far, and every miss stands in ``signoff/pending`` with its figure
 until a full sign-off run passes at every level. One of them is the
 specification's throughput bound of 15.5 multiply-adds per cycle, which was
