@@ -233,7 +233,8 @@ These checks are ours, because the command does not make them. Each has a
        signal net is routed. Its self-test feeds 24 bad inputs. At the
        final top, whose fences are released before legalization, it
        measures the lower lanes' channels against the fences of the
-       floorplan's plan.
+       floorplan's plan. That fallback fails when the plan or its fences
+       are missing, but no self-test case feeds it a bad plan yet.
      - 6 of 6 pass on the final lane and sweep; on the final tile 5 pass and
        the channels stand open (12.078 um against 12, ``signoff/pending``)
    * - ``scripts/clock_report.sh``

@@ -107,6 +107,11 @@ run                change                                          result
                    SRAM's write enable
 =================  ==============================================  ===========================================
 
+A weakness of the stage: its log line FLW-0922 names the buffer as asked
+(``eco_clkbuf_0``), but the inserter appends a number (the cell is
+``eco_clkbuf_07276``, named right in FLW-0931). The stage does not check
+that it stays within the margins of the flow's own repairs; sign-off does.
+
 The whole run on ``sweep-eco-7`` passes every check::
 
    SIGNOFF PASS sweep: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
