@@ -73,12 +73,13 @@ after 1,216 s.
 
 | command | what it does |
 |---|---|
-| `make lane-abstract`, `make sweep-abstract` | a partition from synthesis to its GDS, LEF and Liberty at SS, TT and FF |
+| `make lane-abstract`, `make sweep-abstract` | a partition from synthesis to its GDS, LEF and Liberty at SS, TT and FF; the sweep's goes through its ECO stage |
+| `make sweep-eco` | the sweep's ECO on its routed database (`flow/common/eco.tcl`, with the changes and their reasons in `flow/sweep/eco.tcl`) |
 | `make cell-counts` | the first-synthesis counts in `runs/cell_counts.csv` |
 | `make tile-abstracts tile-groute` | the top's synthesis, floorplan, placement, clock tree and global route on the routed partitions |
 | `make tile-final`, `make tile-abstract` | the top's detailed route, GDS and its own views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
-| `make lane-route-image sweep-route-image tile-image` | the pictures above |
+| `make lane-route-image sweep-route-image tile-route-image` | the pictures above (`make tile-image` draws the placed top) |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff` |
 | `python3 model/test_model.py` | the reference model against float64 Gauss-Seidel |
 | `python3 tests/cases/generate.py` | rewrites the testbench cases |
