@@ -68,8 +68,8 @@ placement with the flow's own checks, synthesizes the top on the placed
 partitions' views, runs the early sign-off of every level, and holds the
 placed partitions to the floorplan and physical targets, with each check's
 failing bad input. It prints `N passed, M failed`. On a clean checkout of
-commit b1e0ee9 on this machine (15 cores) it printed `17 passed, 0 failed`
-after 1,216 s.
+commit 62700a8 on this machine (15 cores) it printed `17 passed, 0 failed`
+after 848 s.
 
 | command | what it does |
 |---|---|
