@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Outline fixed at RTL freeze: die 97.04 x 135.00 um (core 94.88 x 132.84 um at 54%)
+[[goal]]
+figure = "die_area_um2"
+min = 13085
+max = 13115

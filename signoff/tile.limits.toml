@@ -50,13 +50,14 @@ ir_drop_pct = 1.5              # this level's share of the 2% per rail
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 4.0
+# No SRAM is a macro of the top: each partition copy counts with its own
+# run's power, which takes 4 mW per SRAM.
 
-# Off-diagonal throughput at MULTS = 4 (16 multiply-adds per cycle)
+# Off-diagonal throughput at MULTS = 2: 4 x 2 = 8 multiply-adds per cycle,
+# less 3% for phase ends
 [[goal]]
 figure = "bench_offdiag_macs_per_cycle"
-min = 15.5
+min = 7.75
 
 # Uncontended bank read, requester's register to registered data
 [[goal]]
@@ -71,3 +72,9 @@ min = 20
 [[goal]]
 figure = "bench_sweep_row_interval_max_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: die 322.65 x 322.65 um, aspect 1.00
+[[goal]]
+figure = "die_area_um2"
+min = 104000
+max = 104210
