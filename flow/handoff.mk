@@ -1,11 +1,15 @@
 # Hand-off to chip integration
 # Each level's GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and
-# SDC, and the tile's south pin order. The targets stand even where the runs
-# behind them are not clean; the sign-off reports say what is open.
+# SDC, the tile's south pin order, and a manifest of them all. The targets
+# stand even where the runs behind them are not clean; the sign-off reports
+# say what is open.
 
 HANDOFF := build/handoff
 
+# A manifest left from an earlier hand-off is removed first, so that it
+# never lists files that have since been replaced.
 define handoff_level
+	rm -f $(HANDOFF)/manifest.tsv
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/lomami_$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/lomami_$(1).v
@@ -17,8 +21,8 @@ define handoff_level
 	done
 endef
 
-.PHONY: handoff handoff-lane handoff-sweep handoff-tile
-handoff: handoff-lane handoff-sweep handoff-tile
+.PHONY: handoff handoff-lane handoff-sweep handoff-tile handoff-manifest
+handoff: handoff-manifest
 
 handoff-lane: lane-abstract
 	$(call handoff_level,lane,$(call results,lane),build/lane/abstract,flow/lane/$$mode.sdc flow/lane/lane.sdc)
@@ -29,3 +33,9 @@ handoff-sweep: sweep-abstract
 handoff-tile: tile-abstract
 	$(call handoff_level,tile,build/tile/results/asap7/tile/base,build/tile/views,flow/tile/$$mode.sdc)
 	cp build/tile/floorplan/south_pins.txt $(HANDOFF)/tile/south_pin_order.txt
+	$(PYTHON) scripts/check_pin_order.py --self-test $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
+
+# Manifest
+handoff-manifest: handoff-lane handoff-sweep handoff-tile
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)

@@ -85,14 +85,18 @@ tile-place: tile-floorplan
 .PHONY: tile-groute
 tile-groute: tile-place
 	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
+	  $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/scan_restitch.tcl \
 	  $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/pre_global_route.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
 	  "$(tile_orfs) do-cts do-5_1_grt"
 
 # Detailed routing and filler cells
+# The router stops after 20 iterations. In tile-route-10 the last two or three
+# violations stood from the 40th iteration to the end, 90 minutes later, and
+# the ECO stage routes whatever is left with the repairs.
 .PHONY: tile-route
 tile-route: tile-groute
 	$(TILE_STAMP) build/tile/route.stamp build/tile/groute.stamp $(TILE_FLOW)/config.mk -- \
-	  "$(tile_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  "$(tile_orfs) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # ECO on the routed top: flow/tile/eco.tcl repairs slew and hold on the
 # extracted parasitics. It reads 5_3_fillcell.odb and writes 5_route.odb.

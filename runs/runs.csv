@@ -61,3 +61,6 @@ tile-signoff-2,2026-12-22,tile,sign-off,-0.0121,,-0.0132,,0,6288.2,7a57d7b,SIGNO
 tile-eco-10b,2026-12-22,tile,ECO (detailed route),0.0097,,,,2,,124accf,on a copy of tile-route-10: extraction in its own session; one Vt swap for setup; 620 hold buffers; 4043 nets routed again; 2 violations from the router's 9th pass to its 18th and last; the stage failed on them after writing its database
 tile-final-10b,2026-12-22,tile,final and GDS,,,,,2,,124accf,do-finish and do-gds on the database of tile-eco-10b in its own folder (build/tile-eco2)
 tile-signoff-3,2026-12-22,tile,sign-off (partial),0.0142,,0.0006,,,,4cd23d0,--only slack electrical routing clocks placement on tile-final-10b: setup and hold met at every corner in both modes; one net over the slew and capacitance limits; port skew 69.0 ps; routing not finished at the time of recording
+lane-signoff-9,2026-12-22,lane,sign-off,0.0691,0,0.0073,,0,4470.8,36c32c9,SIGNOFF PASS lane: 28 passed; whole run on the changed limits with the outline goal (die 13435 um2)
+sweep-signoff-8,2026-12-22,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,36c32c9,SIGNOFF PASS sweep: 28 passed; whole run on the changed limits with the outline goal (die 13100 um2)
+tile-cts-trial-1,2026-12-22,tile,clock tree (trial),0.0122,,0.0050,,,,36c32c9,on the placed database of tile-place-10: 192 clock-gate clones; chains stitched again in tree order; 2640 hold buffers at the tree against 7273 in tile-groute-10; core reset synchronizer +45.7 ps from the port registers' mean moved to +23.2 ps; estimated parasitics

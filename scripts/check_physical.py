@@ -15,7 +15,6 @@ import copy
 import io
 import json
 import os
-import re
 import subprocess
 import sys
 
@@ -41,7 +40,15 @@ PHYSICAL_CELLS = ("TAPCELL",) + FILL_CELLS
 SLVT_LIMIT = 0.35
 
 CHANNEL_LIMIT = 12.0
-CHANNELS = 4
+PARTITION_ROWS = [("lomami_lane", "lomami_lane"), ("lomami_lane", "lomami_sweep", "lomami_lane")]
+
+# Band and south strip of the tile floorplan. place_macro moves each
+# partition onto the top's tracks, and either may come out this much
+# shorter, the allowance the floorplan takes for that move.
+BAND_HEIGHT = 29.97
+STRIP_HEIGHT = 19.98
+PLACE_MOVE = 0.2
+
 TILE_ASPECT = (0.9, 1.1)
 CLOCK_OFFSET = 1.0
 PIN_DEPTH = 0.5
@@ -91,8 +98,6 @@ def dump_database(path):
             blocks.append({"name": inst.getName(), "master": master.getName(),
                            "orient": inst.getOrient(), "box": box(inst.getBBox())})
     facts.update(masters=masters, blocks=blocks, unplaced=unplaced)
-    facts["regions"] = {region.getName(): [box(rect) for rect in region.getBoundaries()]
-                        for region in block.getRegions()}
 
     # Signal wires by layer, and the nets that still have none
     layers, routed, unrouted = set(), 0, []
@@ -267,46 +272,66 @@ def check_partition(level, facts, stage, floorplan, checks):
 
 # Tile
 
-def channel_problems(facts):
-    """Plain channels beside every partition, and partitions outside the core or over a fence."""
-    core = facts["core"]
-    partitions = [(block["name"], block["box"]) for block in facts["blocks"] if block["master"] in DESIGNS.values()]
-    fences = [(f"fence {name}", box) for name, boxes in sorted(facts["regions"].items()) for box in boxes]
-    shapes = partitions + fences
-    channels, problems = {}, []
-    for name, box in partitions:
-        middle = (box[0] + box[2]) / 2
-        for side in ("east", "west"):
-            facing = []
-            for other, other_box in shapes:
-                if other == name or min(box[3], other_box[3]) - max(box[1], other_box[1]) <= 1.0:
-                    continue
-                other_middle = (other_box[0] + other_box[2]) / 2
-                if side == "east" and other_middle > middle:
-                    facing.append((other_box[0] - box[2], other))
-                elif side == "west" and other_middle < middle:
-                    facing.append((box[0] - other_box[2], other))
-            if facing:
-                gap, other = min(facing)
-                pair = (name, other) if side == "east" else (other, name)
-                channels[pair] = gap
+def partition_rows(partitions):
+    """Partitions grouped into rows from south to north, each row west to east."""
+    rows = []
+    for partition in sorted(partitions, key=lambda partition: partition[2][1]):
+        box = partition[2]
+        if rows and box[1] < max(other[2][3] for other in rows[-1]) - 1.0:
+            rows[-1].append(partition)
+        else:
+            rows.append([partition])
+    return [sorted(row, key=lambda partition: partition[2][0]) for row in rows]
 
-    for index, (name, box) in enumerate(partitions):
+
+def channel_problems(facts):
+    """Channels beside the middle column, the band and the strip, from the placed partitions."""
+    core = facts["core"]
+    partitions = [(block["name"], block["master"], block["box"]) for block in facts["blocks"]
+                  if block["master"] in DESIGNS.values()]
+    channels, heights, problems = {}, {}, []
+    if not partitions:
+        return ["no partition instances in the database"], channels, heights
+
+    for index, (name, _, box) in enumerate(partitions):
         outside = max(core[0] - box[0], core[1] - box[1], box[2] - core[2], box[3] - core[3])
         if outside > 0.001:
             problems.append(f"{name} reaches {outside:.3f} um outside the core")
-        for other, other_box in partitions[index + 1:] + fences:
+        for other, _, other_box in partitions[index + 1:]:
             overlap_x = min(box[2], other_box[2]) - max(box[0], other_box[0])
             overlap_y = min(box[3], other_box[3]) - max(box[1], other_box[1])
             if overlap_x > 0.001 and overlap_y > 0.001:
                 problems.append(f"{name} overlaps {other} by {overlap_x:.3f} x {overlap_y:.3f} um")
 
-    for (west, east), gap in sorted(channels.items()):
-        if gap > CHANNEL_LIMIT + 0.001:
+    rows = partition_rows(partitions)
+    arrangement = [tuple(master for _, master, _ in row) for row in rows]
+    if arrangement != PARTITION_ROWS:
+        found = "; ".join(", ".join(name for name, _, _ in row) for row in rows)
+        problems.append(f"partitions in rows {found}, not two lanes below the band and a lane, "
+                        "the sweep and a lane above it")
+        return problems, channels, heights
+
+    # The distributor below the band has no instance of its own once its
+    # fence is released, so the lower lanes' channels are taken to the
+    # sweep's column above it.
+    lower, upper = rows
+    sweep_name, _, sweep_box = upper[1]
+    for row, middle in ((lower, "middle"), (upper, sweep_name)):
+        (west_name, _, west_box), (east_name, _, east_box) = row[0], row[-1]
+        channels[(west_name, middle)] = sweep_box[0] - west_box[2]
+        channels[(middle, east_name)] = east_box[0] - sweep_box[2]
+    for (west, east), gap in channels.items():
+        if gap <= 0.001:
+            problems.append(f"no channel from {west} to {east} ({gap:.3f} um)")
+        elif gap > CHANNEL_LIMIT + 0.001:
             problems.append(f"{west} to {east}: {gap:.3f} um")
-    if len(channels) != CHANNELS:
-        problems.append(f"{len(channels)} channels beside the partitions, the floorplan has {CHANNELS}")
-    return problems, channels
+
+    heights["band"] = min(box[1] for _, _, box in upper) - max(box[3] for _, _, box in lower)
+    heights["strip"] = min(box[1] for _, _, box in lower) - core[1]
+    for span, planned in (("band", BAND_HEIGHT), ("strip", STRIP_HEIGHT)):
+        if heights[span] < planned - PLACE_MOVE - 0.001:
+            problems.append(f"the {span} is {heights[span]:.3f} um tall, under {planned - PLACE_MOVE:.2f}")
+    return problems, channels, heights
 
 
 def tile_pin_problems(facts):
@@ -369,11 +394,11 @@ def check_tile(facts, partitions, stage, checks):
                 f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
 
     # Channels
-    problems, channels = channel_problems(facts)
-    checks.item("channels", f"channels: at most {CHANNEL_LIMIT:g} um beside every partition, "
-                "partitions in the core and clear of the fences", problems,
-                ", ".join(f"{west.replace('fence ', '')}|{east.replace('fence ', '')} {gap:.2f}"
-                          for (west, east), gap in sorted(channels.items())))
+    problems, channels, heights = channel_problems(facts)
+    checks.item("channels", f"channels: at most {CHANNEL_LIMIT:g} um beside the middle column, "
+                "partitions in the core, band and strip as planned", problems,
+                ", ".join([f"{west}|{east} {gap:.2f}" for (west, east), gap in channels.items()]
+                          + [f"{span} {height:.2f}" for span, height in heights.items()]))
 
     # SLVT, each partition and over the tile
     problems, figures = [], []
@@ -458,7 +483,7 @@ def synthetic_facts():
 
     supplies = [pin("VDD", "M6", [10.0, 134.8, 12.0, 135.0], "POWER"),
                 pin("VSS", "M6", [14.0, 134.8, 16.0, 135.0], "GROUND")]
-    common = {"database": "synthetic", "unplaced": 0, "regions": {}, "pitch": pitch,
+    common = {"database": "synthetic", "unplaced": 0, "pitch": pitch,
               "routed_nets": 1000, "unrouted_nets": 0, "unrouted_examples": [],
               "signal_layers": ["M1", "M2", "M3", "M4", "M5", "M6"]}
 
@@ -497,10 +522,6 @@ def synthetic_facts():
                         block("u_lane2", "lomami_lane", "MX", [1.104, 169.082, 101.112, 287.0]),
                         block("u_lane3", "lomami_lane", "R180", [193.05, 169.082, 293.058, 287.0]),
                         block("u_sweep", "lomami_sweep", "R0", [113.088, 169.082, 181.074, 287.0])],
-                regions={"crossbar": [[81.108, 139.05, 213.03, 169.02]],
-                         "register_port": [[1.08, 139.05, 41.04, 169.02]],
-                         "distributor": [[113.076, 21.06, 181.062, 139.05]],
-                         "south": [[1.08, 1.08, 293.058, 21.06]]},
                 pins=[pin("mtx_data[0]", "M5", [20.0, 0.1, 20.024, 0.3]),
                       pin("mtx_valid", "M7", [30.0, 0.1, 30.032, 0.3]),
                       pin("vld_data[0]", "M7", [40.0, 0.1, 40.032, 0.3]),
@@ -522,10 +543,10 @@ def self_test():
             entry["count"] = round(entry["count"] * factor)
         return change
 
-    def move(name, dx, dy):
+    def move(dx, dy, *names):
         def change(facts, floorplans):
             for block in facts["tile"]["blocks"]:
-                if block["name"] == name:
+                if block["name"] in names:
                     block["box"] = [block["box"][0] + dx, block["box"][1] + dy,
                                     block["box"][2] + dx, block["box"][3] + dy]
         return change
@@ -578,10 +599,15 @@ def self_test():
         ("top cells push the tile over 35% SLVT", slvt_top, {"tile.slvt"}),
         ("lane die 5 um wider than its floorplan", wider_lane, {"lane.outline"}),
         ("tile aspect 0.85", wider_tile, {"tile.outline"}),
-        ("sweep moved 6 um east", move("u_sweep", 6.0, 0.0), {"tile.channels"}),
-        ("lane 0 moved 1 um up into the band", move("u_lane0", 0.0, 1.0), {"tile.channels"}),
-        ("sweep 0.5 um above the core", move("u_sweep", 0.0, 0.5), {"tile.channels"}),
+        ("lower lanes 0.06 um up onto the tracks", move(0.0, 0.06, "u_lane0", "u_lane1"), set()),
+        ("sweep moved 6 um east", move(6.0, 0.0, "u_sweep"), {"tile.channels"}),
+        ("lane 1 moved 13 um west into the middle column", move(-13.0, 0.0, "u_lane1"), {"tile.channels"}),
+        ("lane 0 moved 1 um up into the band", move(0.0, 1.0, "u_lane0"), {"tile.channels"}),
+        ("lower lanes 0.5 um up into the band", move(0.0, 0.5, "u_lane0", "u_lane1"), {"tile.channels"}),
+        ("lane 1 0.5 um down into the strip", move(0.0, -0.5, "u_lane1"), {"tile.channels"}),
+        ("sweep 0.5 um above the core", move(0.0, 0.5, "u_sweep"), {"tile.channels"}),
         ("three lanes", three_lanes, {"tile.database", "tile.channels"}),
+        ("no partition instances", setting("tile", "blocks", []), {"tile.database", "tile.channels"}),
         ("mtx_data[0] on M4", repin("tile", "mtx_data[0]", layer="M4"), {"tile.pins"}),
         ("reg_req on the south edge", repin("tile", "reg_req", box=[60.0, 0.1, 60.024, 0.3]), {"tile.pins"}),
         ("core_clk 20 um off the middle", repin("tile", "core_clk", box=[0.1, 164.03, 0.3, 164.054]),
@@ -663,29 +689,6 @@ def main():
             print(f"FAIL {problem}")
         print(f"0 passed, {len(problems)} failed")
         return 1
-
-    # The top's fences hold its units through global placement and are
-    # released before legalization, so a later database has none. The
-    # channels beside the lower lanes are then measured against the fences
-    # of the floorplan's plan.
-    if "tile" in levels and not facts["tile"]["regions"]:
-        plan = "build/tile/floorplan/plan.tcl"
-        if not os.path.isfile(plan):
-            print(f"FAIL no {plan} for the fences that the database no longer holds")
-            print("0 passed, 1 failed")
-            return 1
-        fences = {}
-        with open(plan) as handle:
-            for line in handle:
-                match = re.match(r"dict set plan fence (\w+) \{([-\d. ]+)\}", line)
-                if match:
-                    fences[match.group(1)] = [[float(value) for value in match.group(2).split()]]
-        if not fences:
-            print(f"FAIL {plan} names no fence")
-            print("0 passed, 1 failed")
-            return 1
-        facts["tile"]["regions"] = fences
-        print(f"tile fences from {plan}: {', '.join(sorted(fences))}")
 
     if arguments.facts:
         print(f"dumps read from {arguments.facts}")

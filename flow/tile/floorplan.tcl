@@ -35,6 +35,32 @@ if {[llength $sweeps] != 1} {
 lassign [dict get $plan sweep] x y orientation
 place_macro -macro_name [lindex $sweeps 0] -location [list $x $y] -orientation $orientation
 
+# Rows of partitions kept clear of the band and the strip
+# place_macro moves a copy onto the track of its pins, by up to a pitch, and
+# moved the lower lanes 0.06 um up into the band in the second whole run. A
+# copy moved past its planned row edge is put one M6 track back, where its
+# pins stay on track.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+set m6_pitch [lindex [$m6_grid getGridPatternY 0] 2]
+lassign [dict get $plan band] - band_bottom - band_top
+foreach name [concat $lanes $sweeps] place [concat [dict get $plan lanes] [list [dict get $plan sweep]]] {
+  lassign $place x y orientation
+  set inst [$block findInst $name]
+  set bbox [$inst getBBox]
+  lassign [$inst getLocation] placed_x placed_y
+  $inst setPlacementStatus PLACED
+  if {$y < $band_bottom && [$bbox yMax] > round($band_bottom * $dbu)} {
+    $inst setLocation $placed_x [expr {$placed_y - $m6_pitch}]
+  } elseif {$y >= $band_top && [$bbox yMin] < round($band_top * $dbu)} {
+    $inst setLocation $placed_x [expr {$placed_y + $m6_pitch}]
+  }
+  set bbox [$inst getBBox]
+  if {($y < $band_bottom && [$bbox yMax] > round($band_bottom * $dbu)) ||
+      ($y >= $band_top && [$bbox yMin] < round($band_top * $dbu))} {
+    utl::error FLW 914 "$name reaches into the band after its move onto the tracks"
+  }
+}
+
 foreach name [concat $lanes $sweeps] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
@@ -127,4 +153,18 @@ foreach {fence units} $fence_units {
     utl::error FLW 912 "fence $fence holds no instance of $units"
   }
   puts "fence $fence: $members instances in {[expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]}"
+}
+
+# Upper channels kept free of cells
+# The channels beside the sweep carry 561 pins of each upper lane and 140 of
+# the sweep. In the second whole run the placer put about 150 cells in each,
+# most within 10 um of the band, and the router's last two violations stood
+# at that mouth. Hard blockages leave the channels to the wires.
+foreach {west east} [list [lindex $lanes 2] [lindex $sweeps 0] [lindex $sweeps 0] [lindex $lanes 3]] {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+  puts [format "placement blockage between %s and %s: %.3f um wide" $west $east \
+    [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
 }
