@@ -98,18 +98,21 @@ tile-route: tile-groute
 	$(TILE_STAMP) build/tile/route.stamp build/tile/groute.stamp $(TILE_FLOW)/config.mk -- \
 	  "$(tile_orfs) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# ECO on the routed top: flow/tile/eco.tcl repairs slew and hold on the
-# extracted parasitics. It reads 5_3_fillcell.odb and writes 5_route.odb.
-# The router stops after 20 iterations: in tile-route-10 the last two or
-# three violations stood from the 40th iteration to the end of the flow's
-# route, 90 minutes later (3 h 02 min in all).
+# ECO on the routed top, in two rounds: flow/tile/eco.tcl repairs slew, setup
+# and hold on parasitics that flow/tile/eco_extract.tcl extracts in a session
+# of its own. The first round reads 5_3_fillcell.odb, the second writes
+# 5_route.odb and fails on any routing violation left. The router stops
+# after 20 iterations in each.
 .PHONY: tile-eco
 tile-eco: tile-route
 	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/eco.tcl \
 	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
-	  "$(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	     DETAILED_ROUTE_END_ITERATION=20"
+	  "for round in 1 2; do \
+	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco\$${round}_extract \
+	       ECO_ROUND=\$$round && \
+	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$round \
+	       ECO_ROUND=\$$round DETAILED_ROUTE_END_ITERATION=20 || exit 1; \
+	   done"
 
 # Extraction, final timing and the GDS with the partitions' layouts merged
 .PHONY: tile-final

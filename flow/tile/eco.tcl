@@ -2,13 +2,24 @@
 #
 # The flow repairs the top on global-route parasitics, and extraction after
 # detailed routing found long nets to the partitions over the slew limit and
-# hold misses of a few ps at FF. This stage reads 5_3_fillcell.odb and writes
-# 5_route.odb, so that running it again starts from the same database. Only
-# new and resized cells move, and only their nets, and the nets of cells
-# beside them, lose their wires and are routed again.
+# hold misses of a few ps at FF. Only new and resized cells move, and only
+# their nets, and the nets of cells beside them, lose their wires and are
+# routed again.
+#
+# The stage runs in two rounds, each on parasitics extracted from its input
+# by flow/tile/eco_extract.tcl. Nets that the first round's repairs create
+# have no parasitics in that round (EST-0027), and one such net was left at
+# 437 ps of slew in tile-eco-10b. The second round sees them extracted and
+# routes again whatever violations the first left. Round 1 reads
+# 5_3_fillcell.odb and writes 5_4_eco1.odb; round 2 reads that and writes
+# 5_route.odb, so that running the stage again starts from the same database.
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco1.odb"}]
+set output [expr {$round == 1 ? "5_4_eco1.odb" : "5_route.odb"}]
+set previous_drc [expr {$round == 1 ? "5_route_drc.rpt" : "5_4_eco1_drc.rpt"}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $input 5_1_grt.sdc
 
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
@@ -20,7 +31,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Extracted parasitics, from flow/tile/eco_extract.tcl
 # One set of extraction rules serves both corners, and each corner reads it,
 # since a SPEF read once fills the first corner only.
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set spef $::env(RESULTS_DIR)/5_4_eco${round}_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -56,7 +67,7 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-if {[dict size $changed] == 0} {
+if {[dict size $changed] == 0 && $round == 1} {
   utl::error FLW 950 "ECO: the repairs changed no cell"
 }
 utl::info FLW 951 "ECO: [dict size $changed] new or resized cells"
@@ -116,7 +127,7 @@ dict for {name inst} $changed {
 # Nets in the violations that the flow's detailed route left, if any, and
 # the nets of the partition pins within 5 um of each, so that the router gets
 # room where it stopped.
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_report $::env(REPORTS_DIR)/$previous_drc
 if {[file exists $route_report]} {
   set stream [open $route_report]
   set text [read $stream]
@@ -175,7 +186,7 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco${round}_drc.rpt -verbose 1 {*}$arguments
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -184,10 +195,11 @@ if {![design_is_routed]} {
 }
 # The database is written before the violation count, so that a failed
 # stage can still be looked at; the stage fails all the same.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+orfs_write_db $::env(RESULTS_DIR)/$output
+set report [open $::env(REPORTS_DIR)/5_4_eco${round}_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
-if {$violations > 0} {
+utl::info FLW 956 "ECO round $round: $violations routing violations"
+if {$violations > 0 && $round == 2} {
   utl::error FLW 954 "ECO: $violations routing violations remain"
 }

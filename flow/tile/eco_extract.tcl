@@ -4,8 +4,9 @@
 # its first pass (tile-eco-10, first try), where the sweep's ECO without it
 # counted some hundreds.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set round $::env(ECO_ROUND)
+load_design [expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco1.odb"}] 5_1_grt.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco${round}_before.spef
