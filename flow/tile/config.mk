@@ -87,9 +87,13 @@ export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Small leaf clusters: the stock settings left the gated registers up to
-# 160 ps after the free ones.
+# 160 ps after the free ones. The stock macro clusters reach 270 um, and a
+# lane's clock pin hung 105 um from its leaf buffer in tile-route-10, where
+# the lane's clock arrived at 201 ps of slew at FF. Clusters of partitions
+# and clock gates are kept within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 12 -sink_clustering_max_diameter 25
+  -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -macro_clustering_max_diameter 20
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # Hold margin in ps, as in the partitions: flat timing reads hold inside a
 # level a few ps worse than the level alone.

@@ -6,3 +6,13 @@ source $::env(TILE_FLOW)/func.sdc
 # check. Sign-off holds it constant in both modes instead.
 set_max_delay 10000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Partition boundaries as flat timing sees them
+# The views' hold arcs are written without the derates and with an ideal
+# edge at the partition's clock pin, and each output keeps the clock-to-output
+# of its latest arrival. On the ECO'd top of tile-route-10, flat timing read
+# the hold requirement into the lanes 10 to 25 ps larger, and the partitions'
+# earliest outputs about 19 ps sooner, than the views. The flow repairs hold
+# against these figures, and sign-off keeps the views as written.
+set_clock_uncertainty -hold 25 [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk u_sweep/core_clk}]
+set_timing_derate -early 0.92 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_sweep}]

@@ -18,6 +18,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views give their input pins no slew limit, so without a
+# limit on the design a long net into a lane is neither repaired nor
+# checked. In the ECO'd top of tile-route-10 some 240 lane inputs had over
+# 320 ps at SS, up to 1.9 ns, and flat timing missed setup through them.
+set_max_transition 320 [current_design]
+
 # south edge, against the router on core_clk
 set router [at_mean_arrival core_clk]
 set south_in [get_ports {mtx_valid mtx_data[*] mtx_desc[*] vld_valid vld_data[*] vst_ready}]

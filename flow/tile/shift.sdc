@@ -21,6 +21,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' views give their input pins no slew limit, so without a
+# limit on the design a long net into a lane is neither repaired nor
+# checked. In the ECO'd top of tile-route-10 some 240 lane inputs had over
+# 320 ps at SS, up to 1.9 ns, and flat timing missed setup through them.
+set_max_transition 320 [current_design]
+
 # south edge and core chains on core_clk; the last chain runs on mgmt_clk
 set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set tester_core [at_mean_arrival core_clk]
