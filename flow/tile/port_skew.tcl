@@ -1,10 +1,10 @@
-# Port registers clocked late, moved one level up the tree
+# Port registers clocked late, moved up the tree
 # The tree builder balances the top's registers as a whole, and a leaf near
 # the clock port (the core reset synchronizer's, on the west edge) arrived
 # 69 ps after the port registers' mean in the second whole run, against a
 # limit of 62.5 ps. Each port register more than port_skew_target after the
 # mean of its clock at the slow corner is hung on the net that feeds its leaf
-# buffer, if that brings it nearer the mean.
+# buffer, and up to two levels higher, while that brings it nearer the mean.
 set port_skew_target 40.0
 set block [ord::get_db_block]
 
@@ -102,32 +102,35 @@ dict for {clock entries} $arrivals {
       break
     }
     set iterm [[$block findInst [string range $pin 0 end-4]] findITerm CLK]
-    set leaf [$iterm getNet]
-    set driver ""
-    foreach candidate [$leaf getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+    set start $arrival
+    set raised 0
+    for {set level 0} {$level < 3 && $arrival - $mean > $port_skew_target} {incr level} {
+      set net [$iterm getNet]
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
       }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts $report [format "  %-64s %+7.1f ps, its leaf has no buffer driver, left" $pin [expr {$arrival - $mean}]]
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $parent
-    estimate_parasitics -placement
-    set moved [clock_arrival $pin]
-    if {abs($moved - $mean) < abs($arrival - $mean)} {
-      puts $report [format "  %-64s %+7.1f ps, moved to %s, now %+7.1f ps" $pin [expr {$arrival - $mean}] \
-        [$parent getName] [expr {$moved - $mean}]]
-    } else {
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
       $iterm disconnect
-      $iterm connect $leaf
+      $iterm connect $parent
       estimate_parasitics -placement
-      puts $report [format "  %-64s %+7.1f ps, moving it gave %+7.1f ps, left" $pin [expr {$arrival - $mean}] \
-        [expr {$moved - $mean}]]
+      set moved [clock_arrival $pin]
+      if {abs($moved - $mean) >= abs($arrival - $mean)} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $moved
+      incr raised
     }
+    puts $report [format "  %-64s %+7.1f ps, %d levels up to %s, now %+7.1f ps" $pin [expr {$start - $mean}] \
+      $raised [[$iterm getNet] getName] [expr {$arrival - $mean}]]
   }
 }
 close $report
