@@ -64,3 +64,4 @@ tile-signoff-3,2026-12-22,tile,sign-off (partial),0.0142,,0.0006,,,,4cd23d0,--on
 lane-signoff-9,2026-12-22,lane,sign-off,0.0691,0,0.0073,,0,4470.8,36c32c9,SIGNOFF PASS lane: 28 passed; whole run on the changed limits with the outline goal (die 13435 um2)
 sweep-signoff-8,2026-12-22,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,36c32c9,SIGNOFF PASS sweep: 28 passed; whole run on the changed limits with the outline goal (die 13100 um2)
 tile-cts-trial-1,2026-12-22,tile,clock tree (trial),0.0122,,0.0050,,,,36c32c9,on the placed database of tile-place-10: 192 clock-gate clones; chains stitched again in tree order; 2640 hold buffers at the tree against 7273 in tile-groute-10; core reset synchronizer +45.7 ps from the port registers' mean moved to +23.2 ps; estimated parasitics
+tile-power-1,2026-12-22,tile,sign-off (power and ir only),,,,,,,e627462,signoff --only power ir on tile-final-10b: 84.03 mW on the workload at TT (top cells 4.64 mW; partitions at their own runs' power); static drop VSS 1.133% and VDD 1.107% against 1.5%; both pass

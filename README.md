@@ -83,7 +83,7 @@ after 1,223 s, beside a routing run.
 | `make cell-counts` | the first-synthesis counts in `runs/cell_counts.csv` |
 | `make tile-abstracts tile-groute` | the top's synthesis, floorplan, placement, clock tree and global route on the routed partitions |
 | `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/eco_extract.tcl`, then `flow/tile/eco.tcl`), GDS and its own views |
-| `make tile-ir` | the project's own IR-drop and power check of the routed top (`scripts/tile_ir.py`), which stands in where `signoff` cannot measure the top |
+
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make lane-route-image sweep-route-image tile-route-image` | the pictures above (`make tile-image` draws the placed top) |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff` |
