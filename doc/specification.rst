@@ -51,9 +51,9 @@ times.
      - instances
      - contents
      - SRAMs
-     - cells (estimate)
+     - first estimate
      - cell limit
-     - cells (synthesized)
+     - planned (synthesized)
    * - lane
      - ``lomami_lane``
      - ``u_lane0`` to ``u_lane3``
@@ -71,7 +71,7 @@ times.
      - 1
      - 21,000
      - 42,000
-     - 35,559
+     - 37,230
    * - tile
      - ``lomami_tile``
      - top
@@ -81,13 +81,20 @@ times.
      - 0
      - 11,000
      - 22,000
-     - about 18,600
+     - 26,140
 
-The cell limits are the specification's and are twice the estimates. The
-synthesized counts are from the flow's synthesis of each partition
-(``make cell-counts`` writes them to ``runs/cell_counts.csv``), and the top's
-is from a quick synthesis with the partitions as black boxes. With four lanes
-the tile comes to about 155,000 cells, against the 120,000 of the estimates.
+The cell limits are the specification's and are twice the first estimates.
+The planned size of each level is its synthesized count, from the flow's
+synthesis of the frozen RTL as the sign-off runs ``lane-signoff-8``,
+``sweep-signoff-7`` and ``tile-signoff-2`` report it. The top's count is its
+own cells, with the partitions as black boxes. With four lanes the tile comes
+to 163,814 cells before the clock tree and hold buffers, against the 120,000 of
+the first estimates. No logic was added to reach a size and no function was
+cut to meet one. The size check of sign-off counts the synthesized cells less
+buffers and ties (23,662 in the lane, 34,993 in the sweep and 24,578 at the
+top) against 1.5 times the cell limit. Cells, under Sizes and margins, shows
+where the cells go.
+
 All nine SRAMs are the ASAP7 platform's
 ``fakeram_256x128`` (16.72 x 84 um, one read/write port, one-cycle read, pins
 on its left edge on M4), each behind the wrapper ``sram_256x128``. Its
@@ -107,7 +114,8 @@ adders as -0, in place of pass-through registers of equal latency. Adding -0
 returns the other operand bit for bit for every value a lane can send (a
 lane never sends a subnormal, and its only NaN is the quiet NaN), so the
 result is the one the interface defines. The FP32 adder was also cut from
-2,141 to 1,539 cells. The sweep now also holds 32 row records (see Sweep).
+2,141 to 1,539 cells. The 32 row records that the sweep now holds (see
+Sweep) then took it to 37,230.
 
 Throughput
 ~~~~~~~~~~
@@ -452,6 +460,126 @@ not legal.
 
 Sizes and margins
 -----------------
+
+Cells
+~~~~~
+
+The counts below are from the flow's synthesis of the frozen RTL and from
+each level's final database, without fill and taps, as the sign-off run in the
+last column reports them. SRAMs are left out of every count.
+
+=====  ===========  ======  =====  =======  =======  =====  =======  ===================
+level  synthesized  flops   clock  logic    placed   clock  repair   run
+                            gates                    tree   buffers
+=====  ===========  ======  =====  =======  =======  =====  =======  ===================
+lane   25,111       5,154   38     19,919   29,474   1,158  4,644    ``lane-signoff-8``
+sweep  37,230       6,298   53     30,879   42,092   1,107  5,980    ``sweep-signoff-7``
+top    26,140       8,336   31     17,773   39,685   1,335  13,790   ``tile-signoff-2``
+tile   163,814      35,250  236    128,328  199,673  7,074  38,346
+=====  ===========  ======  =====  =======  =======  =====  =======  ===================
+
+The tile row counts the lane four times. Logic is every other cell of the
+netlist, buffers and inverters included. Placement removes most synthesis
+buffers before it adds the clock tree and the buffers of hold, slew and setup
+repair, so the placed count is less than the synthesized count plus the last
+two columns. Most of the top's repair buffers are hold buffers on the paths
+between partition ports (7,273 of them at the tree in ``tile-groute-10``). The
+database of the top's ECO (``tile-final-10b``) has 40,306 placed cells.
+
+The top's flow keeps its units as modules, so their counts add up to the
+top's. The partitions are synthesized flat. For them we ran the same
+synthesis with every module kept (``SYNTH_HIERARCHICAL`` = 1 and
+``SYNTH_MINIMUM_KEEP_SIZE`` = 0), which gives 25,084 cells for the lane and
+39,119 for the sweep. Nothing is optimized across a module boundary there, so
+these counts give the shares and not the totals.
+
+=====  =====================  ==============================================  ======  =====
+level  unit                   contents                                        cells   flops
+=====  =====================  ==============================================  ======  =====
+lane   ``u_reduce``           two ``fp32_mul`` (7,186), two ``fp32_add``      11,434  1,071
+                              (3,132), operand and pair registers
+lane   ``u_queue``            row queue, 16 x 128                             5,943   2,062
+lane   ``u_accumulate``       ``fp32_add`` (1,595), running values, output    4,687   1,114
+                              queue
+lane   ``u_read``             x requests and the answer buffer, 4 x 128       1,867   582
+lane   ``u_bank``             bank input and output registers                 833     271
+lane   ``u_blocks``           block row and close flag, 4 x 11                271     53
+lane   ``lomami_lane``        issue step                                      49      5
+sweep  ``u_reduce``           twelve ``fp32_add`` (19,596), pairing           20,516  2,201
+sweep  ``u_solve``            ``fp32_mul`` and two ``fp32_add`` (6,814),      11,980  1,819
+                              step table, b, s and x
+sweep  ``g_lane[k].u_sums``   four sum queues, 2 x 138 each                   3,024   1,116
+sweep  ``u_records``          row records, 32 x 14                            1,755   455
+sweep  ``u_block``            next diagonal block, 4 x 128                    1,108   528
+sweep  ``u_stack_control``    stack pointer and SRAM registers                584     153
+sweep  ``u_walker``           segment counts and block release                131     23
+sweep  ``lomami_sweep``       record and status registers                     21      3
+top    ``u_distributor``      stream staging and dealing (see below)          11,782  4,544
+top    ``u_crossbar``         request buffers, arbiters, return registers     7,273   1,590
+top    ``u_south``            port registers, load buffer, store queue        5,132   1,865
+top    ``u_registers``        register file and monitors                      987     183
+top    ``u_vector``           vector port engine                              655     51
+top    ``u_mgmt``             register port, mgmt half                        264     95
+top    ``u_reset``            reset synchronizer and stretch                  36      8
+top    ``lomami_tile``        nine buffers, a gate and a tie                  11      0
+=====  =====================  ==============================================  ======  =====
+
+The FP32 units make up most of each partition. A multiplier is about 3,600
+cells and an adder 1,540 to 1,670. The lane's two multipliers and three adders
+are 11,913 cells (47%), and the sweep's multiplier and fourteen adders are
+26,410 (68%). Twelve of those adders form the reduction, which closes a block
+row in every cycle, and at 19,596 cells they alone come near the sweep's first
+estimate of 21,000. At the top the distributor is the largest unit.
+
+Stream staging
+~~~~~~~~~~~~~~
+
+Nearly all of the distributor is staging for the 537-bit stream. Its flops
+are the stream register (``u_stream_skid``), one feed for each lane
+(``gen_lane_feed[k].u_feed``), the sweep's feed (``u_sweep_feed``) and the row
+record, and only 24 of them are dealing, barrier and idle logic. A block arrives
+whole and leaves a feed as four row beats, rows 0 to 3. To pass one beat per
+cycle, a buffer needs as many entries as the round trip of its ready, in
+cycles. The cells below are per module, from the distributor synthesized on
+its own with every module kept (11,785 cells against 11,782 in the top). The
+row record's are those of the whole dealer around it.
+
+=====================  ==============  =====  ==========  ========  ==============
+buffer                 entries x bits  cells  round trip  need      depth
+=====================  ==============  =====  ==========  ========  ==============
+``u_stream_skid``      2 x 537         2,817  2 cycles    2 x 537   equal
+lane feed, block       1 x 532         1,751  1 cycle     1 x 532   equal
+                                       each
+lane feed, row         1 x 151                1 cycle     1 x 151   equal
+sweep feed, block      1 x 525         1,723  1 cycle     none      one block over
+sweep feed, row        1 x 144                1 cycle     1 x 144   equal
+row record (``rr_``)   1 x 14          241    1 cycle     1 x 14    equal
+=====================  ==============  =====  ==========  ========  ==============
+
+The stream register's ready is its own spare entry, registered, so a beat
+can still arrive in the cycle after the head stops, and it needs two entries.
+The lane's row queue, the sweep's next-block register and its record queue
+each register a ready that already counts the beat taken in that cycle, so
+the feeds' row registers and the row record need one entry and no spare. A
+lane feed loads its next block in the edge that its row 3 leaves, so it sends
+four row beats in four cycles. Its one block lets the head move on to the
+next lane's block in the next cycle, which is how the dealer keeps up with a
+beat per cycle. At ``MULTS`` = 2 a lane takes a row beat every two cycles, so
+the lane feeds run at half their rate once the row queues are full.
+
+The sweep feed's block is the one buffer above its need. The sweep solves a
+diagonal block in more than 60 cycles (the 57 steps of the solve, after the
+reads of b and x), and its next-block register is full again five cycles
+after the solver takes a block (one cycle for its registered ready, then four
+row beats). Nothing can pass a diagonal block at the head, because every beat
+behind it either goes to the sweep too or waits at the barrier of the first
+ordering rule (see Top). The head could therefore send the four row beats
+itself, at the same rate. The feed's block only holds one more diagonal block,
+which the sweep cannot take before the block ahead of it is solved. It costs
+525 flops (512 bits of block and 13 of descriptor) and a clock gate, about 526
+cells, since the row multiplexer would move to the head and stay. No buffer
+is below its need. The RTL is frozen, so the block stays, and taking it out
+would change the dispatch and the barrier count and need a rebuild of the top.
 
 Partitions
 ~~~~~~~~~~
