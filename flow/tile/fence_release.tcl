@@ -11,3 +11,27 @@ foreach region [$block getRegions] {
   incr released
 }
 utl::info FLW 941 "fences: $released fences released before legalization"
+
+# Upper channels kept free of cells
+# The channels beside the sweep carry 561 pins of each upper lane and 140 of
+# the sweep. In the second whole run the placer put about 150 cells in each,
+# most within 10 um of the band, and the router's last two violations stood
+# at that mouth. Hard blockages leave the channels to the wires from
+# legalization on. They are made here and not with the floorplan, because
+# the global placer counts every blockage into the fixed area of each fence,
+# which left the register port's fence no room and stopped the placement.
+set lanes {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    lomami_lane { lappend lanes [$inst getName] }
+    lomami_sweep { set sweep [$inst getName] }
+  }
+}
+set lanes [lsort -dictionary $lanes]
+foreach {west east} [list [lindex $lanes 2] $sweep $sweep [lindex $lanes 3]] {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]
+  utl::info FLW 946 "channel between $west and $east blocked for cells"
+}

@@ -154,17 +154,3 @@ foreach {fence units} $fence_units {
   }
   puts "fence $fence: $members instances in {[expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]}"
 }
-
-# Upper channels kept free of cells
-# The channels beside the sweep carry 561 pins of each upper lane and 140 of
-# the sweep. In the second whole run the placer put about 150 cells in each,
-# most within 10 um of the band, and the router's last two violations stood
-# at that mouth. Hard blockages leave the channels to the wires.
-foreach {west east} [list [lindex $lanes 2] [lindex $sweeps 0] [lindex $sweeps 0] [lindex $lanes 3]] {
-  set west_box [[$block findInst $west] getBBox]
-  set east_box [[$block findInst $east] getBBox]
-  set blockage [odb::dbBlockage_create $block [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
-    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
-  puts [format "placement blockage between %s and %s: %.3f um wide" $west $east \
-    [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
-}

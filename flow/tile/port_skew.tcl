@@ -98,7 +98,7 @@ dict for {clock entries} $arrivals {
       break
     }
     if {[incr moves] > 50} {
-      utl::warn FLW 945 "port skew: more than 50 $clock port registers over [format %.0f $port_skew_target] ps late, the rest left"
+      utl::warn FLW 965 "port skew: more than 50 $clock port registers over [format %.0f $port_skew_target] ps late, the rest left"
       break
     }
     set iterm [[$block findInst [string range $pin 0 end-4]] findITerm CLK]

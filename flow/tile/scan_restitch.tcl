@@ -123,7 +123,7 @@ for {set k 0} {[set port [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k}
   while 1 {
     set next [scan_loads $net]
     if {[llength $next] != 1} {
-      utl::error FLW 941 "scan: chain $k leads to [llength $next] scan inputs after [llength $flops] flops"
+      utl::error FLW 961 "scan: chain $k leads to [llength $next] scan inputs after [llength $flops] flops"
     }
     if {$next eq $out_buffer} {
       break
@@ -134,7 +134,7 @@ for {set k 0} {[set port [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k}
   dict set chains $k [list $flops]
 }
 if {![dict size $chains]} {
-  utl::error FLW 942 "scan: no chain of the top found"
+  utl::error FLW 962 "scan: no chain of the top found"
 }
 
 # chains by clock domain: the mgmt_clk chain holds the register port's flops
@@ -168,7 +168,7 @@ dict for {domain numbers} $domains {
     }
   }
   if {[dict size $expected]} {
-    utl::error FLW 943 "scan: [dict size $expected] flops of $domain chains are not under its tree, such as [lindex [dict keys $expected] 0]"
+    utl::error FLW 963 "scan: [dict size $expected] flops of $domain chains are not under its tree, such as [lindex [dict keys $expected] 0]"
   }
 
   set count [llength $order]
@@ -227,4 +227,4 @@ foreach name [lsort -unique $dead_nets] {
     remove_dead_buffers $net
   }
 }
-utl::info FLW 944 "scan: chains [dict keys $chains] stitched again in clock-tree order"
+utl::info FLW 964 "scan: chains [dict keys $chains] stitched again in clock-tree order"
