@@ -46,13 +46,13 @@ define partition_views
 endef
 
 .PHONY: tile-abstracts
-tile-abstracts:
+tile-abstracts: lane-place sweep-place
 	$(call partition_views,lane)
 	$(call partition_views,sweep)
 
 # Synthesis, with the partitions as black boxes
 .PHONY: tile-synth
-tile-synth:
+tile-synth: tile-abstracts
 	$(TILE_STAMP) build/tile/synth.stamp $(tile_rtl) designs/tile.json $(TILE_FLOW)/config.mk \
 	  $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc $(TILE_FLOW)/blackbox.py $(PLACED_VIEW_FILES) -- \
 	  "mkdir -p build/tile && \
@@ -63,7 +63,7 @@ tile-synth:
 # The netlist is read again with the views of this run, since synthesis wrote
 # its database with the placed partitions' LEF.
 .PHONY: tile-floorplan
-tile-floorplan: tile-synth
+tile-floorplan: tile-synth $(if $(filter build/abstract,$(TILE_VIEWS)),partition-abstracts)
 	$(TILE_STAMP) build/tile/floorplan.stamp build/tile/synth.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/floorplan.py \
 	  $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl flow/common/scan_swap.tcl \
 	  scripts/south_pin_order.py $(TILE_VIEW_FILES) -- \

@@ -12,14 +12,19 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 941 "fences: $released fences released before legalization"
 
-# Upper channels kept free of cells
+# Mouths of the upper channels kept free of cells
 # The channels beside the sweep carry 561 pins of each upper lane and 140 of
-# the sweep. In the second whole run the placer put about 150 cells in each,
-# most within 10 um of the band, and the router's last two violations stood
-# at that mouth. Hard blockages leave the channels to the wires from
-# legalization on. They are made here and not with the floorplan, because
-# the global placer counts every blockage into the fixed area of each fence,
-# which left the register port's fence no room and stopped the placement.
+# the sweep, and every one of those wires enters from the band. In the second
+# whole run the placer put about 150 cells in each channel, most of them
+# within 10 um of the band, and the router's last two violations stood at
+# that mouth. Hard blockages over the lowest 15 um leave the mouths to the
+# wires from legalization on. Cells higher up stay beside the pins they
+# serve: a blockage over a whole channel moved a buffer from a lane pin 108
+# um down to the band, past the legalizer's reach. The blockages are made
+# here and not with the floorplan, because the global placer counts every
+# blockage into the fixed area of each fence, which left the register port's
+# fence no room and stopped the placement.
+set mouth [expr {round(15.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set lanes {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -31,7 +36,7 @@ set lanes [lsort -dictionary $lanes]
 foreach {west east} [list [lindex $lanes 2] $sweep $sweep [lindex $lanes 3]] {
   set west_box [[$block findInst $west] getBBox]
   set east_box [[$block findInst $east] getBBox]
-  odb::dbBlockage_create $block [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
-    [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]
-  utl::info FLW 946 "channel between $west and $east blocked for cells"
+  set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+  odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] [expr {$bottom + $mouth}]
+  utl::info FLW 946 "mouth of the channel between $west and $east blocked for cells"
 }
