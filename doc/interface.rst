@@ -213,6 +213,7 @@ address  name              access  reset        fields
 0x008    PERF_OFFDIAG      RO      0            off-diagonal blocks taken
 0x009    PERF_DIAG         RO      0            diagonal blocks taken
 0x00A    PERF_CYCLES       RO      0            core cycles since reset
+0x00B    PERF_BUSY         RO      0            core cycles in which a lane holds a block, a product or a sum
 0x010+n  READ_MON n        RO      0            requester n (0 to 4): [31] VALID, [9:8] BANK, [7:0] LATENCY of its last read
 0x018    ROW_INTERVAL      RO, W   0            [7:0] longest row interval in cycles; any write clears it
 =======  ================  ======  ===========  ===========================================================

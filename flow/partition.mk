@@ -6,7 +6,10 @@ COMMON := flow/common
 # The platform overwrites DONT_USE_CELLS from a design's config, so it is set
 # here. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) DONT_USE_CELLS='$(DONT_USE)'
+# The flow's steps are run in order, one make each. Without -j1 a parallel
+# make of this file hands its job slots to the flow, which then starts a step
+# before the one it reads has written its database.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 rtl_files = $(shell $(PYTHON) $(COMMON)/design_files.py designs/$(1).json)
 

@@ -12,7 +12,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_VIEWS ?= build/abstract
 TILE_VIEW_FILES = $(foreach block,lomami_lane lomami_sweep,$(addprefix $(TILE_VIEWS)/$(block),.lef _slow.lib _typical.lib _fast.lib))
 
-tile_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+tile_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/build/tile TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(TILE_DONT_USE)'
 tile_rtl = $(shell $(PYTHON) flow/common/design_files.py designs/tile.json)
 
@@ -21,7 +21,7 @@ tile_rtl = $(shell $(PYTHON) flow/common/design_files.py designs/tile.json)
 # as the partitions are placed.
 PLACED_VIEWS := build/tile/abstract
 PLACED_VIEW_FILES = $(foreach block,lomami_lane lomami_sweep,$(addprefix $(PLACED_VIEWS)/$(block),.lef _slow.lib _typical.lib _fast.lib))
-tile_synth_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+tile_synth_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/build/tile TILE_VIEWS=$(CURDIR)/$(PLACED_VIEWS) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 # Partition views
@@ -36,7 +36,7 @@ define partition_views
 	  "mkdir -p build/tile/abstract && \
 	   grep -v '^set_driving_cell' $(call partition_db,$(1)).sdc > build/tile/abstract/lomami_$(1).sdc && \
 	   for corner in slow typical fast; do \
-	     $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	     $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	       WORK_HOME=$(CURDIR)/build/tile/abstract/$(1) DONT_USE_CELLS='$(TILE_DONT_USE)' run \
 	       RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
 	       ABSTRACT_DB=$(CURDIR)/$(call partition_db,$(1)).odb \

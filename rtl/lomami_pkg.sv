@@ -46,6 +46,7 @@ package lomami_pkg;
   localparam logic [11:0] REG_PERF_OFFDIAG = 12'h008;
   localparam logic [11:0] REG_PERF_DIAG = 12'h009;
   localparam logic [11:0] REG_PERF_CYCLES = 12'h00A;
+  localparam logic [11:0] REG_PERF_BUSY = 12'h00B;
   localparam logic [11:0] REG_READ_MON0 = 12'h010;
   localparam logic [11:0] REG_ROW_INTERVAL = 12'h018;
 

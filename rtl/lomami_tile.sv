@@ -201,6 +201,7 @@ module lomami_tile (
     .vec_running        (vec_running),
     .taken_offdiag      (taken_offdiag),
     .taken_diag         (taken_diag),
+    .lanes_busy         (~&lane_sts_idle),
     .sts_stack_depth    (sts_stack_depth),
     .sts_err_overflow   (sts_err_overflow),
     .sts_err_underflow  (sts_err_underflow),

@@ -33,6 +33,7 @@ module tile_registers (
   input  logic            vec_running,
   input  logic            taken_offdiag,
   input  logic            taken_diag,
+  input  logic            lanes_busy,
   input  logic [8:0]      sts_stack_depth,
   input  logic            sts_err_overflow,
   input  logic            sts_err_underflow,
@@ -59,6 +60,8 @@ module tile_registers (
   logic [31:0] perf_offdiag;
   logic [31:0] perf_diag;
   logic [31:0] perf_cycles;
+  logic        busy_seen;
+  logic [31:0] perf_busy;
 
   // Reset by the synchronizer's own output, not the stretch, so the level is
   // already settled when the stretch ends.
@@ -155,12 +158,16 @@ module tile_registers (
       perf_offdiag <= '0;
       perf_diag <= '0;
       perf_cycles <= '0;
+      busy_seen <= 1'b0;
+      perf_busy <= '0;
       stack_depth <= '0;
       row_interval <= '0;
     end else begin
       perf_offdiag <= perf_offdiag + 32'(taken_offdiag);
       perf_diag <= perf_diag + 32'(taken_diag);
       perf_cycles <= perf_cycles + 32'd1;
+      busy_seen <= lanes_busy;
+      perf_busy <= perf_busy + 32'(busy_seen);
       stack_depth <= sts_stack_depth;
       row_interval <= sts_row_interval;
     end
@@ -205,6 +212,9 @@ module tile_registers (
       end
       lomami_pkg::REG_PERF_CYCLES: begin
         read_value = perf_cycles;
+      end
+      lomami_pkg::REG_PERF_BUSY: begin
+        read_value = perf_busy;
       end
       lomami_pkg::REG_ROW_INTERVAL: begin
         read_value[7:0] = row_interval;
