@@ -33,10 +33,34 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -dictionary $lanes]
+set end_caps {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend end_caps $inst
+  }
+}
 foreach {west east} [list [lindex $lanes 2] $sweep $sweep [lindex $lanes 3]] {
   set west_box [[$block findInst $west] getBBox]
   set east_box [[$block findInst $east] getBBox]
   set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
-  odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] [expr {$bottom + $mouth}]
+  set top [expr {$bottom + $mouth}]
+  set left [$west_box xMax]
+  set right [$east_box xMin]
+  set middle [expr {($left + $right) / 2}]
+
+  # The rows' end caps stay outside the blockage, since the legalizer's
+  # check counts a fixed cell under a blockage as off its row.
+  foreach cap $end_caps {
+    set box [$cap getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    if {[$box xMin] < $middle} {
+      set left [expr {max($left, [$box xMax])}]
+    } else {
+      set right [expr {min($right, [$box xMin])}]
+    }
+  }
+  odb::dbBlockage_create $block $left $bottom $right $top
   utl::info FLW 946 "mouth of the channel between $west and $east blocked for cells"
 }
