@@ -65,3 +65,7 @@ lane-signoff-9,2026-12-22,lane,sign-off,0.0691,0,0.0073,,0,4470.8,36c32c9,SIGNOF
 sweep-signoff-8,2026-12-22,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,36c32c9,SIGNOFF PASS sweep: 28 passed; whole run on the changed limits with the outline goal (die 13100 um2)
 tile-cts-trial-1,2026-12-22,tile,clock tree (trial),0.0122,,0.0050,,,,36c32c9,on the placed database of tile-place-10: 192 clock-gate clones; chains stitched again in tree order; 2640 hold buffers at the tree against 7273 in tile-groute-10; core reset synchronizer +45.7 ps from the port registers' mean moved to +23.2 ps; estimated parasitics
 tile-power-1,2026-12-22,tile,sign-off (power and ir only),,,,,,,e627462,signoff --only power ir on tile-final-10b: 84.03 mW on the workload at TT (top cells 4.64 mW; partitions at their own runs' power); static drop VSS 1.133% and VDD 1.107% against 1.5%; both pass
+lane-final-11,2026-12-22,lane,final and GDS,0.0669,0,0.0073,,0,4530.4,6e130ea,make-signoff-1 (make -j2 signoff NUM_CORES=7 from an empty build folder); detailed route 30 min 44 s on 7 threads; 0 violations; final timing of the flow at SS and FF
+sweep-final-9,2026-12-22,sweep,final and GDS,0.0435,0,0.0046,,0,5996.2,6e130ea,make-signoff-1; detailed route 31 min 28 s on 7 threads; 0 violations; through its ECO stage
+tile-place-11,2026-12-22,tile,detailed placement (failed),,,,,,,6e130ea,make-signoff-1: DPL-0004 placed-in-rows check failed for 224 end caps under the channel-mouth blockages
+tile-place-12,2026-12-22,tile,detailed placement,,,,,,,8e2b5cd,make-signoff-1 resumed: blockages stop at the end caps; legalization passes

@@ -10,29 +10,26 @@ the stream distributor, the five-by-four bank crossbar, the vector port and
 the register port. The tile has nine 256x128 SRAMs.
 
 ![Routed tile: lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_routed.png)
-![Routed lane](doc/images/lane_routed.png)
-![Routed sweep](doc/images/sweep_routed.png)
 
-**Status: the partitions are signed off; the tile is routed and has its GDS
-and a whole sign-off run, which fails.** The lane and the sweep pass their
-whole sign-off run (`SIGNOFF PASS`, runs `lane-signoff-8` and
-`sweep-signoff-7`). The top was rebuilt from its floorplan on their final
-views, with M6 and M7 straps in its grid, channels planned inside 12 um and
-a larger slew margin (`tile-route-10`). Its whole run (`tile-signoff-2`)
-now passes the slew limits, the partitions' views, structure and DRC, and
-fails setup by 12.1 ps at SS at two clock-gate enables of requester 4, hold
-by 13.2 ps at FF (55 endpoints), routing (two spacing violations beside the
-sweep's west edge that the router left), the clock-pin slew at one register
-(62.3 against 60 ps at TT) and the port skew of the core reset synchronizer
-(69.2 against 62.5 ps). These are what the top's ECO stage is for; its
-first try was stopped, and its second, with extraction in a session of its
-own, left the same two routing violations, but on its database setup and
-hold meet at every corner in both modes (+14.2 ps at SS, +0.6 ps at FF,
-partial run `tile-signoff-3`), with one new net over the slew limit (record
-Tile on the routed partitions, in runs/). `signoff` cannot measure the top's power and drop with every SRAM
-inside a partition, so the project's own check stands in: 1.04% (VDD) and
-0.95% (VSS) against 1.5% (`tile-ir-1`). `signoff/pending` lists every open
-item with its figure, and `runs/` has the run records.
+**Status: not signed off.** The lane and the sweep pass their whole
+sign-off runs (`lane-signoff-9`, `sweep-signoff-8`), and were rebuilt from a
+clean checkout by `make -j2 signoff` in run `make-signoff-1` (commits
+6e130ea and 8e2b5cd), routing clean in 31 minutes each. The top has not yet
+been signed off. Its last whole run (`tile-signoff-2`, on `tile-route-10`)
+failed setup by 12.1 ps, hold by 13.2 ps, routing (two violations) and the
+port-register skew (69.2 ps against 62.5). The fixes for those causes (clock
+gates split per register cluster, scan chains stitched again in clock-tree
+order, late port registers raised in the tree, the channel mouths kept free
+of cells, a slew limit on the whole design) are in the flow and were tried
+at the clock tree only (`tile-cts-trial-1`: 2,640 hold buffers against
+7,273). The top's part of `make-signoff-1` stopped twice in detailed
+placement, on two faults of the new channel blockages that are now fixed
+(record Top placement in the make signoff run, in runs/), and it had not
+reached detailed routing when this state was recorded. The throughput figure
+that the testbench prints (8.15) counts blocks at the port and reads above
+the lanes' ceiling of 8. The register PERF_BUSY now counts the lanes' busy
+cycles so that the testbench can take the figure over them, and the
+testbench does not read it yet. `signoff/pending` lists every open item.
 
 ## Targets and results
 
