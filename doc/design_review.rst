@@ -226,3 +226,21 @@ had no overflow and the whole flow's next run overflowed again (Tile on the
 routed partitions, in runs/). Moving the lower lanes' partial-sum pins from
 the foot of the sweep's side edges to its south edge took about 140 wires
 out of each mouth, and the whole flow's global route then had no overflow.
+
+Findings on the implementation
+------------------------------
+
+A review of the routed levels found nine faults. Two of them change figures
+of the plan. The throughput figure counted blocks at the south port and
+read 8.15 at ``MULTS`` = 2, above the lanes' ceiling of 8, because buffered
+blocks were counted as done. The register PERF_BUSY (Lomami-SGS interface,
+section Register port) now counts the cycles in which a lane holds work, and the
+figure is to be taken over those cycles, which cannot exceed 4 x ``MULTS``.
+The testbench does not read PERF_BUSY yet, so the printed 8.15 still stands
+as an open item. The planned size of each level is now the synthesized one
+(lane 25,111, sweep 37,230, top 26,140 cells at ``MULTS`` = 2), in the
+Lomami-SGS specification, section Sizes and margins. The other findings (hold buffers at
+the top's tree, the clock-gate enables, routing at the sweep's west edge,
+flat timing, the top's port-register skew, the channel check and two test
+gaps) are open items of the top's closure in ``signoff/pending`` and the
+README, with their fixes in the flow and their runs in runs/.

@@ -82,7 +82,7 @@ after 1,223 s, beside a routing run.
 | `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/eco_extract.tcl`, then `flow/tile/eco.tcl`), GDS and its own views |
 
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
-| `make lane-route-image sweep-route-image tile-route-image` | the pictures above (`make tile-image` draws the placed top) |
+| `make lane-route-image sweep-route-image tile-route-image` | the small layout pictures in `doc/images` (`make tile-image` draws the placed top) |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff` |
 | `python3 model/test_model.py` | the reference model against float64 Gauss-Seidel |
 | `python3 tests/cases/generate.py` | rewrites the testbench cases |
