@@ -331,7 +331,7 @@ from the registers:
 =====================================  =====================================================================================
 figure                                 definition
 =====================================  =====================================================================================
-``offdiag_macs_per_cycle``             16 times the off-diagonal blocks taken, over the sum, for every off-diagonal phase, of (last - first + 1), where first and last are the cycles in which the phase's first and last off-diagonal blocks are taken at the port; one off-diagonal phase is the off-diagonal blocks of one segment
+``offdiag_macs_per_cycle``             16 times the rise of PERF_OFFDIAG over the rise of PERF_BUSY during the workload. Both are read while the tile is idle, before the workload's vector loads and after its last pass. Every multiply-add of a lane falls in a busy cycle, so a figure above 4 x MULTS is a failure.
 ``read_latency_max_cycles``            the largest READ_MON LATENCY over the twenty uncontended reads, one for each requester and bank
 ``read_pairs_checked``                 requester and bank pairs whose uncontended read was measured and matched its bank
 ``sweep_row_interval_max_cycles``      ROW_INTERVAL after the workload

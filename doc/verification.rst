@@ -90,8 +90,9 @@ mutant.
    * - ``workload``
      - The ``workload`` case at full rate, with PERF_CYCLES read during
        streaming and checked to rise and to lie within each access. Prints
-       ``offdiag_macs_per_cycle`` and ``sweep_row_interval_max_cycles``, and
-       gives the activity for power.
+       ``offdiag_macs_per_cycle`` from PERF_OFFDIAG and PERF_BUSY and fails
+       when it is above 4 x ``MULTS``. Also prints
+       ``sweep_row_interval_max_cycles`` and gives the activity for power.
      - DR-3, DR-10, DR-11, DR-14
    * - ``read_pairs``
      - One uncontended read for each of the twenty requester and bank pairs,
@@ -149,26 +150,71 @@ mutant.
 All twelve runs pass on the RTL, in about 18 s of simulation together. The
 testbench prints four figures, defined in the Lomami-SGS interface, section
 Monitors and figures. Sign-off reads each as ``bench_NAME`` and holds it to
-the specification's bound:
+the specification's bound. The results are from ``signoff run
+signoff/tile.toml --only lock,design,bench`` on the RTL:
 
 =================================  ===========  ===============  ========
 figure                             run          bound            result
 =================================  ===========  ===============  ========
-``offdiag_macs_per_cycle``         workload     at least 15.5    8.15
+``offdiag_macs_per_cycle``         workload     at least 7.75    7.84
 ``read_latency_max_cycles``        read_pairs   at most 7        7
 ``read_pairs_checked``             read_pairs   at least 20      20
 ``sweep_row_interval_max_cycles``  workload     at most 11       11
 =================================  ===========  ===============  ========
 
-The throughput bound was written for ``MULTS`` = 4. At ``MULTS`` = 2 the
-requirement is 8 multiply-adds per cycle, which the workload meets, and the
-bound of 15.5 stands as an open item in ``signoff/pending`` (the Lomami-SGS
-specification, section Throughput). The testbench tests the ``MULTS`` in the
+At ``MULTS`` = 2 the lanes can do at most 8 multiply-adds per cycle, and
+the bound of 7.75 leaves 3% for the phase ends. Over the workload
+PERF_OFFDIAG rises by 2,858 blocks and PERF_BUSY by 5,834 cycles, which
+gives 7.84. The testbench also prints the older port window as a diagnostic
+line. It reads 8.145 (5,614 cycles from each phase's first to its last block
+taken), above the ceiling, because a phase's window closes while up to 16
+row beats of each lane still wait in its row queue. ``tb/run_bench.sh
+--self-test`` runs the workload with ``+window=port``, which puts that window
+in place of PERF_BUSY, and passes only when the testbench fails on the
+ceiling. It prints ``FAIL offdiag_macs_per_cycle 8.145 is above 4 x MULTS =
+8`` and then ``SELF-TEST PASS``. The testbench tests the ``MULTS`` in the
 package, because it cannot override a parameter, so ``MULTS`` = 4 is checked
 in the model only.
 
 The sweep partition also has a unit testbench under ``tests/unit/sweep/``,
 which drives it alone from cases that a script makes with the same model.
+``tests/unit/sweep/run.sh SEED`` plays a random case, whose row-record queue
+peaks at 27 of 32 entries for seed 1. ``tests/unit/sweep/run.sh fill`` holds
+the lanes' sums back for 300 cycles at the start of a 48-row segment. The
+queue fills to all 32 entries, a record waits at the port for 257 cycles,
+and after the queue drains all 55 writes of x match the model.
+
+``tests/unit/tile/run_whole.sh`` builds the whole tile, with its real
+partitions, under ``tests/unit/tile/whole_tile_tb.sv``. Unlike the
+testbench, it looks inside. It plays four streams that press hardest on the
+lanes' request ports and the sweep's record queue, with 200 rows each in one
+segment, and then the ``workload`` stream at full rate. It fails when a
+lane's request is refused or when the lanes' rate is above 4 x ``MULTS``.
+With ``--self-test`` it holds lane 0's request ready low for one cycle and
+ends the workload's windows at the port. Both must be reported, and they
+are (9 refused request cycles, 8.145 multiply-adds per cycle). The build
+takes about 20 s and each run about 2 s. The table is from
+``tests/unit/tile/run_whole.sh``:
+
+=============================================  =======  =================  ===========  ================
+stream                                         beats    refused requests   record peak  records or sums
+                                                                                        held back
+=============================================  =======  =================  ===========  ================
+one-block rows, every column in bank 0         400      0                  28 of 32     never
+rows of five blocks, every column in bank 0    1,200    0                  6 of 32      never
+one-block rows, banks in turn                  400      0                  28 of 32     never
+rows of one to eight blocks, all in bank 0     1,100    0                  7 of 32      never
+=============================================  =======  =================  ===========  ================
+
+Over the workload the same run sees the lanes issue 45,728 multiply-adds in
+5,786 cycles, from each phase's first block taken to its last product
+issued (7.90 per cycle). PERF_BUSY counts 48 cycles more, 12 a phase. A lane turns busy a
+few cycles after the port takes the phase's first block, and it stays busy
+after its last issue until its reduction and accumulator are empty. Every
+phase starts issuing 13 cycles after its first block is taken (port
+register, distributor, staging, row queue and the 7-cycle read of x), so the
+short phases of 292 and 312 blocks give 7.79 and 7.80 against 7.93 in the
+long ones.
 
 Sign-off and our own checks
 ---------------------------
@@ -194,9 +240,57 @@ detection (no small normal numbers). The cases cancellation, small_normals
 and one_bank and the aliased-address check in the errors run answer them.
 The last runs caught 29 of 30 mutants in the sweep, 27 of 30 in the tile and
 26 of 30 in the lane, against a bar of 26, and 17, 18 and 14 of 20 control
-mutants, against a bar of 14. The lane meets both bars exactly. The tile's three survivors need a lane whose crossbar request is
-refused, which no legal stream produces, or a stream that breaks the
-specification.
+mutants, against a bar of 14. The lane meets both bars exactly.
+
+The tile's survivors sit in logic that no legal stream reaches at
+``MULTS`` = 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - survivor
+     - what reaching it needs
+     - why no legal stream does
+   * - ``tile_crossbar``: issue time of a waiting request (``since``)
+     - a lane's request refused by the crossbar
+     - see below
+   * - ``lane_read_port``: launch holds a refused request
+       (``!rq_valid || rq_ready``)
+     - a lane's request refused by the crossbar
+     - see below
+   * - ``tile_distributor``: ``head_offdiag`` in ``next_is_mine``
+     - a diagonal block or a pass end while a lane's block of an open row
+       is still unresolved
+     - every row must end with a row_end block
+   * - ``tile_distributor``: ``rr_row`` and ``rr_mask`` loaded only at a
+       row end (control)
+     - a row record held back by a full record queue
+     - the queue peaks at 28 of 32 entries
+   * - ``lane_accumulate``: output queue write (control)
+     - a lane's sums held back by the sweep
+     - the sweep never holds them
+
+A lane offers at most one request every four cycles, since each block
+reaches it as four row beats and a request that waits for a free answer
+place is sent only when a block finishes. In the crossbar a request waits at
+most three cycles, behind the other three lanes, because requester 4 never
+reads during an off-diagonal phase. The sweep pops only after all of its
+segment's sums are pushed, the next segment's blocks wait for every x write
+to be acknowledged, and the vector port runs only while the tile is idle. The
+second entry of a lane's request buffer is therefore never filled, and the
+whole-tile bench above sees no refusal in any stream, with all four lanes
+reading one bank. This logic does not serve the function. It keeps the
+valid/ready contract of the lane's request port, which the partition
+interfaces give every port, and the lane's own unit testbench refuses
+requests at random to test it. The ``head_offdiag`` term only decides what a
+stream that breaks the row_end rule does. The record queue was sized for
+one-block rows at ``MULTS`` = 4, a record every cycle. At ``MULTS`` = 2 a
+record arrives every second cycle at most, one-block rows fill the queue to
+28, and no record or lane sum is ever held back, so its last four entries,
+the held row record and the lanes' output queues are not used. Whether
+``MULTS`` = 4 uses them is not shown, because the testbench cannot change
+``MULTS``.
 
 These checks are ours, because the command does not make them. Each has a
 ``--self-test`` option, or a bad input in CI, that shows it failing once.

@@ -14,6 +14,7 @@ module lomami_tile_tb;
   localparam logic [11:0] ADDR_PERF_OFFDIAG = 12'h008;
   localparam logic [11:0] ADDR_PERF_DIAG = 12'h009;
   localparam logic [11:0] ADDR_PERF_CYCLES = 12'h00A;
+  localparam logic [11:0] ADDR_PERF_BUSY = 12'h00B;
   localparam logic [11:0] ADDR_READ_MON = 12'h010;
   localparam logic [11:0] ADDR_ROW_INTERVAL = 12'h018;
 
@@ -123,6 +124,11 @@ module lomami_tile_tb;
   int phase_count;
   int phase_blocks;
   bit report_phases;
+
+  // register counts over the last case
+  logic [31:0] offdiag_counted;
+  logic [31:0] busy_counted;
+  bit window_from_port;
 
   // beat triggers for the main thread
   int trigger_beat [2];
@@ -616,6 +622,7 @@ module lomami_tile_tb;
     expect_register(ADDR_VEC_CMD, 32'hFFFF_FFFF, 32'h0, "VEC_CMD after reset");
     expect_register(ADDR_PERF_OFFDIAG, 32'hFFFF_FFFF, 32'h0, "PERF_OFFDIAG after reset");
     expect_register(ADDR_PERF_DIAG, 32'hFFFF_FFFF, 32'h0, "PERF_DIAG after reset");
+    expect_register(ADDR_PERF_BUSY, 32'hFFFF_FFFF, 32'h0, "PERF_BUSY after reset");
     expect_register(ADDR_READ_MON + 12'd4, 32'hFFFF_FFFF, 32'h0, "READ_MON 4 after reset");
     expect_register(ADDR_ROW_INTERVAL, 32'hFFFF_FFFF, 32'h0, "ROW_INTERVAL after reset");
     expect_register(12'h7FF, 32'hFFFF_FFFF, 32'h0, "unlisted address");
@@ -1036,10 +1043,13 @@ module lomami_tile_tb;
     logic [31:0] diag_before;
     logic [31:0] offdiag_after;
     logic [31:0] diag_after;
+    logic [31:0] busy_before;
+    logic [31:0] busy_after;
 
     load_case(name);
     reset_port_counts();
     read_counters(offdiag_before, diag_before);
+    read_register(ADDR_PERF_BUSY, busy_before);
 
     fork
       stream_case();
@@ -1053,6 +1063,9 @@ module lomami_tile_tb;
     check_error(info[1]);
 
     read_counters(offdiag_after, diag_after);
+    read_register(ADDR_PERF_BUSY, busy_after);
+    offdiag_counted = offdiag_after - offdiag_before;
+    busy_counted = busy_after - busy_before;
     if (offdiag_after - offdiag_before != 32'(offdiag_taken) || offdiag_taken != int'(info[2])) begin
       fail($sformatf("PERF_OFFDIAG rose by %0d; %0d off-diagonal beats taken, %0d in the case",
                      offdiag_after - offdiag_before, offdiag_taken, info[2]));
@@ -1270,7 +1283,7 @@ module lomami_tile_tb;
 
   function automatic bit listed(input logic [11:0] address);
     return address <= ADDR_VEC_CMD
-           || (address >= ADDR_PERF_OFFDIAG && address <= ADDR_PERF_CYCLES)
+           || (address >= ADDR_PERF_OFFDIAG && address <= ADDR_PERF_BUSY)
            || (address >= ADDR_READ_MON && address <= ADDR_READ_MON + 12'd4)
            || address == ADDR_ROW_INTERVAL;
   endfunction
@@ -1367,7 +1380,10 @@ module lomami_tile_tb;
 
   task automatic test_workload();
     logic [31:0] interval;
+    longint cycles;
     real rate;
+    real port_rate;
+    real ceiling;
     reset_tile();
     case_name = "workload";
     check_reset_values();
@@ -1385,10 +1401,32 @@ module lomami_tile_tb;
     if (interval[7:0] == 8'd0 || interval[31:8] != 24'd0) begin
       fail($sformatf("ROW_INTERVAL reads 0x%08h after the workload", interval));
     end
-    rate = (phase_cycles > 0) ? 16.0 * offdiag_taken / phase_cycles : 0.0;
-    $display("off-diagonal: %0d blocks in %0d phases over %0d cycles; %0d PERF_CYCLES reads",
-             offdiag_taken, phase_count, phase_cycles, probe_reads);
+
+    // throughput over the lanes' busy cycles, against the lanes' ceiling
+    port_rate = (phase_cycles > 0) ? 16.0 * offdiag_taken / phase_cycles : 0.0;
+    $display("port window, a diagnostic only: %0d blocks taken in %0d phases over %0d cycles, %0.3f multiply-adds per cycle",
+             offdiag_taken, phase_count, phase_cycles, port_rate);
+    cycles = window_from_port ? phase_cycles : longint'(busy_counted);
+    rate = (cycles > 0) ? 16.0 * offdiag_counted / cycles : 0.0;
+    ceiling = 4.0 * lomami_pkg::MULTS;
+    $display("PERF_OFFDIAG rose by %0d and PERF_BUSY by %0d; %0d PERF_CYCLES reads",
+             offdiag_counted, busy_counted, probe_reads);
+    if (window_from_port) begin
+      $display("+window=port: the figure below is taken over the port window instead of PERF_BUSY");
+    end
     $display("FIGURE offdiag_macs_per_cycle %0.3f", rate);
+    if (mults != lomami_pkg::MULTS) begin
+      fail($sformatf("ID gives MULTS = %0d, the package %0d", mults, lomami_pkg::MULTS));
+    end
+    if (cycles == 0) begin
+      fail("PERF_BUSY did not rise over the workload");
+    end
+
+    // printed whatever the count of earlier failures, so the self-test can find it
+    if (rate > ceiling) begin
+      error_count++;
+      $display("FAIL offdiag_macs_per_cycle %0.3f is above 4 x MULTS = %0.0f, the lanes' ceiling", rate, ceiling);
+    end
     $display("FIGURE sweep_row_interval_max_cycles %0d", interval[7:0]);
 
     // ROW_INTERVAL clears on any write
@@ -1916,6 +1954,9 @@ module lomami_tile_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    window_from_port = $test$plusargs("window=port");
+    offdiag_counted = 32'h0;
+    busy_counted = 32'h0;
     void'($urandom(seed));
 
     error_count = 0;

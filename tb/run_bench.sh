@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Builds the tile testbench with Verilator and runs it, all runs or those named (tb/run_bench.sh workload core_reset)
+# or, with --self-test, the workload with the port window in place of PERF_BUSY, which must fail
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 runs=(
@@ -20,7 +21,12 @@ runs=(
   "+test=specials"
   "+test=backpressure +seed=7"
 )
-if [ $# -gt 0 ]; then
+self_test=0
+if [ "${1:-}" = --self-test ]; then
+  self_test=1
+  shift
+  runs=("+test=workload +window=port")
+elif [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do
     runs+=("+test=$name")
@@ -60,6 +66,17 @@ for run in "${runs[@]}"; do
   fi
   printf '%-34s %-12s %12s %7.1fs\n' "$run" "$verdict" "${simulated:-none}" "$(echo "$end - $start" | bc)"
   grep '^FIGURE' "$log" | grep -v '^FIGURE cycles' | sed 's/^/    /' || true
+  grep -E '^FAIL|check failed' "$log" | head -n 5 | sed 's/^/    /' || true
 done
+
+# The port window closes while blocks still wait in the lanes, so it must read above the ceiling.
+if [ "$self_test" = 1 ]; then
+  if [ "$failed" = 1 ] && grep -q '^FAIL offdiag_macs_per_cycle' "$log"; then
+    echo "SELF-TEST PASS: the throughput bound failed on the port window"
+    exit 0
+  fi
+  echo "SELF-TEST FAIL: the throughput bound did not fail on the port window"
+  exit 1
+fi
 
 exit $failed

@@ -1,14 +1,24 @@
 #!/bin/sh
 # Unit test of the sweep partition: make a case, simulate it with Verilator, check the log.
-# Usage: tests/unit/sweep/run.sh [seed]   (FP32_SOURCES may name other fp32_add and fp32_mul files)
+# Usage: tests/unit/sweep/run.sh [seed | fill]   (FP32_SOURCES may name other fp32_add and fp32_mul files)
+# fill is the directed case that holds the row-record queue full of records
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-seed=${1:-1}
 work=${SWEEP_UNIT_DIR:-$root/build/sweep-rtl/unit}
 fp32_sources=${FP32_SOURCES:-"$root/rtl/fp32_add.sv $root/rtl/fp32_mul.sv"}
-mkdir -p "$work/case$seed"
 
-python3 "$root/tests/unit/sweep/sweep_case.py" generate "$work/case$seed" --seed "$seed"
+if [ "${1:-}" = fill ]; then
+  kind=fill
+  seed=1
+  case_dir=$work/fill
+else
+  kind=random
+  seed=${1:-1}
+  case_dir=$work/case$seed
+fi
+mkdir -p "$case_dir"
+
+python3 "$root/tests/unit/sweep/sweep_case.py" generate "$case_dir" --seed "$seed" --case "$kind"
 
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module sweep_tb -Mdir "$work/obj" -o sweep_tb \
@@ -18,7 +28,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root"/rtl/sweep_*.sv "$root/rtl/lomami_sweep.sv" \
   "$root/tests/unit/sweep/sweep_tb.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
-"$work/obj/sweep_tb" +case="$work/case$seed" +verilator+seed+"$seed" > "$work/case$seed/sim.log" 2>&1 || true
-grep -E "TIMEOUT|FAIL|Assertion|Error" "$work/case$seed/sim.log" || true
-python3 "$root/tests/unit/sweep/sweep_case.py" check "$work/case$seed" --seed "$seed" \
-  --log "$work/case$seed/sim.log" $SWEEP_CHECK_OPTIONS
+"$work/obj/sweep_tb" +case="$case_dir" +verilator+seed+"$seed" > "$case_dir/sim.log" 2>&1 || true
+grep -E "TIMEOUT|FAIL|Assertion|Error" "$case_dir/sim.log" || true
+python3 "$root/tests/unit/sweep/sweep_case.py" check "$case_dir" --seed "$seed" --case "$kind" \
+  --log "$case_dir/sim.log" $SWEEP_CHECK_OPTIONS

@@ -14,6 +14,10 @@ STACK_SIZE = 256
 ROWS = 1024
 NEGATIVE_ZERO = fp32.SIGN
 ONE = 0x3F800000
+RECORD_DEPTH = 32
+FILL_ROWS = 48
+FILL_HOLD = 300
+FILL_HELD_MIN = 200
 
 
 def words(value):
@@ -136,8 +140,10 @@ def make_segment(rng, rows, sum_rows, kinds=None):
     return {"records": records, "blocks": blocks}
 
 
-def build(seed):
+def build(seed, name="random"):
     rng = random.Random(seed)
+    if name == "fill":
+        return build_fill(rng)
     x_memory = [random_word(rng) for _ in range(ROWS)]
     b_memory = [random_word(rng) for _ in range(ROWS)]
     segments = []
@@ -203,6 +209,18 @@ def build(seed):
     return segments, x_memory, b_memory
 
 
+def build_fill(rng):
+    """Fills the row-record queue while the lanes hold their sums back, then drains it."""
+    x_memory = [random_word(rng) for _ in range(ROWS)]
+    b_memory = [random_word(rng) for _ in range(ROWS)]
+    rows = rng.sample(range(ROWS), 3 + FILL_ROWS + 4)
+    before = make_segment(rng, rows[:3], set(rows[:3]))
+    fill = make_segment(rng, rows[3:3 + FILL_ROWS], set(rows[3:3 + FILL_ROWS]))
+    fill["hold"] = FILL_HOLD
+    after = make_segment(rng, rows[3 + FILL_ROWS:], set(rows[3 + FILL_ROWS:]))
+    return [before, fill, after], x_memory, b_memory
+
+
 def write_files(directory, segments, x_memory, b_memory):
     os.makedirs(directory, exist_ok=True)
     lane_lines = [[] for _ in range(4)]
@@ -224,7 +242,7 @@ def write_files(directory, segments, x_memory, b_memory):
                 beat = (int(block["no_sum"]) << 142) | (block["kind"] << 140) | (pos << 138)
                 beat |= (block["row"] << 128) | data
                 beat_lines.append(f"{beat:036x}")
-        fields = [len(segment["records"]), 4 * len(segment["blocks"])] + lane_counts
+        fields = [len(segment["records"]), 4 * len(segment["blocks"])] + lane_counts + [segment.get("hold", 0)]
         segment_lines.append("".join(f"{f:04x}" for f in reversed(fields)))
     files = {"records.hex": record_lines, "beats.hex": beat_lines, "segments.hex": segment_lines,
              "x.hex": [f"{w:032x}" for w in x_memory], "b.hex": [f"{w:032x}" for w in b_memory]}
@@ -237,11 +255,12 @@ def write_files(directory, segments, x_memory, b_memory):
         handle.write(f"{len(segments)}\n")
 
 
-def check(log_path, expected, corrupt):
+def check(log_path, expected, corrupt, fill):
     writes = []
     counts = {"overflow": 0, "underflow": 0, "reserved": 0, "leftover": 0, "done": 0}
     peaks = []
     values = {}
+    records = {}
     with open(log_path) as handle:
         for line in handle:
             field = line.split()
@@ -255,6 +274,8 @@ def check(log_path, expected, corrupt):
                 counts["done"] += 1
             elif field[0] == "PEAK":
                 peaks.append(int(field[2]))
+            elif field[0] == "RECORDS":
+                records = {field[n]: int(field[n + 1]) for n in range(1, len(field) - 1, 2)}
             elif field[0] in ("INTERVAL", "CLEARED", "IDLE", "BUSY_SEEN", "FINISH"):
                 values[field[0]] = int(field[1])
 
@@ -283,10 +304,18 @@ def check(log_path, expected, corrupt):
         failures.append("row interval not cleared")
     if values.get("IDLE", 0) != 1 or values.get("BUSY_SEEN", 0) != 1:
         failures.append("sts_idle not low while busy and high at the end")
+    if not records or records["peak"] > RECORD_DEPTH:
+        failures.append(f"record queue monitor {records}, at most {RECORD_DEPTH} entries")
+    elif fill and (records["peak"] != RECORD_DEPTH or records["held"] < FILL_HELD_MIN):
+        failures.append(f"record queue peak {records['peak']} and held {records['held']} cycles, "
+                        f"expected {RECORD_DEPTH} and at least {FILL_HELD_MIN}")
 
     print(f"writes {len(writes)}, blocks done {counts['done']}, errors "
           + ", ".join(f"{n} {counts[n]}" for n in ("overflow", "underflow", "reserved", "leftover")))
     print(f"row interval {interval} cycles, {values.get('FINISH', 0)} cycles in all")
+    if records:
+        print(f"record queue peak {records['peak']} of {RECORD_DEPTH}, full {records['full']} cycles, "
+              f"a record held back {records['held']} cycles")
     for failure in failures:
         print("FAIL", failure)
     print("SWEEP UNIT FAIL" if failures else "SWEEP UNIT PASS")
@@ -298,16 +327,18 @@ def main():
     parser.add_argument("action", choices=["generate", "check"])
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--case", choices=["random", "fill"], default="random",
+                        help="fill: the row-record queue filled and held full")
     parser.add_argument("--log")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
     arguments = parser.parse_args()
 
-    segments, x_memory, b_memory = build(arguments.seed)
+    segments, x_memory, b_memory = build(arguments.seed, arguments.case)
     if arguments.action == "generate":
         write_files(arguments.directory, segments, x_memory, b_memory)
         return 0
     expected = run_model(segments, x_memory, b_memory)
-    return 0 if check(arguments.log, expected, arguments.corrupt) else 1
+    return 0 if check(arguments.log, expected, arguments.corrupt, arguments.case == "fill") else 1
 
 
 if __name__ == "__main__":

@@ -105,7 +105,7 @@ module sweep_tb;
   logic [137:0] lane2_sums [MAX_LINES];
   logic [137:0] lane3_sums [MAX_LINES];
   logic [142:0] beats [MAX_LINES];
-  logic [95:0]  segments [MAX_LINES];
+  logic [111:0] segments [MAX_LINES];
   logic [127:0] x_bank [ROWS];
   logic [127:0] b_bank [ROWS];
   int           segment_count;
@@ -232,6 +232,18 @@ module sweep_tb;
   int done_count = 0;
   int peak = 0;
   bit busy_seen = 0;
+  int record_peak = 0;
+  int record_full = 0;
+  int record_held = 0;
+
+  // row-record queue occupancy and back-pressure
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (int'(dut.u_records.count) > record_peak) record_peak <= int'(dut.u_records.count);
+      if (int'(dut.u_records.count) == 32) record_full <= record_full + 1;
+      if (rr_valid && !rr_ready) record_held <= record_held + 1;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -258,7 +270,7 @@ module sweep_tb;
   // segments one after another, as the distributor holds a segment until the last one is written
   initial begin
     int done_target;
-    logic [95:0] fields;
+    logic [111:0] fields;
     done_target = 0;
     repeat (8) @(posedge core_clk);
     if (rr_ready || ps_ready != 4'h0 || blk_ready) begin
@@ -274,7 +286,7 @@ module sweep_tb;
       beat_end <= beat_end + int'(fields[31:16]);
       for (int k = 0; k < 4; k++) begin
         lane_end[k] = lane_end[k] + int'(fields[32 + 16 * k +: 16]);
-        lane_wait[k] = int'($urandom_range(30));
+        lane_wait[k] = (fields[111:96] != 16'd0) ? int'(fields[111:96]) : int'($urandom_range(30));
       end
       @(posedge core_clk);
       while (done_count < done_target || record_next < record_end) begin
@@ -289,6 +301,7 @@ module sweep_tb;
     $display("IDLE %0d", sts_idle);
     $display("BUSY_SEEN %0d", busy_seen);
     $display("INTERVAL %0d", sts_row_interval);
+    $display("RECORDS peak %0d full %0d held %0d", record_peak, record_full, record_held);
     cfg_interval_clear <= 1'b1;
     @(posedge core_clk);
     cfg_interval_clear <= 1'b0;
