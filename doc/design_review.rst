@@ -236,8 +236,9 @@ read 8.15 at ``MULTS`` = 2, above the lanes' ceiling of 8, because buffered
 blocks were counted as done. The register PERF_BUSY (Lomami-SGS interface,
 section Register port) now counts the cycles in which a lane holds work, and the
 figure is to be taken over those cycles, which cannot exceed 4 x ``MULTS``.
-The testbench does not read PERF_BUSY yet, so the printed 8.15 still stands
-as an open item. The planned size of each level is now the synthesized one
+The testbench reads it and gives 7.838 on the workload,
+against at least 7.75 (commit 862aee0, the tile's bench through
+``signoff``). The planned size of each level is now the synthesized one
 (lane 25,111, sweep 37,230, top 26,140 cells at ``MULTS`` = 2), in the
 Lomami-SGS specification, section Sizes and margins. The other findings (hold buffers at
 the top's tree, the clock-gate enables, routing at the sweep's west edge,
