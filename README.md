@@ -70,8 +70,8 @@ placement with the flow's own checks, synthesizes the top on the placed
 partitions' views, runs the early sign-off of every level, and holds the
 placed partitions to the floorplan and physical targets, with each check's
 failing bad input. It prints `N passed, M failed`. On a clean checkout of
-commit 7a57d7b on this machine (15 cores) it printed `17 passed, 0 failed`
-after 1,223 s, beside a routing run.
+commit 862aee0 on this machine (15 cores) it printed `17 passed, 0 failed`
+after 930 s, beside a routing run.
 
 | command | what it does |
 |---|---|
