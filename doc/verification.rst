@@ -208,9 +208,10 @@ rows of one to eight blocks, all in bank 0     1,100    0                  7 of 
 
 Over the workload the same run sees the lanes issue 45,728 multiply-adds in
 5,786 cycles, from each phase's first block taken to its last product
-issued (7.90 per cycle). PERF_BUSY counts 48 cycles more, 12 a phase. A lane turns busy a
-few cycles after the port takes the phase's first block, and it stays busy
-after its last issue until its reduction and accumulator are empty. Every
+issued (7.90 per cycle). PERF_BUSY counts 48 cycles more, 12 a phase. A
+lane turns busy a few cycles after the port takes the phase's first block,
+and it stays busy after its last issue until its reduction and accumulator
+are empty. Every
 phase starts issuing 13 cycles after its first block is taken (port
 register, distributor, staging, row queue and the 7-cycle read of x), so the
 short phases of 292 and 312 blocks give 7.79 and 7.80 against 7.93 in the
@@ -242,8 +243,9 @@ The last runs caught 29 of 30 mutants in the sweep, 27 of 30 in the tile and
 26 of 30 in the lane, against a bar of 26, and 17, 18 and 14 of 20 control
 mutants, against a bar of 14. The lane meets both bars exactly.
 
-The tile's survivors sit in logic that no legal stream reaches at
-``MULTS`` = 2:
+The tile's five survivors (``signoff run signoff/tile.toml --only
+mutants``, 27 of 30 and 18 of 20 caught) sit in logic that no legal stream
+reaches at ``MULTS`` = 2:
 
 .. list-table::
    :header-rows: 1
@@ -271,26 +273,34 @@ The tile's survivors sit in logic that no legal stream reaches at
      - a lane's sums held back by the sweep
      - the sweep never holds them
 
-A lane offers at most one request every four cycles, since each block
-reaches it as four row beats and a request that waits for a free answer
-place is sent only when a block finishes. In the crossbar a request waits at
-most three cycles, behind the other three lanes, because requester 4 never
-reads during an off-diagonal phase. The sweep pops only after all of its
-segment's sums are pushed, the next segment's blocks wait for every x write
-to be acknowledged, and the vector port runs only while the tile is idle. The
-second entry of a lane's request buffer is therefore never filled, and the
-whole-tile bench above sees no refusal in any stream, with all four lanes
-reading one bank. This logic does not serve the function. It keeps the
-valid/ready contract of the lane's request port, which the partition
-interfaces give every port, and the lane's own unit testbench refuses
-requests at random to test it. The ``head_offdiag`` term only decides what a
-stream that breaks the row_end rule does. The record queue was sized for
-one-block rows at ``MULTS`` = 4, a record every cycle. At ``MULTS`` = 2 a
-record arrives every second cycle at most, one-block rows fill the queue to
-28, and no record or lane sum is ever held back, so its last four entries,
-the held row record and the lanes' output queues are not used. Whether
-``MULTS`` = 4 uses them is not shown, because the testbench cannot change
-``MULTS``.
+To find out whether any legal stream refuses a lane's request, we ran
+``tests/unit/tile/run_whole.sh``, which watches every lane's request port in
+the whole tile. None of its four hard streams, with all four lanes reading
+one bank, nor the workload, had a single refused request (table above),
+while ``--self-test`` shows that the monitor counts a forced refusal. This
+agrees with the timing of the requests. A lane offers at most one request
+every four cycles, since each block reaches it as four row beats and a
+request that waits for a free answer place is sent only when a block
+finishes. In the crossbar a request waits at most three cycles, behind the
+other three lanes, because requester 4 never reads during an off-diagonal
+phase. The sweep pops only after all of its segment's sums are pushed, the
+next segment's blocks wait for every x write to be acknowledged, and the
+vector port runs only while the tile is idle. The second entry of a lane's
+request buffer is therefore never filled.
+
+So the refusal logic of the crossbar and of the lanes' read ports does not
+serve the tile's function. It is there because the lane's request port
+keeps the valid/ready contract that the partition interfaces give every
+port, and the lane's unit testbench refuses requests at random to test it.
+In the tile its two mutants stay as survivors. The ``head_offdiag`` term only
+decides what a stream that breaks the row_end rule does. The record queue
+was sized for one-block rows at ``MULTS`` = 4, a record every cycle. At
+``MULTS`` = 2 a record arrives every second cycle at most, one-block rows
+fill the queue to 28, and no record or lane sum is ever held back in the
+tile, so the held row record and the lanes' output queues are not used
+there. The sweep's own ``fill`` case shows that the sweep handles a full
+queue, but it does not reach the distributor. Whether ``MULTS`` = 4 uses this
+logic is not shown, because the testbench cannot change ``MULTS``.
 
 These checks are ours, because the command does not make them. Each has a
 ``--self-test`` option, or a bad input in CI, that shows it failing once.
