@@ -78,8 +78,9 @@ adds its rows here.
        fixed addition order, in the model too. The RTL feeds an absent lane
        as -0, which gives the same bits.
      - ``workload`` run with rows of one to eight blocks (pass,
-       ``offdiag_macs_per_cycle`` 8.15 against 8 at ``MULTS`` = 2, and the
-       bound of 15.5 written for ``MULTS`` = 4 open).
+       ``offdiag_macs_per_cycle`` 8.15 counted at the port, which reads
+       above the lanes' ceiling; over the lanes' busy cycles the figure is
+       7.838 against at least 7.75, see Findings on the implementation).
        ``short_rows`` run with one- and two-block rows (pass).
    * - DR-4
      - A segment of rows 3, 5 and 7 in which row 5 has only its diagonal
@@ -197,7 +198,9 @@ adds its rows here.
        multiply-adds per cycle at the port.
      - serious
      - The sweep holds 32 row records. The ``short_rows`` case runs at 8.90
-       and the sustained workload went from 7.79 to 8.15.
+       and the sustained workload went from 7.79 to 8.15, both counted at
+       the port (the busy-cycle figure of the workload is 7.838, see
+       Findings on the implementation).
      - ``short_rows`` and ``workload`` runs (pass).
    * - DR-15
      - The host raises ``reg_req`` in the first ``mgmt_clk`` cycle after the

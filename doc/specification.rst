@@ -123,13 +123,17 @@ Throughput
 Off-diagonal throughput is 4 x ``MULTS`` multiply-adds per cycle, so at
 ``MULTS`` = 2 it is 8. A lane takes one block every 8 cycles, and the four
 lanes take one block every 2 cycles. This is the requirement at the chosen
-value. The specification's bound on ``offdiag_macs_per_cycle`` is 15.5, which
-was written for ``MULTS`` = 4 and cannot be met with two multipliers per lane.
-That mismatch of the bound stands as an open item in ``signoff/pending``.
+value. The specification's bound on ``offdiag_macs_per_cycle`` is at least
+7.75 at ``MULTS`` = 2, which leaves about 3% of the lanes' ceiling of 8 for
+the ends of each phase.
 
-The testbench's sustained workload measures 8.15. The figure counts blocks
-at the port, and the tile's buffers hold about 20 blocks, so over a phase of a
-few hundred blocks it can read slightly above the lanes' rate.
+The figure is taken over the cycles in which a lane holds work (register
+PERF_BUSY, Lomami-SGS interface, section Monitors and figures), so it cannot
+exceed 4 x ``MULTS``, and the testbench fails if it does. On the sustained
+workload it reads 7.838 (commit 862aee0, the tile's bench through
+``signoff``). An earlier figure, 8.15, counted blocks from the first to the
+last one taken at the south port. That window closes while blocks still wait
+in the lanes' row queues, so it read above the ceiling and is no longer used.
 
 Lane
 ----
@@ -186,7 +190,9 @@ lanes' sums follow 30 to 35 cycles later. One-block rows end a row on every
 block, so the sweep holds 32 records. A queue of 4 stopped the distributor
 after five one-block rows. Measured at the port, the 32 records took the
 ``short_rows`` case from 3.46 to 8.90 multiply-adds per cycle and the
-sustained workload from 7.79 to 8.15. At the lanes' rate of one block every
+sustained workload from 7.79 to 8.15. Those figures were counted at the
+port, which reads above the lanes' ceiling (see Throughput); over the lanes'
+busy cycles the workload reads 7.838. At the lanes' rate of one block every
 two cycles, 32 records cover the wait with room to spare.
 
 A diagonal block waits until every row end of its segment has been pushed. It

@@ -25,7 +25,8 @@ multiply-adds per cycle.
 The specification's throughput bound of 15.5 multiply-adds per cycle was
 written for ``MULTS`` = 4, so it cannot be met at the chosen value. It stands
 in ``signoff/pending`` with the measured figure. We did not pad or cut the
-lane to move the count.
+lane to move the count. (Later note: the locked bound is now at least 7.75
+at ``MULTS`` = 2, and that pending row is gone.)
 
 The same run gave the sweep 48,951 cells, over its 42,000-cell ceiling. See
 Sweep area, in the run records.
