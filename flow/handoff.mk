@@ -36,6 +36,33 @@ handoff-tile: tile-abstract
 	$(PYTHON) scripts/check_pin_order.py --self-test $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
 	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
 
+# Flat timing reports of the final netlists and SPEF: the summary, the seven
+# read stations of all 20 requester and bank pairs, and the worst paths of
+# each mode and corner. The reports are copied whether or not timing is met;
+# verdict.txt says which.
+# A run that is newer than every level's SPEF (the one of make checks) is
+# reused; otherwise the script runs again here.
+FLAT := build/checks/flat
+FLAT_INPUTS := $(call results,lane)/6_final.spef $(call results,sweep)/6_final.spef \
+  build/tile/results/asap7/tile/base/6_final.spef
+.PHONY: handoff-flat
+handoff-flat: lane-final sweep-final tile-final
+	fresh=1; \
+	for input in $(FLAT_INPUTS); do \
+	  [ $(FLAT)/verdict.txt -nt $$input ] || fresh=0; \
+	done; \
+	[ $$fresh = 1 ] || scripts/flat_timing.sh --out $(FLAT) || true
+	test -f $(FLAT)/verdict.txt
+	rm -f $(HANDOFF)/manifest.tsv
+	rm -rf $(HANDOFF)/flat_timing
+	mkdir -p $(HANDOFF)/flat_timing
+	cp $(FLAT)/verdict.txt $(FLAT)/summary.txt $(FLAT)/stations.txt $(FLAT)/stations.tsv $(HANDOFF)/flat_timing/
+	for session in func_SS func_FF shift_SS shift_FF; do \
+	  for report in setup_paths.rpt hold_paths.rpt; do \
+	    cp $(FLAT)/$$session/$$report $(HANDOFF)/flat_timing/$${session}_$$report || exit 1; \
+	  done; \
+	done
+
 # Manifest
-handoff-manifest: handoff-lane handoff-sweep handoff-tile
+handoff-manifest: handoff-lane handoff-sweep handoff-tile handoff-flat
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)

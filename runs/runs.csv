@@ -69,3 +69,9 @@ lane-final-11,2026-12-22,lane,final and GDS,0.0669,0,0.0073,,0,4530.4,6e130ea,ma
 sweep-final-9,2026-12-22,sweep,final and GDS,0.0435,0,0.0046,,0,5996.2,6e130ea,make-signoff-1; detailed route 31 min 28 s on 7 threads; 0 violations; through its ECO stage
 tile-place-11,2026-12-22,tile,detailed placement (failed),,,,,,,6e130ea,make-signoff-1: DPL-0004 placed-in-rows check failed for 224 end caps under the channel-mouth blockages
 tile-place-12,2026-12-22,tile,detailed placement,,,,,,,8e2b5cd,make-signoff-1 resumed: blockages stop at the end caps; legalization passes
+lane-final-12,2026-12-22,lane,final and GDS,0.0691,0,0.0073,,0,4470.8,7ef9775,make-signoff-2 (make -j2 signoff NUM_CORES=7 from an empty build folder; flow unchanged since make-signoff-1); detailed route 37 min 46 s on 7 threads beside the sweep's; 0 violations
+sweep-final-10,2026-12-22,sweep,final and GDS,0.0565,0,0.0046,,0,5945.9,7ef9775,make-signoff-2; through its ECO stage; 0 violations
+lane-signoff-10,2026-12-22,lane,sign-off,0.0691,0,0.0073,,0,4470.8,7ef9775,SIGNOFF PASS lane: 28 passed; make-signoff-2 on lane-final-12; offdiag_macs_per_cycle 7.838; IR 0.207%; port skew 20.1 ps; 16.36 mW
+sweep-signoff-9,2026-12-22,sweep,sign-off,0.0565,0,0.0046,,0,5945.9,7ef9775,SIGNOFF PASS sweep: 28 passed; make-signoff-2 on sweep-final-10; IR 0.168%; port skew 27.3 ps; 13.94 mW
+tile-cts-11,2026-12-22,tile,clock tree,,,,,,,7ef9775,make-signoff-2: 192 clock-gate clones; chains stitched again in tree order; 3004 hold buffers at the tree (7273 in tile-groute-10); 36427 cells after the tree; port registers' mean arrival 672.9 ps at SS
+tile-groute-11,2026-12-22,tile,global route,0.0093,,,0,,,7ef9775,make-signoff-2: no overflow on any layer; 669 buffers for slew and capacitance; 171 hold buffers; 772745 um; 11 min 34 s

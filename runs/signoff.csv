@@ -1,6 +1,6 @@
 name,figure,value
-lane,bench_cycles,53201
-lane,bench_offdiag_macs_per_cycle,8.145
+lane,bench_cycles,53304
+lane,bench_offdiag_macs_per_cycle,7.838
 lane,bench_read_latency_max_cycles,7
 lane,bench_read_pairs_checked,20
 lane,bench_sweep_row_interval_max_cycles,11
@@ -11,13 +11,13 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.007263
 lane,period_ns,1.25
-lane,power_mw,16.3616
+lane,power_mw,16.3601
 lane,setup_slack_ns,0.06914
 lane,synth_cells,25111
 lane,timed_endpoints,21816
 lane,wire_length_um,173573
-sweep,bench_cycles,53201
-sweep,bench_offdiag_macs_per_cycle,8.145
+sweep,bench_cycles,53304
+sweep,bench_offdiag_macs_per_cycle,7.838
 sweep,bench_read_latency_max_cycles,7
 sweep,bench_read_pairs_checked,20
 sweep,bench_sweep_row_interval_max_cycles,11
@@ -28,7 +28,7 @@ sweep,excepted_endpoints,0
 sweep,exceptions,2
 sweep,hold_slack_ns,0.004599
 sweep,period_ns,1.25
-sweep,power_mw,13.9415
+sweep,power_mw,13.9394
 sweep,setup_slack_ns,0.056544
 sweep,synth_cells,37230
 sweep,timed_endpoints,25926
