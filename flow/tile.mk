@@ -109,9 +109,16 @@ tile-eco: tile-route
 	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
 	  "for round in 1 2; do \
 	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco\$${round}_extract \
-	       ECO_ROUND=\$$round && \
-	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$round \
-	       ECO_ROUND=\$$round DETAILED_ROUTE_END_ITERATION=20 || exit 1; \
+	       ECO_ROUND=\$$round || exit 1; \
+	     access=$(CURDIR)/build/tile/eco\$${round}_access.txt; rm -f \$$access; \
+	     for try in 1 2 3; do \
+	       log=$(CURDIR)/build/tile/logs/asap7/tile/base/5_4_eco\$${round}.log; \
+	       $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$round \
+	         ECO_ROUND=\$$round ECO_ACCESS_FILE=\$$access DETAILED_ROUTE_END_ITERATION=20 && break; \
+	       cell=\$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' \$$log | head -1); \
+	       [ -n \"\$$cell\" ] && [ \$$try -lt 3 ] || exit 1; \
+	       cp \$$log \$$log.try\$$try; echo \"\$$cell\" >> \$$access; \
+	     done; \
 	   done"
 
 # Extraction, final timing and the GDS with the partitions' layouts merged

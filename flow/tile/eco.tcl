@@ -99,10 +99,31 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
 }
+# Cells whose pins the router found without an access point (DRT-1231) in
+# an earlier try of this round, written by the make target that retries the
+# round: their nets and their neighbours' nets are routed again as well.
+set around $changed
+if {[info exists ::env(ECO_ACCESS_FILE)] && [file exists $::env(ECO_ACCESS_FILE)]} {
+  set stream [open $::env(ECO_ACCESS_FILE)]
+  set access_names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $access_names {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 957 "ECO: cell $name of an earlier DRT-1231 is not in the design"
+    }
+    dict set around [$inst getName] $inst
+  }
+  utl::info FLW 958 "ECO: [llength $access_names] cells of earlier DRT-1231 errors and their neighbours routed again"
+}
 set reroute [dict create]
 set reach [expr {round(1.0 * $dbu)}]
 set inside [expr {round(0.05 * $dbu)}]
-dict for {name inst} $changed {
+dict for {name inst} $around {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set y0 [expr {[$box yMin] + $inside}]
