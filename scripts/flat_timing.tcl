@@ -411,6 +411,12 @@ close $table
 if {$failures} {
   fail "station queries with no path: $failures"
 }
+
+# Partition port budgets, for scripts/port_budgets.sh
+if {[info exists ::env(FLAT_PORT_BUDGETS)] && $::env(FLAT_PORT_BUDGETS) ne ""} {
+  source [file join [file dirname [info script]] port_budgets.tcl]
+}
+
 set done [open $out/complete w]
 puts $done "$mode $corner [expr {[clock seconds] - $started}] s"
 close $done
