@@ -321,9 +321,10 @@ These checks are ours, because the command does not make them. Each has a
      - Shifts a pattern through every chain of a level's netlist with
        ``scan_en`` high at 100 MHz and checks it at ``scan_out``, allowing
        for the inversion at every stage.
-     - SCAN PASS on the final netlists of the lane (``lane-route-7``), the
-       sweep (``sweep-route-4``) and the tile with its partitions
-       (``tile-route-9``, 35 chains, 2,120 cycles at 10 ns)
+     - SCAN PASS on the final netlists of the lane (``lane-final-12``, 5
+       chains), the sweep (``sweep-final-10``, 6 chains) and the tile with
+       its partitions (``tile-final-11``, 35 chains, 2,120 cycles at 10 ns);
+       each self-test cuts a chain and fails
    * - ``scripts/check_floorplan.py``
      - Holds a placed partition and the flow's settings to the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
@@ -339,40 +340,47 @@ These checks are ours, because the command does not make them. Each has a
        measures the lower lanes' channels against the fences of the
        floorplan's plan. That fallback fails when the plan or its fences
        are missing, but no self-test case feeds it a bad plan yet.
-     - 6 of 6 pass on the final lane and sweep; on the final tile 5 pass and
-       the channels stand open (12.078 um against 12, ``signoff/pending``)
+     - 18 of 18 pass on the final lane, sweep and tile (``tile-final-11``),
+       the channels 11.69 to 11.84 um measured on the placed partitions
    * - ``scripts/clock_report.sh``
      - Insertion delay, SRAM and clock-gate arrivals, port registers against
        the mean and skew of one level at SS and FF, and at the tile the
        partitions' registers with their own latency added.
-     - lane and sweep final, tile final (``clock-tile-final-1``: the top's
-       flops 492.6 to 596.4 ps at SS, port registers -23.3 to +33.6 ps
-       from their mean, partitions' registers -35.8 to -0.8 ps)
+     - lane and sweep final (``lane-final-12``: 271.2 ps mean at SS;
+       ``sweep-final-10``: 273.5 ps); tile (``tile-final-11``: the top's
+       flops 598.5 ps mean and 642.2 ps latest at SS)
    * - ``scripts/flat_timing.sh``
      - Flat timing across the hierarchy, below.
-     - ``flat-timing-1``: MISS, setup +38.7 ps at SS, hold -26.6 ps at SS
-       and -18.1 ps at FF; all 20 pairs reported
+     - ``flat-timing-2`` on ``tile-final-11``: MISS, setup +37.6 ps at SS,
+       hold -52.1 ps at SS and -36.1 ps at FF; all 20 pairs reported
+   * - ``scripts/port_budgets.sh``
+     - The top's share of each partition port group's path against the
+       partition's budget, from flat sessions at SS and FF.
+     - not yet run on a final top; its self-test has not been run either
 
 Flat timing across the hierarchy is also ours. It reads each level's final
 netlist and SPEF, links the tile, and reports setup at SS and hold at FF for
 every station of all 20 requester and bank pairs, since the tile's own
 sign-off times the partitions through their Liberty only.
 
-The first flat run on the final netlists (``flat-timing-1``, excerpt in
-``runs/excerpts/flat-timing-1.txt``) reads both modes at SS and FF and every
-station of all 20 pairs. Setup meets everywhere (+38.7 ps at SS). Hold
-misses at six endpoints at SS (worst -26.6 ps, ``mtx_data[122]`` into the
-south skid) and 57 at FF (worst -18.1 ps, ``scan_in[4]`` into lane 0's
-first chain flop), and at one in the shift mode at FF. The read stations
-all meet; the tightest hold is +1 ps at FF, at station 2 (arbitration) of
-requester 4 to bank 3, and the tightest setup +261 ps at SS.
+The flat run on ``tile-final-11`` (``flat-timing-2``, the top of
+``make-signoff-2`` before its ECO stage) reads both modes at SS and FF and
+every station of all 20 pairs. Setup meets everywhere (+37.6 ps at SS).
+Hold misses at 123 endpoints at SS (worst -52.1 ps, ``mtx_data[384]`` into
+the south skid) and 803 at FF (-36.1 ps), and at one and two endpoints of
+the shift mode. The south inputs' external delay is taken from a mean clock
+arrival of 507.5 ps at SS in the flat session, while the sign-off's run on
+the same database reads -3.0 ps on that path, so the two do not take the same
+reference; which one the integration budget should use is open. Among the
+read stations, station 2 (arbitration) of requester 4 reads -13 to -16 ps of
+hold at FF for every bank, which the top's sign-off, timing the sweep
+through its Liberty view, does not show. All other stations meet.
 
 Not run yet
 -----------
 
-The tile's latest whole sign-off run (``tile-signoff-2``) fails; its open
-items stand in ``signoff/pending``. The top's ECO stage (setup, hold and
-slew repair on extracted parasitics) has not yet given a database that went
-through the final stage and a sign-off run. Flat timing and the shift
-simulation were last run on ``tile-route-9``, not on the rebuilt top. DR-9 (SS timing of the reset gate on the three south outputs) is met
-in that run's setup at SS.
+The top of ``make-signoff-2`` stopped in its ECO stage (DRT-1231), so the
+top has no signed-off database, and the hold and slew misses of
+``tile-signoff-4`` (the routed database before the ECO) stand open. The
+port budget script has not run on a final top. The mutants and coverage
+figures above are from the runs named there, not from ``make-signoff-2``.
