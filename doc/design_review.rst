@@ -238,13 +238,85 @@ of the plan. The throughput figure counted blocks at the south port and
 read 8.15 at ``MULTS`` = 2, above the lanes' ceiling of 8, because buffered
 blocks were counted as done. The register PERF_BUSY (Lomami-SGS interface,
 section Register port) now counts the cycles in which a lane holds work, and the
-figure is to be taken over those cycles, which cannot exceed 4 x ``MULTS``.
-The testbench reads it and gives 7.838 on the workload,
-against at least 7.75 (commit 862aee0, the tile's bench through
-``signoff``). The planned size of each level is now the synthesized one
+figure is taken over those cycles, which cannot exceed 4 x ``MULTS``.
+The planned size of each level is now the synthesized one
 (lane 25,111, sweep 37,230, top 26,140 cells at ``MULTS`` = 2), in the
-Lomami-SGS specification, section Sizes and margins. The other findings (hold buffers at
-the top's tree, the clock-gate enables, routing at the sweep's west edge,
-flat timing, the top's port-register skew, the channel check and two test
-gaps) are open items of the top's closure in ``signoff/pending`` and the
-README, with their fixes in the flow and their runs in runs/.
+Lomami-SGS specification, section Sizes and margins. The top's figures below
+are from run ``make-signoff-2`` (record Top closure in the make signoff run,
+in runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - no
+     - finding
+     - change
+     - run and result
+   * - 1
+     - Throughput read 8.145, above the lanes' ceiling of 8.
+     - Register PERF_BUSY; the figure is 16 x the rise of PERF_OFFDIAG over
+       the rise of PERF_BUSY; the testbench fails above 4 x ``MULTS``, and a
+       self-test with the old port window must fail.
+     - bench ``+test=workload``: 7.838 against at least 7.75 (commit
+       862aee0; again in ``lane-signoff-10``); ``tb/run_bench.sh
+       --self-test`` fails as it must (in CI).
+   * - 2
+     - Over 7,000 hold buffers at the top's tree, most of them into scan
+       inputs.
+     - Chains stitched again after the tree in the order of its leaves;
+       clock gates over 48 registers cloned per cluster.
+     - 3,004 hold buffers at the tree against 7,273 (``tile-cts-11``,
+       ``tile-groute-10``); 171 more at global route and 164 in the ECO's first round (620 in
+       ``tile-eco-10b``). Hold before the ECO stage is -19.4 ps at FF
+       (``tile-signoff-4``); the stage that repairs it stopped on DRT-1231,
+       so hold after it is not yet measured (open).
+   * - 3
+     - Setup missed by 12.1 ps at requester 4's clock-gate enables.
+     - Gates cloned per register cluster, so each sits with its registers
+       and its enable's clock arrives with theirs.
+     - Setup meets at every corner on the routed top before any ECO
+       (``tile-signoff-4``); before, -12.1 ps (``tile-signoff-2``), met only
+       on one database by the ECO's Vt swap.
+   * - 4
+     - Detailed route of 3 h 02 min left two violations at the sweep's west
+       edge.
+     - Fewer hold buffers; the channel mouths' lowest 15 um take no logic;
+       the router stops at its 20th iteration.
+     - 0 violations after 7 iterations in 1 h 12 min 39 s on 7 threads
+       (``make-signoff-2``). Which of the two changes made the corner
+       routable was not separated.
+   * - 5
+     - Flat timing missed hold at SS and FF.
+     - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
+       instances in the top's flow; an ECO stage on extracted parasitics.
+     - ``flat-timing-2``: setup +37.6 ps; hold -52.1 ps at SS and -36.1 ps
+       at FF in func, -6.3 and -9.1 ps in shift (open). The flat run reads
+       the south inputs against a 507.5 ps reference where the sign-off
+       reads -3.0 ps on the same path; requester 4's arbitration station
+       reads -16 ps at FF flat only.
+   * - 6
+     - Core reset synchronizer clocked 69.2 ps after the port registers'
+       mean; one clock pin at 62.3 ps of slew.
+     - Late port registers raised up to three levels of the tree after it
+       is built; a slew limit of 320 ps on the whole design in both modes.
+     - The clocks group passes (``tile-signoff-4``), so the two pending
+       rows it settled are removed: port registers within 38.8 ps of their mean (limit 62.5) and clock slew at most 59.1 ps (limit 60).
+   * - 7
+     - The channel check read the plan's fences, not the placed lanes.
+     - ``scripts/check_physical.py`` measures the placed partition
+       instances of the final database.
+     - 18 of 18 pass on the final lane, sweep and top (``tile-final-11``),
+       the channels 11.69 to 11.84 um.
+   * - 8
+     - No test filled the sweep's record queue; three tile mutants survived.
+     - ``tests/unit/sweep/run.sh fill``; ``tests/unit/tile/run_whole.sh``
+       presses the lanes' request ports.
+     - The queue fills to 32 of 32 and a record waits 257 cycles (pass, in
+       CI). No legal stream refuses a lane's request at ``MULTS`` = 2; the
+       survivors stay listed in the Lomami-SGS verification plan.
+   * - 9
+     - The planned size was 120,000 cells against about 164,000 built.
+     - The specification gives the synthesized size per level and where the
+       cells go.
+     - Lomami-SGS specification, section Sizes and margins.

@@ -81,6 +81,27 @@ The path from ``core_rst_n`` to those three pins is asynchronous and bounded
 at 1.25 ns. What each reset alone does to a transfer in flight is given in the
 Lomami-SGS interface, section Resets.
 
+Clock latency inside the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' Liberty views carry their own insertion delay from the
+``core_clk`` pin to their flops, and the top's tree balances its flops to
+the partitions' flops through those views. From ``scripts/clock_report.sh``
+on the final databases of ``make-signoff-2``:
+
+=========  ====================  ====================  ===================
+level      mean at SS            mean at FF            latest at SS
+=========  ====================  ====================  ===================
+lane       271.2 ps              165.6 ps              291.3 ps
+sweep      273.5 ps              168.9 ps              293.6 ps
+=========  ====================  ====================  ===================
+
+The top's port registers arrive 672.9 ps after the ``core_clk`` pin at SS on
+average (the tree's own report after its repair), so the partitions' clock
+pins are reached about 400 ps after the tile's pin. A chip tree that drives
+``core_clk`` sees one pin; the insertion delay inside the tile is in the
+tile's Liberty views.
+
 Timing at the ports
 -------------------
 
@@ -101,6 +122,54 @@ tile, so its 2.0 ns is a budget for the pins only and implies nothing about
 when ``reg_ack`` answers. Hold is signed off at FF with 8 ps uncertainty and a
 minimum delay of 0 ps on every port.
 
+Partition port budgets
+----------------------
+
+Each partition's SDC still gives every port the first floorplan's budget of
+0.55 ns at SS and 0 ns of hold. ``scripts/port_budgets.sh`` times the tile
+flat on the final netlists and SPEF of ``tile-final-11`` (the top of
+``make-signoff-2`` before its ECO stage) and takes, for each port group of
+each partition, the top's share of the worst path through any copy at SS
+(setup) and at FF (hold) against that budget (run ``port-budgets-1``). Times
+in ns; a negative margin is a group whose top share exceeds its budget::
+
+   partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
+   lomami_lane  bank          output   129   0.550   0.767   -0.217   0.000   0.001   +0.001  u_lane1/bk_rvalid / u_lane1/bk_rdata[65]
+   lomami_lane  bank          input    139   0.550   0.575   -0.025   0.000   0.040   +0.040  u_lane3/bk_wdata[67] / u_lane0/bk_wdata[31]
+   lomami_lane  row_beats     input    152   0.550   0.504   +0.046   0.000   0.021   +0.021  u_lane2/blk_data[87] / u_lane0/blk_col[7]
+   lomami_lane  row_beats     output     1   0.550   0.772   -0.222   0.000   0.021   +0.021  u_lane2/blk_ready / u_lane0/blk_ready
+   lomami_lane  reset         input      1   0.550   0.424   +0.126   0.000   0.091   +0.091  u_lane1/core_rst_n / u_lane2/core_rst_n
+   lomami_lane  partial_sums  input      1   0.550   0.324   +0.226   0.000   0.030   +0.030  u_lane1/ps_ready / u_lane2/ps_ready
+   lomami_lane  partial_sums  output   139   0.550   0.473   +0.077   0.000   0.043   +0.043  u_lane0/ps_valid / u_lane3/ps_data[127]
+   lomami_lane  x_requests    input    130   0.550   0.414   +0.136   0.000   0.032   +0.032  u_lane1/rs_valid / u_lane1/rs_data[97]
+   lomami_lane  x_requests    output    11   0.550   0.443   +0.107   0.000  -0.038   -0.038  u_lane1/rq_valid / u_lane1/rq_bank[1]
+   lomami_lane  scan          input      6   0.550   0.816   -0.266   0.000  -0.016   -0.016  u_lane3/scan_in[3] / u_lane2/scan_in[1]
+   lomami_lane  status        output     1   0.550   0.288   +0.262   0.000   0.036   +0.036  u_lane3/sts_idle / u_lane0/sts_idle
+   lomami_lane  scan          output     5   0.550   0.698   -0.148   0.000   0.058   +0.058  u_lane1/scan_out[2] / u_lane0/scan_out[2]
+   lomami_sweep row_beats     input    144   0.550   0.318   +0.232   0.000   0.040   +0.040  u_sweep/blk_data[9] / u_sweep/blk_data[99]
+   lomami_sweep row_beats     output     1   0.550   0.621   -0.070   0.000   0.069   +0.069  u_sweep/blk_ready / u_sweep/blk_ready
+   lomami_sweep status        input      1   0.550   0.356   +0.194   0.000   0.136   +0.136  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
+   lomami_sweep reset         input      1   0.550   0.308   +0.242   0.000   0.098   +0.098  u_sweep/core_rst_n / u_sweep/core_rst_n
+   lomami_sweep partial_sums  output     4   0.550   0.671   -0.121   0.000   0.036   +0.036  u_sweep/ps1_ready / u_sweep/ps2_ready
+   lomami_sweep partial_sums  input    556   0.550   0.358   +0.192   0.000   0.030   +0.030  u_sweep/ps0_data[87] / u_sweep/ps3_data[54]
+   lomami_sweep x_requests    input    130   0.550   0.364   +0.186   0.000   0.029   +0.029  u_sweep/rq_ready / u_sweep/rs_data[110]
+   lomami_sweep x_requests    output   141   0.550   0.387   +0.163   0.000  -0.025   -0.025  u_sweep/rq_valid / u_sweep/rq_valid
+   lomami_sweep row_records   output     1   0.550   0.593   -0.043   0.000   0.002   +0.002  u_sweep/rr_ready / u_sweep/rr_ready
+   lomami_sweep row_records   input     15   0.550   0.349   +0.201   0.000   0.084   +0.084  u_sweep/rr_valid / u_sweep/rr_row[3]
+   lomami_sweep scan          input      7   0.550   0.687   -0.137   0.000   0.035   +0.035  u_sweep/scan_in[1] / u_sweep/scan_in[0]
+   lomami_sweep status        output    23   0.550   0.127   +0.423   0.000  -0.027   -0.027  u_sweep/sts_row_interval[6] / u_sweep/sts_diag_done
+   lomami_sweep scan          output     6   0.550   0.603   -0.053   0.000   0.085   +0.085  u_sweep/scan_out[2] / u_sweep/scan_out[5]
+
+Ten groups take more of the period at the top than their 0.55 ns, by up to
+0.27 ns (the lanes' scan inputs, row-beat ready and bank outputs, the
+sweep's partial-sum ready and scan ports); four hold figures are under
+their 0 ns minimum by up to 38 ps. Flat timing meets setup at SS on the same
+netlists (+37.6 ps, ``flat-timing-2``), so each of those paths has slack
+inside its partition that covers the top's excess. The budgets have not yet been tightened to
+these figures and the partitions not closed on them again; until then the
+table, not the partitions' SDC, gives what the top takes, and the partition
+SDCs in the hand-off carry the old 0.55 ns.
+
 Power
 -----
 
@@ -113,38 +182,60 @@ add. The chip's own drop, outside the tile, is not in that figure. Each of
 the nine SRAMs is counted at 4 mW, and the logic's power comes from the
 testbench's sustained workload.
 
+The bump positions are the sign-off's power sources in ``signoff/tile.toml``:
+54 points on VDD and 66 on VSS, all on M9, in rows 36 um apart (y = 15 to
+303 um) and spread along each row at about 32 um. The chip's bump plan must
+put a bump of each rail on those points or nearer.
+
+The sign-off measures the top's static drop and the tile's power on the
+sustained workload, with each partition copy at its own run's power.
+On the routed top of ``make-signoff-2`` before its ECO stage
+(``tile-signoff-4``) the static drop is 1.14% on VSS and 1.04% on VDD against
+the top's 1.5%, and the tile draws 85.47 mW on the sustained workload at TT,
+of which the partitions' copies count 79.38 mW at their own runs' power and
+the top's own cells the rest. The lane's drop is 0.21% and the sweep's 0.17%
+against 0.5% (``lane-signoff-10``, ``sweep-signoff-9``). The project's
+earlier own drop check is no longer used; these are the sign-off's figures.
+
 Scan
 ----
 
 Scan is full scan with 35 chains, shifted with ``scan_en`` high at 100 MHz on
 both clocks, and numbered as in the Lomami-SGS interface, section Tile ports.
-Every chain stays within one clock domain and one level. Chains 0 to 33 are
-on ``core_clk`` and hold about 1,000 flops each (about 1,030 in a lane and 983
-in the sweep). Chain 34 is the register port's mgmt half on ``mgmt_clk`` and
-holds about 70. The scan flop has only an inverting output, so a chain with
-an odd number of flops delivers the shifted pattern inverted.
+Every chain stays within one clock domain and one level, and each level's
+chains run from its own ``scan_in`` to its own ``scan_out`` pins. The counts
+are from the flow's chain reports of the final databases of run
+``make-signoff-2``.
 
-The two reset synchronizers keep their
-asynchronous clear and are not on any chain, so ``core_rst_n`` and
-``mgmt_rst_n`` should be held high during shift. Clock gates are opened by
-``scan_en``. ``scan_en`` must be low in functional operation. No test
-patterns are part of this hand-off.
+===========  ==========  =====================  ========================  ==========
+level        chains      tile chain numbers     flops a chain             clock
+===========  ==========  =====================  ========================  ==========
+lane (x4)    5 each      5k to 5k+4 (lane k)    1,030 to 1,031            core_clk
+sweep        6           20 to 25               1,049 to 1,050            core_clk
+top          8           26 to 33               1,034                     core_clk
+top (mgmt)   1           34                     72                        mgmt_clk
+===========  ==========  =====================  ========================  ==========
+
+The scan flop has only an inverting output, so a chain with an odd number of
+flops delivers the shifted pattern inverted. ``scripts/scan_shift_check.py``
+shifts a pattern through every chain of each level's final netlist (the
+tile's with its partitions' netlists) and allows for that inversion.
+
+The two reset synchronizers keep their asynchronous clear and are not on any
+chain, so ``core_rst_n`` and ``mgmt_rst_n`` should be held high during
+shift. Clock gates are opened by ``scan_en``. ``scan_en`` must be low in
+functional operation. No test patterns are part of this hand-off.
 
 Status
 ------
 
-The lane and the sweep are signed off. The tile is routed and has its GDS,
-and its hand-off copy in ``build/handoff`` still comes from the earlier
-route. The latest whole sign-off run of the top (``tile-signoff-2``) passes
-DRC, LVS and the slew limits, and fails setup by 12.1 ps at two clock-gate
-enables, hold by 13.2 ps at FF, two routing violations beside the sweep's
-west edge, and two clock items (the core reset synchronizer's port skew and
-one register's clock-pin slew). The sign-off cannot measure the top's power
-and IR drop while the SRAMs sit inside the partitions; the project's own
-check reads 1.04% and 0.95% against the top's 1.5% share. Until these are
-closed the tile's views are for trial integration only. The README's table of targets against measured results gives what has been
-measured so far, and every miss stands in ``signoff/pending`` with its figure
-until a full sign-off run passes at every level. One of them is the
-specification's throughput bound of 15.5 multiply-adds per cycle, which was
-written for four multipliers per lane (see the Lomami-SGS specification,
-section Throughput).
+The lane and the sweep are signed off (``lane-signoff-10``,
+``sweep-signoff-9``, both rebuilt from an empty build folder by
+``make-signoff-2``). The top is not signed off, and its views are for trial
+integration only. Its run in ``make-signoff-2`` routed clean but stopped in
+its ECO stage, and its routed database before that stage
+(``tile-final-11``) misses hold at the south inputs (-19.4 ps at FF) and the
+slew limit at ``scan_out[15]`` (``tile-signoff-4``); flat timing misses hold
+(``flat-timing-2``). The README's table of targets against measured results
+gives what has been measured, and every open item of the sign-off stands in
+``signoff/pending`` with its figure.

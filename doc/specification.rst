@@ -490,7 +490,11 @@ buffers before it adds the clock tree and the buffers of hold, slew and setup
 repair, so the placed count is less than the synthesized count plus the last
 two columns. Most of the top's repair buffers are hold buffers on the paths
 between partition ports (7,273 of them at the tree in ``tile-groute-10``). The
-database of the top's ECO (``tile-final-10b``) has 40,306 placed cells.
+database of the top's ECO (``tile-final-10b``) has 40,306 placed cells. With
+the scan chains stitched again in tree order (run ``make-signoff-2``), the
+tree took 3,004 hold buffers and global route 171, and the routed top before
+its ECO stage (``tile-final-11``) has 37,266 placed cells
+(``tile-signoff-4``).
 
 The top's flow keeps its units as modules, so their counts add up to the
 top's. The partitions are synthesized flat. For them we ran the same
@@ -738,6 +742,12 @@ its own M6 straps, which sit at whatever the top delivers, so the drops of the
 two levels add. We share the limit out as 1.5% at the top and 0.5% inside each
 partition, and every SRAM is counted at 4 mW. A lane therefore carries 8 mW of
 SRAM power in its centre corner, and the sweep 4 mW.
+
+As built, the drop is 0.21% in the lane and 0.17% in the sweep
+(``lane-signoff-10``, ``sweep-signoff-9``), and at the top 1.14% on VSS and
+1.04% on VDD (``tile-signoff-4``), from the bump points that the sign-off
+takes as sources. On the sustained workload at TT the lane draws 16.36 mW,
+the sweep 13.94 mW and the whole tile 85.47 mW (``tile-signoff-4``).
 
 SLVT cells are held to at most 35% of cells in each partition and over the
 tile. As placed, the lane uses 6.9% and the sweep 10.3%.

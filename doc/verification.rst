@@ -382,5 +382,10 @@ Not run yet
 The top of ``make-signoff-2`` stopped in its ECO stage (DRT-1231), so the
 top has no signed-off database, and the hold and slew misses of
 ``tile-signoff-4`` (the routed database before the ECO) stand open. The
-port budget script has not run on a final top. The mutants and coverage
-figures above are from the runs named there, not from ``make-signoff-2``.
+port budget script ran once on the top before its ECO stage
+(``port-budgets-1``), and the budgets were not yet tightened to it. The
+mutant and coverage figures above are repeated by ``lane-signoff-10``,
+``sweep-signoff-9`` and ``tile-signoff-4`` (27 of 30 and 18 of 20 in the
+tile). ``scripts/own_checks.sh`` as a whole has not run yet; each of its
+checks was run alone on the final databases of ``make-signoff-2`` (run
+``checks-tile-final-11``), except that the top's were on ``tile-final-11``.

@@ -78,7 +78,8 @@ tile-groute-11,2026-12-22,tile,global route,0.0093,,,0,,,7ef9775,make-signoff-2:
 tile-route-11,2026-12-22,tile,detailed route,,,,,0,,7ef9775,make-signoff-2: 0 violations after 7 iterations in 1 h 12 min 39 s on 7 threads (22.6 GB peak)
 tile-eco-11,2026-12-22,tile,ECO (stopped),0.0376,,-0.0165,,,,7ef9775,make-signoff-2 round 1: extracted setup +37.6 ps and hold -16.5 ps before repair; 3 slew misses (scan_out[15] 366.9 ps); 164 hold buffers; 729 nets routed again; router 3229 then 1671 violations; stopped at its 3rd pass on DRT-1231 (u_distributor/gen_lane_feed[3].u_feed.block[16] SI); make-signoff-2 ended here
 tile-final-11,2026-12-22,tile,final and GDS (before ECO),,,,,0,,7ef9775,the ORFS steps do-finish and do-gds run by hand on a copy of make-signoff-2's routed top (5_route.odb before the ECO stage) in build/tile-noeco
-tile-signoff-4,2026-12-22,tile,sign-off,,,-0.0194,,,,7ef9775,signoff run signoff/tile.toml -D results=build/tile-noeco/... on tile-final-11: fails slack (hold -19.4 ps at FF at the south inputs; setup met) and electrical (scan_out[15] 366.9 ps slew); routing clocks power ir lvs bench coverage pass; IR VSS 1.14% VDD 1.04%; pending rows tile:routing and tile:clocks settled
+tile-signoff-4,2026-12-22,tile,sign-off,0.0376,,-0.0194,,0,6342.5,7ef9775,SIGNOFF FAIL tile: 25 passed; signoff run signoff/tile.toml -D results=build/tile-noeco/... on tile-final-11 (not recorded): fails slack (hold -19.4 ps at FF at the south inputs; setup +37.6 ps) and electrical (scan_out[15] slew 366.9 ps); routing and clocks failed only on stale pending rows (now removed); record fails as the run was not recorded; DRC 0 in 218 windows; LVS clocks power ir bench coverage mutants pass; port skew 38.8 ps; clock slew 59.1 ps; IR VSS 1.14% VDD 1.04%; 85.47 mW; 37266 placed cells
 flat-timing-2,2026-12-22,tile,flat timing,0.0376,,-0.0521,,,,7ef9775,scripts/flat_timing.sh on tile-final-11 with lane-final-12 and sweep-final-10: MISS; setup +37.6 ps; hold -52.1 ps SS and -36.1 ps FF in func (south inputs against a 507.5 ps reference); shift -6.3 and -9.1 ps; requester 4 station 2 hold -13 to -16 ps at FF; all 168 station rows
 port-budgets-1,2026-12-22,tile,port budgets,,,,,,,7ef9775,scripts/port_budgets.sh on tile-final-11: MISS; 25 rows; 10 over their 0.55 ns setup budget (up to 0.266 ns over); 4 under their hold minimum (up to 38 ps); self-test 3 of 3 negative cases fail as they must
 checks-tile-final-11,2026-12-22,tile,own checks,,,,,,,7ef9775,scan_shift_check tile: SCAN PASS 35 chains; check_physical lane sweep tile: 18 of 18 pass (channels 11.69 to 11.84 um); clock_report tile: top flops 598.5 ps mean at SS; scan_shift_check lane and sweep on lane-final-12 and sweep-final-10: PASS; check_x_after_reset: XCHECK PASS and its self-test
+tile-eco-11b,2026-12-22,tile,ECO (retry; unfinished),,,,,,,0e2fa16,make tile-eco on make-signoff-2's routed top: the first try repeated tile-eco-11 and stopped on the same DRT-1231; the second try read the cell back (FLW-0958) and routed 737 nets again; not finished when recorded

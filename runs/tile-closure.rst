@@ -1,0 +1,138 @@
+Top closure in the make signoff run
+===================================
+
+Run ``make-signoff-2``: ``make -j2 signoff NUM_CORES=7`` on an empty build
+folder at commit 7ef9775, lane and sweep side by side, then the top. The
+flow's changes for the review's findings on the top (clock gates split per
+register cluster, scan chains stitched again in clock-tree order, late port
+registers moved up the tree, the channel mouths kept free of cells, one slew
+limit on the whole design, the router stopped at its 20th iteration) had been
+tried at the clock tree only (``tile-cts-trial-1``). This is their first run
+to the end. The figures before are those of the top's previous whole run
+(``tile-groute-10``, ``tile-route-10``, ``tile-eco-10b``,
+``tile-signoff-2``).
+
+Hold buffers and the tree
+-------------------------
+
+The tool's lines at the tree (``4_1_cts.log``)::
+
+  [INFO FLW-0940] clock gates: 192 clones of gates over 48 registers
+  [INFO RSZ-0046] Found 1580 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 3004 hold buffers.
+
+Before, 3,500 of the chains of hold buffers traced in ``tile-final-9`` ended
+at a scan input: the chains were stitched by placement, so neighbours in a
+chain sat on different leaves of a tree 530 to 600 ps deep. The chains are
+now stitched again after the tree, in the order of the tree's leaves
+(``flow/tile/scan_restitch.tcl``), and the clock gates with more than 48
+registers are cloned per cluster of their registers before the tree
+(``flow/tile/pre_cts.tcl``), so each gate sits with its registers.
+
+The tree is still deep: the top's port registers arrive at 672.9 ps on
+average at SS (``port_skew.rpt`` of the run). The top balances its flops to
+the partitions' flops, and each partition adds about 271 ps of its own
+(lane 271.2 ps, sweep 273.5 ps at SS, ``scripts/clock_report.sh`` on
+``lane-final-12`` and ``sweep-final-10``), so the top's own flops sit that
+much below the partitions' clock pins.
+
+Routing
+-------
+
+Global route had no overflow on any layer (``tile-groute-11``). The detailed
+route converged in 7 iterations, to 0 violations, in 1 h 12 min 39 s on 7
+threads (22.6 GB peak)::
+
+  [INFO DRT-0199]   Number of violations = 16364.    (iteration 0)
+  [INFO DRT-0199]   Number of violations = 3347.
+  [INFO DRT-0199]   Number of violations = 2641.
+  [INFO DRT-0199]   Number of violations = 173.
+  [INFO DRT-0199]   Number of violations = 20.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.      (iteration 7)
+  [INFO DRT-0198] Complete detail routing.
+
+Before, the route of ``tile-route-10`` took 3 h 02 min on 8 threads and left
+two spacing violations to the sweep's obstruction at its west edge from about
+its 43rd iteration. Two changes reach that corner: the top has less than
+half the hold buffers, and the lowest 15 um of the channel mouths take no
+logic. Which of them made the corner routable was not separated by a run of
+its own.
+
+Before and after
+----------------
+
+==================================  =============================  =============================
+figure                              before                         ``make-signoff-2``
+==================================  =============================  =============================
+hold buffers at the tree            7,273 (``tile-groute-10``)     3,004 (``tile-cts-11``)
+hold buffers at global route        not recorded                   171 (``tile-groute-11``)
+top cells after the tree            not recorded                   36,427
+detailed route                      3 h 02 min, 8 threads,         1 h 12 min 39 s, 7 threads,
+                                    2 violations                   0 violations
+setup at SS, before any ECO         -12.1 ps (``tile-signoff-2``)  met at every corner
+                                                                   (``tile-signoff-4``)
+hold at FF, before any ECO          -13.2 ps (``tile-signoff-2``)  -19.4 ps (``tile-signoff-4``)
+port registers against the mean     69.2 ps (limit 62.5)           38.8 ps
+clock-pin slew at TT                62.3 ps (limit 60)             clocks group passes
+top cell area                       6,288.2 um2                    6,342.5 um2
+==================================  =============================  =============================
+
+Both before figures and both after figures are of databases that had not
+been through the ECO stage (``tile-final-10`` and ``tile-final-11``).
+
+The ECO stage stopped
+---------------------
+
+The ECO stage's first round extracted the routed top and found, before its
+repairs (``5_4_eco1.log``)::
+
+  scan_out[15]                          320.00  366.93  -46.93 (VIOLATED)
+  wire15437/A                           320.00  321.51   -1.51 (VIOLATED)
+  worst slack min -16.45
+  worst slack max 37.55
+  [INFO RSZ-0032] Inserted 164 hold buffers.
+  [INFO FLW-0952] ECO: 729 nets routed again
+
+Its router went from 3,229 violations to 1,671 in two passes (44 minutes)
+and then stopped at the start of its third::
+
+  [ERROR DRT-1231] Pin u_distributor/gen_lane_feed\[3\].u_feed.block\[16\]$_DFF_P_/SI does not have access point
+
+That flop is not a changed cell, nor within the 1 um reach around one that
+the stage routes again, so ``make-signoff-2`` ended there, without the top's
+final database. The stage now tries a round again, up to three times, with
+the cell named by DRT-1231 added to the cells whose nets and neighbours'
+nets lose their wires (commit 0e2fa16). A run of it (``make tile-eco`` on
+the routed database of ``make-signoff-2``, run ``tile-eco-11b``) repeated
+the first try exactly and stopped on the same pin at the same pass; its
+second try read the cell back::
+
+  [INFO FLW-0958] ECO: 1 cells of earlier DRT-1231 errors and their neighbours routed again
+  [INFO FLW-0952] ECO: 737 nets routed again
+
+Whether that try routes past the third pass was not known when this record
+was written.
+
+Sign-off of the routed top before its ECO
+-----------------------------------------
+
+With no final database from the run, the routed top of ``make-signoff-2``
+(its ``5_route.odb``, written before the ECO stage) was copied to
+``build/tile-noeco`` and taken through the flow's ``do-finish`` and
+``do-gds`` by hand (``tile-final-11``), then through the whole sign-off with
+``-D results=build/tile-noeco/results/asap7/tile/base`` (``tile-signoff-4``).
+It fails two groups, both of them what the ECO stage repairs::
+
+  fail slew/func/SS: 2 pins over; worst scan_out[15] 0.3669 ns (at most 0.32), wire15437/A 0.3215 ns (at most 0.32)
+  fail hold/func/FF: -0.019394 ns (at least 0), mtx_data[384] to u_south/u_mtx_skid.spare_data[384]$_DFF_P_/D; 123 of 19478 endpoints miss
+
+The routing and clocks groups pass, so the pending rows ``tile:routing`` and
+``tile:clocks`` are removed. Static drop is 1.14% on VSS and 1.04% on VDD
+against 1.5%. Flat timing on the same netlists (``flat-timing-2``) misses
+hold at the south inputs by up to 52.1 ps at SS, against a clock reference
+of 507.5 ps where the sign-off's reads -3.0 ps on the same path, and at
+requester 4's arbitration station by 13 to 16 ps at FF. The port budget
+script ran for the first time on these netlists (``port-budgets-1``, table
+in the Lomami-SGS integration notes, section Partition port budgets).
