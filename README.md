@@ -20,9 +20,14 @@ violations in 1 h 12 min (3 h 02 min with 2 left before). The run then
 stopped in the top's ECO stage: its router found a pin without an access
 point (DRT-1231) and the stage had no retry, so the top has no final
 database of that run. The flow now retries such a round (commit 0e2fa16); a
-run of it was started but is not part of any figure here. The top's routed
+run of it (`tile-eco-11b`) stopped on the same pin and started its second
+try with that cell's nets routed again, and had not finished when this was
+written. The top's routed
 database before its ECO was taken to the final stage by hand and run through
-the whole sign-off (`tile-signoff-4`, SIGNOFF FAIL: 25 groups pass, among them DRC, LVS, clocks, IR, power and the benches; slack and electrical fail, routing and clocks failed only on their old pending rows, now removed, and the record check failed because the run was not recorded). It misses hold (-19.4 ps at
+the whole sign-off (`tile-signoff-4`, SIGNOFF FAIL: 25 groups pass, among them DRC, LVS, IR, power and the
+benches; slack and electrical fail; routing and clocks failed only because
+their old pending rows found nothing to excuse, and those rows are removed;
+the record check failed because the run was not recorded). It misses hold (-19.4 ps at
 FF, 123 endpoints at the south port's input registers) and the slew limit at
 one scan output (366.9 ps against 320), which are what the ECO stage repairs.
 Flat timing misses hold, and the flat run and the sign-off read the south
