@@ -30,22 +30,38 @@ set_load 5 [all_outputs]
 # in the top. After 35 ps of uncertainty, 550 ps go to the top's side (its
 # clock-to-output or setup, about 60 ps at SS, and the buffered wire) and the
 # rest to the lane's own flop and its path to the pin.
+#
+# Where the routed top takes more than that, the budget is the top's share
+# from flat timing of the routed top of make-signoff-2 (run port-budgets-1,
+# Lomami-SGS integration notes, section Partition port budgets), rounded up
+# with 25 ps or more to spare: the bank ports, blk_ready and the scan ports,
+# each of which is a register at the pin on the lane's side. Hold minimums
+# go below 0 ps where the top's share of a hold path was negative there: the
+# request outputs (-38 ps) and the scan inputs (-16 ps).
 set outside [at_mean_arrival core_clk]
 set input_budget 550
 set output_budget 550
+set bank_input_budget 625
+set bank_output_budget 850
+set ready_output_budget 850
+set scan_input_budget 900
+set scan_output_budget 750
+set request_output_hold -60
+set scan_input_hold -40
 
 # Reset and scan
-set control_inputs [get_ports {core_rst_n scan_en scan_in}]
-set_input_delay {*}$outside -max $input_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out]
+set_input_delay {*}$outside -max $input_budget [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min $scan_input_hold [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Block rows from the distributor (blk_)
 set block_inputs [get_ports {blk_valid blk_data blk_row blk_col blk_pos blk_close}]
 set_input_delay {*}$outside -max $input_budget $block_inputs
 set_input_delay {*}$outside -min 0 $block_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports blk_ready]
+set_output_delay {*}$outside -max $ready_output_budget [get_ports blk_ready]
 set_output_delay {*}$outside -min 0 [get_ports blk_ready]
 
 # Crossbar, requester side (rq_, rs_)
@@ -54,14 +70,14 @@ set request_outputs [get_ports {rq_valid rq_bank rq_addr}]
 set_input_delay {*}$outside -max $input_budget $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max $output_budget $request_outputs
-set_output_delay {*}$outside -min 0 $request_outputs
+set_output_delay {*}$outside -min $request_output_hold $request_outputs
 
 # Crossbar, bank side (bk_)
 set bank_inputs [get_ports {bk_valid bk_write bk_sel bk_addr bk_wdata}]
 set bank_outputs [get_ports {bk_rvalid bk_rdata}]
-set_input_delay {*}$outside -max $input_budget $bank_inputs
+set_input_delay {*}$outside -max $bank_input_budget $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max $output_budget $bank_outputs
+set_output_delay {*}$outside -max $bank_output_budget $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
 # Partial sums to the sweep (ps_) and status

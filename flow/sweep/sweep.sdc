@@ -30,15 +30,30 @@ set_load 5 [all_outputs]
 # in the top. After 35 ps of uncertainty, 550 ps go to the top's side (its
 # clock-to-output or setup, about 60 ps at SS, and the buffered wire) and the
 # rest to the sweep partition's own flop and its path to the pin.
+#
+# Where the routed top takes more than that, the budget is the top's share
+# from flat timing of the routed top of make-signoff-2 (run port-budgets-1,
+# Lomami-SGS integration notes, section Partition port budgets), rounded up
+# with 25 ps or more to spare: the ready outputs (blk_ready, rr_ready,
+# ps0_ready to ps3_ready), each a register at the pin, and the scan ports.
+# Hold minimums go below 0 ps where the top's share of a hold path was
+# negative there: the request outputs (-25 ps) and the status outputs
+# (-27 ps).
 set outside [at_mean_arrival core_clk]
 set input_budget 550
 set output_budget 550
+set ready_output_budget 750
+set scan_input_budget 750
+set scan_output_budget 700
+set request_output_hold -50
+set status_output_hold -50
 
 # Reset and scan
-set control_inputs [get_ports {core_rst_n scan_en scan_in}]
-set_input_delay {*}$outside -max $input_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out]
+set_input_delay {*}$outside -max $input_budget [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Diagonal blocks and row records from the distributor (blk_, rr_)
@@ -46,7 +61,7 @@ set block_inputs [get_ports {blk_valid blk_data blk_row blk_pos blk_kind blk_no_
 set block_outputs [get_ports {blk_ready rr_ready}]
 set_input_delay {*}$outside -max $input_budget $block_inputs
 set_input_delay {*}$outside -min 0 $block_inputs
-set_output_delay {*}$outside -max $output_budget $block_outputs
+set_output_delay {*}$outside -max $ready_output_budget $block_outputs
 set_output_delay {*}$outside -min 0 $block_outputs
 
 # Partial sums from the lanes (ps0_ to ps3_)
@@ -54,7 +69,7 @@ set sum_inputs [get_ports {ps0_valid ps0_row ps0_data ps1_valid ps1_row ps1_data
 set sum_outputs [get_ports {ps0_ready ps1_ready ps2_ready ps3_ready}]
 set_input_delay {*}$outside -max $input_budget $sum_inputs
 set_input_delay {*}$outside -min 0 $sum_inputs
-set_output_delay {*}$outside -max $output_budget $sum_outputs
+set_output_delay {*}$outside -max $ready_output_budget $sum_outputs
 set_output_delay {*}$outside -min 0 $sum_outputs
 
 # Crossbar, requester 4 (rq_, rs_)
@@ -63,11 +78,11 @@ set request_outputs [get_ports {rq_valid rq_bank rq_addr rq_sel rq_write rq_wdat
 set_input_delay {*}$outside -max $input_budget $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max $output_budget $request_outputs
-set_output_delay {*}$outside -min 0 $request_outputs
+set_output_delay {*}$outside -min $request_output_hold $request_outputs
 
 # Register file (sts_, cfg_)
 set status_outputs [get_ports {sts_diag_done sts_idle sts_stack_depth sts_err_overflow sts_err_underflow sts_err_reserved sts_err_leftover sts_row_interval}]
 set_input_delay {*}$outside -max $input_budget [get_ports cfg_interval_clear]
 set_input_delay {*}$outside -min 0 [get_ports cfg_interval_clear]
 set_output_delay {*}$outside -max $output_budget $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+set_output_delay {*}$outside -min $status_output_hold $status_outputs

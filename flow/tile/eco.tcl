@@ -21,7 +21,10 @@ set previous_drc [expr {$round == 1 ? "5_route_drc.rpt" : "5_4_eco1_drc.rpt"}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input 5_1_grt.sdc
 
+# On extracted parasitics the south inputs are repaired to sign-off's own
+# minimum and HOLD_SLACK_MARGIN, without the flow's extra margin there.
 set ::clock_tree_built 1
+set ::south_hold_margin 0
 source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 
@@ -66,9 +69,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     dict set changed $name $inst
   }
-}
-if {[dict size $changed] == 0 && $round == 1} {
-  utl::error FLW 950 "ECO: the repairs changed no cell"
 }
 utl::info FLW 951 "ECO: [dict size $changed] new or resized cells"
 
@@ -197,6 +197,14 @@ dict for {name net} $reroute {
 }
 global_route -end_incremental
 
+# With nothing to route again (no repair and no violation left by the
+# route before), the router is not started and the round writes its input
+# back with its fillers; its report then lists no violation.
+if {[dict size $reroute] == 0} {
+  utl::info FLW 950 "ECO round $round: no cell changed and no violation to route again, detailed route skipped"
+  set report [open $::env(REPORTS_DIR)/5_4_eco${round}_drc.rpt w]
+  close $report
+} else {
 # Router settings of the flow's own detailed route
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -208,6 +216,7 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco${round}_drc.rpt -verbose 1 {*}$arguments
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
