@@ -156,6 +156,74 @@ if {$with_spef} {
   set parasitics "no parasitics"
 }
 
+# Port reference of the tile
+# The tile's SDC counts its ports from the mean clock arrival at the tile's
+# registers. Its sign-off reads the partitions as macros, whose registers are
+# then no sinks of the tree, so that mean is over the top's own registers.
+# Here the partitions' registers are cells as well, and at_mean_arrival would
+# count them: in flat-timing-2 that moved the south ports' reference 49 ps
+# from the sign-off's. The same mean is therefore taken here over the
+# registers outside the partitions (clock gates left out, as the tree's
+# sinks are), each at the midpoint of its early and late arrival of the
+# rising edge, and the register nearest it is handed to the SDC as
+# tile_port_reference. The clocks made for the measurement are deleted
+# before the SDC makes its own.
+set partition_prefixes {u_lane0/ u_lane1/ u_lane2/ u_lane3/ u_sweep/}
+set reference_file [open $out/port_reference.tsv w]
+puts $reference_file "clock\tregisters\tmean_ps\treference_pin\treference_ps"
+foreach {clock_name clock_period} {core_clk 1250 mgmt_clk 4000} {
+  create_clock -name $clock_name -period $clock_period [get_ports $clock_name]
+}
+set_propagated_clock [all_clocks]
+foreach clock_name {core_clk mgmt_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $partition_prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "port reference: no clock arrival at $name"
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    fail "port reference: $clock_name reaches no register of the top"
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set best ""
+  foreach entry [lsort -index 0 $arrivals] {
+    lassign $entry name arrival
+    set off [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $name
+      set best_off $off
+      set best_arrival $arrival
+    }
+  }
+  set ::tile_port_reference($clock_name) [list -clock $clock_name -reference_pin $best]
+  puts $reference_file [format "%s\t%d\t%.1f\t%s\t%.1f" $clock_name [llength $arrivals] $mean $best $best_arrival]
+  puts [format "port reference %s: mean %.1f ps over %d top registers, %s at %.1f ps" \
+    $clock_name $mean [llength $arrivals] $best $best_arrival]
+}
+close $reference_file
+foreach clock_name {core_clk mgmt_clk} {
+  delete_clock [get_clocks $clock_name]
+}
+
 # constraints of the mode
 # Port budgets count from the tree's mean arrival, which the SDC measures
 # only once it is told that the tree is built.

@@ -24,8 +24,21 @@ set_load 5 [all_outputs]
 # 320 ps at SS, up to 1.9 ns, and flat timing missed setup through them.
 set_max_transition 320 [current_design]
 
+# Port budgets count from the mean clock arrival at the tile's registers.
+# Sign-off reads the partitions as macros, so that mean is over the top's own
+# registers. Flat timing of the tile with the partitions' netlists
+# (scripts/flat_timing.tcl) sets tile_port_reference to the top register
+# nearest that same mean, since at_mean_arrival there would count the
+# partitions' registers too.
+proc tile_port_reference {clock} {
+  if {[info exists ::tile_port_reference($clock)]} {
+    return $::tile_port_reference($clock)
+  }
+  return [at_mean_arrival $clock]
+}
+
 # south edge, against the router on core_clk
-set router [at_mean_arrival core_clk]
+set router [tile_port_reference core_clk]
 set south_in [get_ports {mtx_valid mtx_data[*] mtx_desc[*] vld_valid vld_data[*] vst_ready}]
 set south_out [get_ports {mtx_ready vld_ready vst_valid vst_data[*]}]
 set_input_delay {*}$router -max 500 $south_in
@@ -34,7 +47,7 @@ set_output_delay {*}$router -max 500 $south_out
 set_output_delay {*}$router -min 0 $south_out
 
 # register port on mgmt_clk
-set host [at_mean_arrival mgmt_clk]
+set host [tile_port_reference mgmt_clk]
 set reg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$host -max 2000 $reg_in

@@ -27,9 +27,22 @@ set_load 5 [all_outputs]
 # 320 ps at SS, up to 1.9 ns, and flat timing missed setup through them.
 set_max_transition 320 [current_design]
 
+# Port budgets count from the mean clock arrival at the tile's registers.
+# Sign-off reads the partitions as macros, so that mean is over the top's own
+# registers. Flat timing of the tile with the partitions' netlists
+# (scripts/flat_timing.tcl) sets tile_port_reference to the top register
+# nearest that same mean, since at_mean_arrival there would count the
+# partitions' registers too.
+proc tile_port_reference {clock} {
+  if {[info exists ::tile_port_reference($clock)]} {
+    return $::tile_port_reference($clock)
+  }
+  return [at_mean_arrival $clock]
+}
+
 # south edge and core chains on core_clk; the last chain runs on mgmt_clk
 set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
-set tester_core [at_mean_arrival core_clk]
+set tester_core [tile_port_reference core_clk]
 set core_in {mtx_valid mtx_data[*] mtx_desc[*] vld_valid vld_data[*] vst_ready}
 set core_out {mtx_ready vld_ready vst_valid vst_data[*]}
 for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
@@ -42,7 +55,7 @@ set_output_delay {*}$tester_core -max 2000 [get_ports $core_out]
 set_output_delay {*}$tester_core -min 0 [get_ports $core_out]
 
 # register port and mgmt chain on mgmt_clk
-set tester_mgmt [at_mean_arrival mgmt_clk]
+set tester_mgmt [tile_port_reference mgmt_clk]
 set mgmt_in [get_ports "reg_req reg_write reg_addr\[*\] reg_wdata\[*\] scan_in\[$mgmt_chain\]"]
 set mgmt_out [get_ports "reg_ack reg_rdata\[*\] scan_out\[$mgmt_chain\]"]
 set_input_delay {*}$tester_mgmt -max 2000 $mgmt_in
