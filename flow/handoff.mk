@@ -61,6 +61,7 @@ handoff-flat: lane-final sweep-final tile-final
 	  for report in setup_paths.rpt hold_paths.rpt; do \
 	    cp $(FLAT)/$$session/$$report $(HANDOFF)/flat_timing/$${session}_$$report || exit 1; \
 	  done; \
+	  cp $(FLAT)/$$session/port_reference.tsv $(HANDOFF)/flat_timing/$${session}_port_reference.tsv || exit 1; \
 	done
 
 # Manifest

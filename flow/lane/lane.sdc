@@ -34,7 +34,7 @@ set_load 5 [all_outputs]
 # Where the routed top takes more than that, the budget is the top's share
 # from flat timing of the routed top of make-signoff-2 (run port-budgets-1,
 # Lomami-SGS integration notes, section Partition port budgets), rounded up
-# with 25 ps or more to spare: the bank ports, blk_ready and the scan ports,
+# with 25 ps or more to spare: the bank ports, blk_ready, scan_in and scan_out,
 # each of which is a register at the pin on the lane's side. Hold minimums
 # go below 0 ps where the top's share of a hold path was negative there: the
 # request outputs (-38 ps) and the scan inputs (-16 ps).
@@ -50,10 +50,14 @@ set request_output_hold -60
 set scan_input_hold -40
 
 # Reset and scan
-set_input_delay {*}$outside -max $input_budget [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$outside -max $scan_input_budget [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min $scan_input_hold [get_ports {scan_en scan_in}]
+# scan_en keeps the common budget: the flows leave it free so that shift
+# paths get hold repair, and a wider budget on its fanout to every scan flop
+# and clock gate left 4,335 setup misses in the lane's flow (lane-groute-13,
+# -82.5 ps at an ICG's SE), where sign-off holds it constant in both modes.
+set_input_delay {*}$outside -max $input_budget [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in]
+set_input_delay {*}$outside -min $scan_input_hold [get_ports scan_in]
 set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 

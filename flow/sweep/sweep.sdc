@@ -35,7 +35,7 @@ set_load 5 [all_outputs]
 # from flat timing of the routed top of make-signoff-2 (run port-budgets-1,
 # Lomami-SGS integration notes, section Partition port budgets), rounded up
 # with 25 ps or more to spare: the ready outputs (blk_ready, rr_ready,
-# ps0_ready to ps3_ready), each a register at the pin, and the scan ports.
+# ps0_ready to ps3_ready), each a register at the pin, and scan_in and scan_out.
 # Hold minimums go below 0 ps where the top's share of a hold path was
 # negative there: the request outputs (-25 ps) and the status outputs
 # (-27 ps).
@@ -49,10 +49,14 @@ set request_output_hold -50
 set status_output_hold -50
 
 # Reset and scan
-set_input_delay {*}$outside -max $input_budget [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$outside -max $scan_input_budget [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+# scan_en keeps the common budget: the flows leave it free so that shift
+# paths get hold repair, and a wider budget on its fanout to every scan flop
+# and clock gate left 4,335 setup misses in the lane's flow (lane-groute-13,
+# -82.5 ps at an ICG's SE), where sign-off holds it constant in both modes.
+set_input_delay {*}$outside -max $input_budget [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
