@@ -87,8 +87,15 @@ lane-route sweep-route: %-route:
 .PHONY: sweep-eco
 sweep-eco: sweep-route
 	$(STAMP) build/sweep/eco.stamp build/sweep/route.stamp $(COMMON)/eco.tcl flow/sweep/eco.tcl -- \
-	  "$(call orfs,sweep) run RUN_SCRIPT=$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	     ECO_LIST=$(CURDIR)/flow/sweep/eco.tcl"
+	  "access=$(CURDIR)/build/sweep/eco_access.txt; rm -f \$$access; \
+	   log=$(CURDIR)/build/sweep/logs/asap7/sweep/base/5_4_eco.log; \
+	   for try in 1 2 3; do \
+	     $(call orfs,sweep) run RUN_SCRIPT=$(CURDIR)/$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	       ECO_LIST=$(CURDIR)/flow/sweep/eco.tcl ECO_ACCESS_FILE=\$$access && break; \
+	     cell=\$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' \$$log | head -1); \
+	     [ -n \"\$$cell\" ] && [ \$$try -lt 3 ] || exit 1; \
+	     cp \$$log \$$log.try\$$try; echo \"\$$cell\" >> \$$access; \
+	   done"
 
 # Extraction, final timing at each corner and the GDS
 # The platform has no metal fill rules, so the fill step copies the database.

@@ -83,3 +83,5 @@ flat-timing-2,2026-12-22,tile,flat timing,0.0376,,-0.0521,,,,7ef9775,scripts/fla
 port-budgets-1,2026-12-22,tile,port budgets,,,,,,,7ef9775,scripts/port_budgets.sh on tile-final-11: MISS; 25 rows; 10 over their 0.55 ns setup budget (up to 0.266 ns over); 4 under their hold minimum (up to 38 ps); self-test 3 of 3 negative cases fail as they must
 checks-tile-final-11,2026-12-22,tile,own checks,,,,,,,7ef9775,scan_shift_check tile: SCAN PASS 35 chains; check_physical lane sweep tile: 18 of 18 pass (channels 11.69 to 11.84 um); clock_report tile: top flops 598.5 ps mean at SS; scan_shift_check lane and sweep on lane-final-12 and sweep-final-10: PASS; check_x_after_reset: XCHECK PASS and its self-test
 tile-eco-11b,2026-12-22,tile,ECO (retry; unfinished),,,,,,,0e2fa16,make tile-eco on make-signoff-2's routed top: the first try repeated tile-eco-11 and stopped on the same DRT-1231; the second try read the cell back (FLW-0958) and routed 737 nets again; not finished when recorded
+lane-groute-13,2026-12-22,lane,global route (stopped),-0.0825,,-0.0331,,,,2f2e703,first start of make-signoff-3 with the partition budgets of port-budgets-1: scan_en took the scan inputs' 900 ps and -40 ps; its fanout to every scan flop and clock gate gave 4335 setup misses (worst u_queue.g_entry[7].u_gate.u_icg/SE) and hold -33.1 ps at a flop's SE; stopped; scan_en set back to 550 ps and 0 ps (ff585bd)
+sweep-groute-11,2026-12-22,sweep,global route (stopped),-0.0170,,,,,,2f2e703,first start of make-signoff-3: scan_en at the scan inputs' 750 ps missed setup at the clock gates' SE by up to 17.0 ps; stopped with the lane's run

@@ -177,6 +177,44 @@ if {[info exists eco_reroute_pins]} {
     }
   }
 }
+# Cells whose pins the router found without an access point (DRT-1231) in
+# an earlier try of this run, written to ECO_ACCESS_FILE by the make target
+# that retries the stage: the nets of each such cell and of the cells within
+# 1 um of it in its row are routed again as well.
+if {[info exists ::env(ECO_ACCESS_FILE)] && [file exists $::env(ECO_ACCESS_FILE)]} {
+  set stream [open $::env(ECO_ACCESS_FILE)]
+  set access_names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set access_reach [expr {round(1.0 * $dbu)}]
+  set access_inside [expr {round(0.05 * $dbu)}]
+  foreach name $access_names {
+    if {$name eq ""} continue
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      set cell [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$cell eq "NULL"} {
+      utl::error FLW 935 "ECO: cell $name of an earlier DRT-1231 is not in the design"
+    }
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $access_reach}]
+    set y0 [expr {[$box yMin] + $access_inside}]
+    set x1 [expr {[$box xMax] + $access_reach}]
+    set y1 [expr {[$box yMax] - $access_inside}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $changed $net] < 0} {
+          lappend changed $net
+        }
+      }
+    }
+  }
+  utl::info FLW 936 "ECO: [llength $access_names] cells of earlier DRT-1231 errors and their neighbours routed again"
+}
 # Or every signal and clock net, on the global route that the flow kept
 # (eco_reroute_all).
 if {[info exists eco_reroute_all] && $eco_reroute_all} {
