@@ -99,9 +99,32 @@ foreach name $eco_clock_sinks {
       }
     }
     lappend changed $parent
+    lappend moved_sinks [[$block findITerm $name] getInst]
     utl::info FLW 931 "ECO: [$buffer getName] now fed from [$parent getName], ahead of [$driver getName]"
   }
   utl::info FLW 922 "ECO: $buffer_cell $buffer_name ahead of $name on [$net getName]"
+}
+# A sink fed from ahead of its leaf buffer launches that buffer's delay
+# earlier. With eco_moved_scan_hold_cell, each scan input that such a
+# register drives (its successor in the chain, which the flow's hold repair
+# had left a few ps of margin) gets one cell of that kind ahead of it.
+if {[info exists eco_moved_scan_hold_cell] && [info exists moved_sinks]} {
+  foreach inst $moved_sinks {
+    set scan_loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+          lappend scan_loads "[[$load getInst] getName]/SI"
+        }
+      }
+    }
+    foreach name $scan_loads {
+      lappend eco_hold_pins [list $name $eco_moved_scan_hold_cell 1]
+      utl::info FLW 937 "ECO: scan input $name follows the moved sink [$inst getName]"
+    }
+  }
 }
 # Hold: eco_hold_pins lists {pin cell count}, and count cells of that kind go
 # in series ahead of the pin, beside it.

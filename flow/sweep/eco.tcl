@@ -19,6 +19,12 @@ set eco_clock_from_parent 1
 # go ahead of the SRAM's pin.
 set eco_hold_pins [list [list u_stack.u_ram/we_in BUFx2_ASAP7_75t_R 2]]
 
+# The same earlier clock left the register's successor in its scan chain
+# 1.3 ps short of hold at FF in sweep-signoff-10 (ram_write QN to
+# u_reduce.g_value[3].u_add.out_sum[9] SI). Each scan input that the moved
+# register drives gets a buffer ahead of it.
+set eco_moved_scan_hold_cell BUFx2_ASAP7_75t_R
+
 # The ECO's first runs stopped in detailed routing on a pin without an
 # access point (DRT-1231), away from the new buffer, so that cell's nets are
 # routed again as well.
