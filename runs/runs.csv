@@ -85,3 +85,11 @@ checks-tile-final-11,2026-12-22,tile,own checks,,,,,,,7ef9775,scan_shift_check t
 tile-eco-11b,2026-12-22,tile,ECO (retry; unfinished),,,,,,,0e2fa16,make tile-eco on make-signoff-2's routed top: the first try repeated tile-eco-11 and stopped on the same DRT-1231; the second try read the cell back (FLW-0958) and routed 737 nets again; not finished when recorded
 lane-groute-13,2026-12-22,lane,global route (stopped),-0.0825,,-0.0331,,,,2f2e703,first start of make-signoff-3 with the partition budgets of port-budgets-1: scan_en took the scan inputs' 900 ps and -40 ps; its fanout to every scan flop and clock gate gave 4335 setup misses (worst u_queue.g_entry[7].u_gate.u_icg/SE) and hold -33.1 ps at a flop's SE; stopped; scan_en set back to 550 ps and 0 ps (ff585bd)
 sweep-groute-11,2026-12-22,sweep,global route (stopped),-0.0170,,,,,,2f2e703,first start of make-signoff-3: scan_en at the scan inputs' 750 ps missed setup at the clock gates' SE by up to 17.0 ps; stopped with the lane's run
+lane-final-13,2026-12-22,lane,final,0.0210,0,0.0063,,0,4531.1,ff585bd,make-signoff-3 on an empty build folder with the budgets of port-budgets-1: global route +11.7 ps; detailed route 0 violations; the flow's final report (setup at SS and hold at FF)
+lane-signoff-11,2026-12-23,lane,sign-off,0.0363,,0.0005,,0,4471.5,32ee15d,SIGNOFF PASS lane: 28 passed (make-signoff-3 resumed with stamps; lane inputs as at ff585bd; recorded); hold +0.5 ps at FF from scan_in[2] against its -40 ps minimum; IR 0.176%; 16.34 mW; port skew 18.5 ps; clock slew 44.4 ps; latency 277.4 ps; 29547 placed cells
+sweep-eco-13,2026-12-23,sweep,ECO,,,,,0,,32ee15d,make-signoff-3: the first segment stopped on DRT-1231 at g_lane[0].u_sums.g_entry[1].value[34] D; resumed with the retry (32ee15d): try 1 stopped on the same pin at the 2nd iteration; try 2 routed 222 nets again to 0 violations
+sweep-signoff-10,2026-12-23,sweep,sign-off,0.0641,,-0.0013,,0,5929.1,32ee15d,SIGNOFF FAIL sweep (make-signoff-3): slack (hold -1.3 ps at FF from u_stack_control.ram_write QN to u_reduce.g_value[3].u_add.out_sum[9] SI; the chain successor of the ECO's moved clock sink) and electrical (16 loads of net2834 behind BUFx6f place2835 at up to 332.1 ps at SS); 26 passed
+sweep-signoff-11,2026-12-23,sweep,sign-off,0.0423,,0.0033,,0,5927.6,b3303e9,SIGNOFF PASS sweep: 28 passed; make sweep-signoff on an empty build folder of a second checkout at b3303e9 (repairs 20% inside the slew limit; the ECO buffers the moved sink's scan successor); global route +0.4 ps; ECO try 1 DRT-1231 at u_block.g_row[1].row_value[4] SE and try 2 clean; IR 0.167%; 13.95 mW; port skew 23.4 ps; clock slew 26.9 ps; 41834 placed cells
+tile-cts-12,2026-12-23,tile,clock tree,,,,,,,32ee15d,make-signoff-3 on lane-final-13 and the sweep of sweep-signoff-10: 192 clock-gate clones; 1810 hold endpoints and 3352 hold buffers (3004 in tile-cts-11; the south inputs now repaired with 35 ps beyond sign-off); port registers 669.6 ps mean at SS
+tile-groute-12,2026-12-23,tile,global route,0.0064,,0.0050,0,,,32ee15d,no overflow; 111 hold buffers at global route; 31080 cells after placement
+tile-route-12,2026-12-23,tile,detailed route,,,,,0,,32ee15d,0 violations; 1 h 15 min 18 s on 7 threads (beside the sweep's rebuild in a second checkout); 16895 violations after the 0th iteration

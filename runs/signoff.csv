@@ -4,35 +4,35 @@ lane,bench_offdiag_macs_per_cycle,7.838
 lane,bench_read_latency_max_cycles,7
 lane,bench_read_pairs_checked,20
 lane,bench_sweep_row_interval_max_cycles,11
-lane,cell_area_um2,4470.84
+lane,cell_area_um2,4471.5
 lane,core_area_um2,12933.6
 lane,die_area_um2,13435.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.007263
+lane,hold_slack_ns,0.00051
 lane,period_ns,1.25
-lane,power_mw,16.3601
-lane,setup_slack_ns,0.06914
+lane,power_mw,16.3434
+lane,setup_slack_ns,0.036266
 lane,synth_cells,25111
 lane,timed_endpoints,21816
-lane,wire_length_um,173573
+lane,wire_length_um,174284
 sweep,bench_cycles,53304
 sweep,bench_offdiag_macs_per_cycle,7.838
 sweep,bench_read_latency_max_cycles,7
 sweep,bench_read_pairs_checked,20
 sweep,bench_sweep_row_interval_max_cycles,11
-sweep,cell_area_um2,5945.87
+sweep,cell_area_um2,5927.57
 sweep,core_area_um2,12603.6
 sweep,die_area_um2,13100.1
 sweep,excepted_endpoints,0
 sweep,exceptions,2
-sweep,hold_slack_ns,0.004599
+sweep,hold_slack_ns,0.00332
 sweep,period_ns,1.25
-sweep,power_mw,13.9394
-sweep,setup_slack_ns,0.056544
+sweep,power_mw,13.9499
+sweep,setup_slack_ns,0.042349
 sweep,synth_cells,37230
 sweep,timed_endpoints,25926
-sweep,wire_length_um,201768
+sweep,wire_length_um,198603
 tile,bench_cycles,53201
 tile,bench_offdiag_macs_per_cycle,8.145
 tile,bench_read_latency_max_cycles,7
