@@ -269,23 +269,33 @@ in runs/).
      - 3,004 hold buffers at the tree against 7,273 (``tile-cts-11``,
        ``tile-groute-10``); 171 more at global route and 164 in the ECO's first round (620 in
        ``tile-eco-10b``). Hold before the ECO stage is -19.4 ps at FF
-       (``tile-signoff-4``); the stage that repairs it stopped on DRT-1231,
-       so hold after it is not yet measured (open).
+       (``tile-signoff-4``), at the south inputs. With those inputs
+       repaired 35 ps beyond sign-off in the flow, ``make-signoff-3`` took
+       3,352 at the tree and 111 at global route, and read -3.3 ps at FF
+       before its ECO (``tile-eco-12``), with 28 hold buffers in the ECO's
+       first round. Hold after the ECO is not yet measured (open).
    * - 3
      - Setup missed by 12.1 ps at requester 4's clock-gate enables.
      - Gates cloned per register cluster, so each sits with its registers
        and its enable's clock arrives with theirs.
      - Setup meets at every corner on the routed top before any ECO
        (``tile-signoff-4``); before, -12.1 ps (``tile-signoff-2``), met only
-       on one database by the ECO's Vt swap.
+       on one database by the ECO's Vt swap. Not answered: the routed top of
+       ``make-signoff-3`` misses by 43.9 ps at the spare gate's clones
+       before its ECO (``tile-eco-12``), the gate clocked 176 ps before the
+       enable's launching register and the enable path behind two BUFx2
+       with over 20 loads each; the ECO's sizing repairs it in the flow's
+       view (+11.7 ps). Open.
    * - 4
      - Detailed route of 3 h 02 min left two violations at the sweep's west
        edge.
      - Fewer hold buffers; the channel mouths' lowest 15 um take no logic;
        the router stops at its 20th iteration.
      - 0 violations after 7 iterations in 1 h 12 min 39 s on 7 threads
-       (``make-signoff-2``). Which of the two changes made the corner
-       routable was not separated.
+       (``make-signoff-2``), and 0 in 1 h 15 min 18 s (``tile-route-12``).
+       Which of the two changes made the corner routable was not separated.
+       The ECO stage's router is now the slow step: each pass walks the
+       whole top (open).
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -294,7 +304,11 @@ in runs/).
        at FF in func, -6.3 and -9.1 ps in shift (open). The flat run reads
        the south inputs against a 507.5 ps reference where the sign-off
        reads -3.0 ps on the same path; requester 4's arbitration station
-       reads -16 ps at FF flat only.
+       reads -16 ps at FF flat only. The flat run now takes the tile's port
+       reference from the top's own registers, as the sign-off does
+       (commit 2ecb59e), and the partitions' budgets follow the top's
+       shares (``port-budgets-1``), with the sweep's request outputs held
+       50 ps; no flat run with parasitics has checked either (open).
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.

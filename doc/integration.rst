@@ -125,13 +125,14 @@ minimum delay of 0 ps on every port.
 Partition port budgets
 ----------------------
 
-Each partition's SDC still gives every port the first floorplan's budget of
+The partitions' SDCs first gave every port the first floorplan's budget of
 0.55 ns at SS and 0 ns of hold. ``scripts/port_budgets.sh`` times the tile
 flat on the final netlists and SPEF of ``tile-final-11`` (the top of
 ``make-signoff-2`` before its ECO stage) and takes, for each port group of
 each partition, the top's share of the worst path through any copy at SS
 (setup) and at FF (hold) against that budget (run ``port-budgets-1``). Times
-in ns; a negative margin is a group whose top share exceeds its budget::
+in ns; a negative margin is a group whose top share exceeded the budget that
+the partition's SDC gave then::
 
    partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
    lomami_lane  bank          output   129   0.550   0.767   -0.217   0.000   0.001   +0.001  u_lane1/bk_rvalid / u_lane1/bk_rdata[65]
@@ -160,15 +161,34 @@ in ns; a negative margin is a group whose top share exceeds its budget::
    lomami_sweep status        output    23   0.550   0.127   +0.423   0.000  -0.027   -0.027  u_sweep/sts_row_interval[6] / u_sweep/sts_diag_done
    lomami_sweep scan          output     6   0.550   0.603   -0.053   0.000   0.085   +0.085  u_sweep/scan_out[2] / u_sweep/scan_out[5]
 
-Ten groups take more of the period at the top than their 0.55 ns, by up to
-0.27 ns (the lanes' scan inputs, row-beat ready and bank outputs, the
-sweep's partial-sum ready and scan ports); four hold figures are under
-their 0 ns minimum by up to 38 ps. Flat timing meets setup at SS on the same
-netlists (+37.6 ps, ``flat-timing-2``), so each of those paths has slack
-inside its partition that covers the top's excess. The budgets have not yet been tightened to
-these figures and the partitions not closed on them again; until then the
-table, not the partitions' SDC, gives what the top takes, and the partition
-SDCs in the hand-off carry the old 0.55 ns.
+Every group whose share exceeded its budget now has a budget of its share
+rounded up with 25 ps or more to spare, and every port so widened is a
+register at the pin on the partition's side (``flow/lane/lane.sdc`` and
+``flow/sweep/sweep.sdc``, commits 2f2e703 and ff585bd). The budgets in the
+partitions' SDCs, and so in the hand-off, are now, in ns (every other port
+keeps 0.55 and 0)::
+
+   partition    ports                                         setup   hold minimum
+   lomami_lane  bk_rvalid, bk_rdata                            0.850   0
+   lomami_lane  bk_valid, bk_write, bk_sel, bk_addr, bk_wdata  0.625   0
+   lomami_lane  blk_ready                                      0.850   0
+   lomami_lane  scan_in                                        0.900   -0.040
+   lomami_lane  scan_out                                       0.750   0
+   lomami_lane  rq_valid, rq_bank, rq_addr                     0.550   -0.060
+   lomami_sweep blk_ready, rr_ready, ps0_ready to ps3_ready    0.750   0
+   lomami_sweep scan_in                                        0.750   0
+   lomami_sweep scan_out                                       0.700   0
+   lomami_sweep rq_* outputs                                   0.550   -0.050
+   lomami_sweep sts_* outputs                                  0.550   -0.050
+
+``scan_en`` keeps 0.55 ns and 0 ns: the flows leave it free so that shift
+paths get hold repair, and a wider budget on its fanout gave 4,335 setup
+misses at the lane's global route (``lane-groute-13``), although sign-off
+holds it constant in both modes. Both partitions sign off on these budgets
+(``lane-signoff-11``, ``sweep-signoff-11``; record Partition port budgets
+from the routed top, in runs/). The table has not yet been measured again
+on a top built on them (``port-budgets-2`` is not run), so the margins of
+the widened groups on such a top are not known.
 
 Power
 -----
@@ -229,13 +249,13 @@ functional operation. No test patterns are part of this hand-off.
 Status
 ------
 
-The lane and the sweep are signed off (``lane-signoff-10``,
-``sweep-signoff-9``, both rebuilt from an empty build folder by
-``make-signoff-2``). The top is not signed off, and its views are for trial
-integration only. Its run in ``make-signoff-2`` routed clean but stopped in
-its ECO stage, and its routed database before that stage
-(``tile-final-11``) misses hold at the south inputs (-19.4 ps at FF) and the
-slew limit at ``scan_out[15]`` (``tile-signoff-4``); flat timing misses hold
-(``flat-timing-2``). The README's table of targets against measured results
-gives what has been measured, and every open item of the sign-off stands in
-``signoff/pending`` with its figure.
+The lane and the sweep are signed off on the budgets above
+(``lane-signoff-11`` in ``make-signoff-3``; ``sweep-signoff-11``, ``make
+sweep-signoff`` on an empty build folder at commit b3303e9). The top is not
+signed off, and its views are for trial integration only: the top of
+``make-signoff-3`` routed clean but had not finished its ECO stage when this
+was written, and the last whole sign-off of a top (``tile-signoff-4``, on
+``make-signoff-2`` before its ECO) misses hold at the south inputs and the
+slew limit at ``scan_out[15]``. The README's table of targets against
+measured results gives what has been measured, and every open item of the
+sign-off stands in ``signoff/pending`` with its figure.

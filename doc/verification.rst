@@ -371,7 +371,16 @@ the south skid) and 803 at FF (-36.1 ps), and at one and two endpoints of
 the shift mode. The south inputs' external delay is taken from a mean clock
 arrival of 507.5 ps at SS in the flat session, while the sign-off's run on
 the same database reads -3.0 ps on that path, so the two do not take the same
-reference; which one the integration budget should use is open. Among the
+reference. The flat session's ``at_mean_arrival`` counts the partitions'
+registers too, which the tile's sign-off, reading the partitions as macros,
+does not. The flat script now measures the mean over the top's own
+registers (clock gates left out, each register midway between its early and
+late arrival of the rising edge) and hands the register nearest it to the
+tile's SDCs as their port reference, and writes it to
+``port_reference.tsv`` in each session (commit 2ecb59e). That was run only
+without parasitics, on the global-route netlist of ``make-signoff-3``
+(``flat-dev-1``: 8,274 top registers, mean 464.3 ps at SS), which checks
+the mechanism and no figure. Among the
 read stations, station 2 (arbitration) of requester 4 reads -13 to -16 ps of
 hold at FF for every bank, which the top's sign-off, timing the sweep
 through its Liberty view, does not show. All other stations meet.
@@ -379,13 +388,16 @@ through its Liberty view, does not show. All other stations meet.
 Not run yet
 -----------
 
-The top of ``make-signoff-2`` stopped in its ECO stage (DRT-1231), so the
-top has no signed-off database, and the hold and slew misses of
-``tile-signoff-4`` (the routed database before the ECO) stand open. The
-port budget script ran once on the top before its ECO stage
-(``port-budgets-1``), and the budgets were not yet tightened to it. The
-mutant and coverage figures above are repeated by ``lane-signoff-10``,
-``sweep-signoff-9`` and ``tile-signoff-4`` (27 of 30 and 18 of 20 in the
-tile). ``scripts/own_checks.sh`` as a whole has not run yet; each of its
-checks was run alone on the final databases of ``make-signoff-2`` (run
-``checks-tile-final-11``), except that the top's were on ``tile-final-11``.
+The top of ``make-signoff-3`` routed clean and had not finished its ECO
+stage when this was written, and the top of ``make-signoff-2`` stopped in
+its ECO stage, so no top has a signed-off database; the hold and slew
+misses of ``tile-signoff-4`` (the routed database of ``make-signoff-2``
+before the ECO) stand open. Flat timing, the port budget script and
+``scripts/own_checks.sh`` have therefore not run on a top built on the new
+partition budgets; the port budget script ran once, on the top before the
+budgets changed (``port-budgets-1``). ``scripts/own_checks.sh`` as a whole
+has never run; each of its checks was run alone on the final databases of
+``make-signoff-2`` (run ``checks-tile-final-11``). The partitions' mutant
+and coverage figures are repeated by ``lane-signoff-11`` and
+``sweep-signoff-11``, and the tile's by ``tile-signoff-4`` (27 of 30 and 18
+of 20).

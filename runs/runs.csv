@@ -93,3 +93,5 @@ sweep-signoff-11,2026-12-23,sweep,sign-off,0.0423,,0.0033,,0,5927.6,b3303e9,SIGN
 tile-cts-12,2026-12-23,tile,clock tree,,,,,,,32ee15d,make-signoff-3 on lane-final-13 and the sweep of sweep-signoff-10: 192 clock-gate clones; 1810 hold endpoints and 3352 hold buffers (3004 in tile-cts-11; the south inputs now repaired with 35 ps beyond sign-off); port registers 669.6 ps mean at SS
 tile-groute-12,2026-12-23,tile,global route,0.0064,,0.0050,0,,,32ee15d,no overflow; 111 hold buffers at global route; 31080 cells after placement
 tile-route-12,2026-12-23,tile,detailed route,,,,,0,,32ee15d,0 violations; 1 h 15 min 18 s on 7 threads (beside the sweep's rebuild in a second checkout); 16895 violations after the 0th iteration
+flat-dev-1,2026-12-23,tile,flat timing (no parasitics),,,,,,,2ecb59e,scripts/flat_timing.sh --no-spef on the global-route netlist of make-signoff-3 with lane-final-13 and the sweep of sweep-signoff-10: development run of the port reference from the top's own registers; core_clk 8274 top registers with a mean of 464.3 ps at SS and mgmt_clk 74 at 132.3 ps; all four sessions complete; its slack figures are without parasitics and are no result
+tile-eco-12,2026-12-23,tile,ECO (unfinished),-0.0439,,-0.0033,,,,32ee15d,make-signoff-3 round 1 on extracted parasitics before its repairs: setup -43.9 ps at SS at u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2/ENA (8 endpoints); hold -3.3 ps at FF (41 endpoints; scan_in[26] into u_registers/ack_level); vst_data[5] slew 342.3 ps; repairs sized 6 cells (+11.7 ps in the flow's view) and added 28 hold buffers; 266 nets routed again; 2534 violations after the router's first pass (17 min); not finished when recorded

@@ -136,3 +136,61 @@ of 507.5 ps where the sign-off's reads -3.0 ps on the same path, and at
 requester 4's arbitration station by 13 to 16 ps at FF. The port budget
 script ran for the first time on these netlists (``port-budgets-1``, table
 in the Lomami-SGS integration notes, section Partition port budgets).
+
+The top in make-signoff-3
+-------------------------
+
+``make-signoff-3`` (empty build folder at ff585bd, resumed at 32ee15d after
+the sweep's ECO stopped on DRT-1231) built the top on ``lane-final-13`` and
+the sweep of ``sweep-signoff-10``, with the south inputs repaired in the flow
+against an earliest arrival 35 ps before sign-off's (``flow/tile/flow.sdc``),
+since ``tile-signoff-4`` had missed hold there by 19.4 ps after routing.
+
+==================================  =============================  =============================
+figure                              make-signoff-2                 make-signoff-3
+==================================  =============================  =============================
+hold buffers at the tree            3,004 (``tile-cts-11``)        3,352 (``tile-cts-12``)
+hold buffers at global route        171                            111
+setup / hold at global route        +9.3 ps / met                  +6.4 ps / +5.0 ps (margin)
+detailed route                      0 violations, 1 h 12 min 39 s  0 violations, 1 h 15 min 18 s
+before the ECO's repairs, hold FF   -16.5 ps                       -3.3 ps (41 endpoints)
+before the ECO's repairs, setup SS  +37.6 ps                       -43.9 ps (8 endpoints)
+before the ECO's repairs, slew      scan_out[15] 366.9 ps          vst_data[5] 342.3 ps
+ECO round 1                         164 hold buffers, 729 nets     28 hold buffers, 6 resized, 266 nets
+==================================  =============================  =============================
+
+The 35 ps at the south inputs did what it was for: hold before the ECO is
+-3.3 ps at FF, at the top's own ``scan_in[26]`` into
+``u_registers/ack_level``, and no longer at the south skid.
+
+Setup, met after the route of ``make-signoff-2``, now misses at the enables
+of requester 4's spare clock gate and its clones (finding 3). A separate
+OpenROAD session on ``5_3_fillcell.odb`` with the ECO's extraction
+(``5_4_eco1_before.spef``, slow corner, the flow's SDC) reports::
+
+  Startpoint: u_crossbar/last_granted[4]$_SDFFE_PN0P_
+  Endpoint: u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2
+    636.2 ^ u_crossbar/last_granted[4]$_SDFFE_PN0P_/CLK
+     23   23.1  156.2   89.4  834.4 ^ u_crossbar/place9296/Y (BUFx2_ASAP7_75t_L)
+     22   25.0  166.4   79.6 1419.4 ^ u_crossbar/place6118/Y (BUFx2_ASAP7_75t_L)
+    1638.8 ^ .../u_icg_clone2/ENA (ICGx1_ASAP7_75t_R)
+    1710.7 ^ .../u_icg_clone2/CLK
+     -86.8 library setup time
+     -43.9 slack (VIOLATED)
+
+The gate is clocked 176 ps before the register that launches its enable,
+because the tree puts the gated registers' latency below it, and the enable
+path is about 1,000 ps of arbitration logic with two BUFx2 that each drive
+over 20 loads at 156 to 166 ps of slew. The ECO's repair sized 6 cells and
+read +11.7 ps in the flow's view. The flow repairs setup at global route
+with no margin, and this path lost 50 ps from global to detailed route; in
+``make-signoff-2`` the design gained 28 ps over the same step. The cause is
+therefore not settled by one structure run: a setup margin at the top's
+global route, and the gate's place in the tree, are the next candidates.
+
+The ECO stage's router took its 266 nets from 2,534 violations after its
+first pass (17 minutes) onwards and had not finished when this record was
+written; the end of the working session stops it, so the top of ``make-signoff-3`` has no final database, no sign-off
+and no flat timing. Each ECO pass walks the whole routed top: at 28 hold
+buffers and 6 resized cells it costs about as much as the 729 nets of
+``make-signoff-2``.
