@@ -308,7 +308,11 @@ in runs/).
        reference from the top's own registers, as the sign-off does
        (commit 2ecb59e), and the partitions' budgets follow the top's
        shares (``port-budgets-1``), with the sweep's request outputs held
-       50 ps; no flat run with parasitics has checked either (open).
+       50 ps. On the top of ``make-signoff-3`` before its ECO
+       (``flat-timing-3``) flat hold reads +6.6 ps at SS and -3.0 ps at FF,
+       the sign-off's own worst paths, and requester 4's station -3 ps;
+       setup misses at the clock-gate enables (finding 3). Open until a
+       final top meets.
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.
@@ -316,6 +320,8 @@ in runs/).
        is built; a slew limit of 320 ps on the whole design in both modes.
      - The clocks group passes (``tile-signoff-4``), so the two pending
        rows it settled are removed: port registers within 38.8 ps of their mean (limit 62.5) and clock slew at most 59.1 ps (limit 60).
+       Not held on the next build: in ``tile-signoff-5`` five raised south
+       port registers' clock pins reach 144.0 ps at TT (open).
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition

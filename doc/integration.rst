@@ -186,9 +186,44 @@ paths get hold repair, and a wider budget on its fanout gave 4,335 setup
 misses at the lane's global route (``lane-groute-13``), although sign-off
 holds it constant in both modes. Both partitions sign off on these budgets
 (``lane-signoff-11``, ``sweep-signoff-11``; record Partition port budgets
-from the routed top, in runs/). The table has not yet been measured again
-on a top built on them (``port-budgets-2`` is not run), so the margins of
-the widened groups on such a top are not known.
+from the routed top, in runs/).
+
+The same script on the top of ``make-signoff-3`` before its ECO stage
+(``tile-final-12n``, built on these budgets, with ``lane-final-13`` and the
+sweep of ``sweep-signoff-10``), run ``port-budgets-2``::
+
+   partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
+   lomami_lane  bank          output   129   0.850   0.790   +0.060   0.000   0.008   +0.008  u_lane3/bk_rvalid / u_lane0/bk_rdata[24]
+   lomami_lane  bank          input    139   0.625   0.563   +0.062   0.000  -0.001   -0.001  u_lane2/bk_wdata[125] / u_lane3/bk_wdata[90]
+   lomami_lane  row_beats     input    152   0.550   0.427   +0.123   0.000   0.004   +0.004  u_lane3/blk_data[35] / u_lane1/blk_row[3]
+   lomami_lane  row_beats     output     1   0.850   0.845   +0.005   0.000  -0.002   -0.002  u_lane3/blk_ready / u_lane0/blk_ready
+   lomami_lane  reset         input      1   0.550   0.475   +0.075   0.000   0.086   +0.086  u_lane1/core_rst_n / u_lane2/core_rst_n
+   lomami_lane  partial_sums  input      1   0.550   0.302   +0.248   0.000   0.014   +0.014  u_lane1/ps_ready / u_lane3/ps_ready
+   lomami_lane  partial_sums  output   139   0.550   0.488   +0.062   0.000   0.045   +0.045  u_lane1/ps_valid / u_lane2/ps_data[104]
+   lomami_lane  x_requests    input    130   0.550   0.365   +0.185   0.000   0.005   +0.005  u_lane1/rs_data[0] / u_lane3/rs_data[25]
+   lomami_lane  x_requests    output    11   0.550   0.474   +0.076  -0.060  -0.000   +0.060  u_lane1/rq_valid / u_lane2/rq_valid
+   lomami_lane  scan          input      6   0.900   0.826   +0.074  -0.040  -0.000   +0.040  u_lane1/scan_in[2] / u_lane2/scan_in[0]
+   lomami_lane  status        output     1   0.550   0.303   +0.247   0.000   0.012   +0.012  u_lane3/sts_idle / u_lane0/sts_idle
+   lomami_lane  scan          output     5   0.750   0.691   +0.059   0.000   0.031   +0.031  u_lane1/scan_out[3] / u_lane0/scan_out[3]
+   lomami_sweep row_beats     input    144   0.550   0.357   +0.193   0.000   0.047   +0.047  u_sweep/blk_valid / u_sweep/blk_data[36]
+   lomami_sweep row_beats     output     1   0.750   0.676   +0.074   0.000   0.039   +0.039  u_sweep/blk_ready / u_sweep/blk_ready
+   lomami_sweep status        input      1   0.550   0.366   +0.184   0.000   0.150   +0.150  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
+   lomami_sweep reset         input      1   0.550   0.407   +0.143   0.000   0.162   +0.162  u_sweep/core_rst_n / u_sweep/core_rst_n
+   lomami_sweep partial_sums  output     4   0.750   0.646   +0.104   0.000   0.024   +0.024  u_sweep/ps0_ready / u_sweep/ps3_ready
+   lomami_sweep partial_sums  input    556   0.550   0.423   +0.127   0.000   0.041   +0.041  u_sweep/ps1_data[84] / u_sweep/ps2_data[108]
+   lomami_sweep x_requests    input    130   0.550   0.417   +0.133   0.000   0.039   +0.039  u_sweep/rq_ready / u_sweep/rs_data[55]
+   lomami_sweep x_requests    output   141   0.550   0.373   +0.177  -0.050  -0.038   +0.012  u_sweep/rq_valid / u_sweep/rq_addr[2]
+   lomami_sweep row_records   output     1   0.750   0.624   +0.126   0.000  -0.011   -0.011  u_sweep/rr_ready / u_sweep/rr_ready
+   lomami_sweep row_records   input     15   0.550   0.333   +0.217   0.000   0.079   +0.079  u_sweep/rr_mask[3] / u_sweep/rr_valid
+   lomami_sweep scan          input      7   0.750   0.725   +0.025   0.000   0.056   +0.056  u_sweep/scan_in[2] / u_sweep/scan_in[0]
+   lomami_sweep status        output    23   0.550   0.134   +0.416  -0.050  -0.043   +0.007  u_sweep/sts_stack_depth[6] / u_sweep/sts_row_interval[2]
+   lomami_sweep scan          output     6   0.700   0.554   +0.146   0.000   0.072   +0.072  u_sweep/scan_out[4] / u_sweep/scan_out[0]
+
+No group's share now exceeds its setup budget; the least margin is 5 ps, at
+the lane's ``blk_ready``. Three groups are under their hold figure by 1 to
+11 ps (the lane's bank inputs and ``blk_ready``, the sweep's ``rr_ready``),
+where the top's own hold repair before its ECO left a few ps; their
+minimums are not yet lowered.
 
 Power
 -----
@@ -253,9 +288,11 @@ The lane and the sweep are signed off on the budgets above
 (``lane-signoff-11`` in ``make-signoff-3``; ``sweep-signoff-11``, ``make
 sweep-signoff`` on an empty build folder at commit b3303e9). The top is not
 signed off, and its views are for trial integration only: the top of
-``make-signoff-3`` routed clean but had not finished its ECO stage when this
-was written, and the last whole sign-off of a top (``tile-signoff-4``, on
-``make-signoff-2`` before its ECO) misses hold at the south inputs and the
-slew limit at ``scan_out[15]``. The README's table of targets against
-measured results gives what has been measured, and every open item of the
-sign-off stands in ``signoff/pending`` with its figure.
+``make-signoff-3`` routed clean, its ECO stage's router stopped on DRT-1231
+and the run was stopped, and its routed database before the ECO
+(``tile-final-12n``, ``tile-signoff-5``, slack, electrical and clocks only)
+misses setup at requester 4's clock-gate enables by 43.9 ps, hold by 3.0 ps,
+the slew limit at ``vst_data[5]`` and the clock-pin slew limit at five south
+port registers. The README's table of targets against measured results
+gives what has been measured, and every open item of the sign-off stands in
+``signoff/pending`` with its figure.

@@ -351,12 +351,17 @@ These checks are ours, because the command does not make them. Each has a
        flops 598.5 ps mean and 642.2 ps latest at SS)
    * - ``scripts/flat_timing.sh``
      - Flat timing across the hierarchy, below.
-     - ``flat-timing-2`` on ``tile-final-11``: MISS, setup +37.6 ps at SS,
-       hold -52.1 ps at SS and -36.1 ps at FF; all 20 pairs reported
+     - ``flat-timing-3`` on ``tile-final-12n``: MISS, setup -43.9 ps at SS,
+       hold -3.0 ps at FF (``flat-timing-2`` on ``tile-final-11``: setup
+       +37.6 ps, hold -52.1 ps at SS against the old port reference); all 20
+       pairs reported
    * - ``scripts/port_budgets.sh``
      - The top's share of each partition port group's path against the
        partition's budget, from flat sessions at SS and FF.
-     - not yet run on a final top; its self-test has not been run either
+     - ``port-budgets-1`` on ``tile-final-11`` (10 groups over budget),
+       ``port-budgets-2`` on ``tile-final-12n`` (none over its setup budget,
+       3 under their hold figure by 1 to 11 ps); self-test 3 of 3 negative
+       cases fail as they must (``port-budgets-1``)
 
 Flat timing across the hierarchy is also ours. It reads each level's final
 netlist and SPEF, links the tile, and reports setup at SS and hold at FF for
@@ -385,6 +390,17 @@ read stations, station 2 (arbitration) of requester 4 reads -13 to -16 ps of
 hold at FF for every bank, which the top's sign-off, timing the sweep
 through its Liberty view, does not show. All other stations meet.
 
+The flat run on the top of ``make-signoff-3`` before its ECO stage
+(``flat-timing-3``, on ``tile-final-12n`` with ``lane-final-13`` and the
+sweep of ``sweep-signoff-10``), with the port reference from the top's own
+registers (574.3 ps at SS and 372.7 ps at FF over 8,274 registers), reads
+setup -43.9 ps at SS (requester 4's clock-gate enables), hold +6.6 ps at SS
+and -3.0 ps at FF in func and -1.3 ps at FF in shift. Its worst setup and
+hold paths are those of the sign-off's run on the same database
+(``tile-signoff-5``: -43.9 ps and -3.0 ps), so the two now agree. Station 2
+of requester 4 reads -3 ps of hold at FF (-16 ps before) and station 1 -2
+ps; all 168 station rows are timed.
+
 Not run yet
 -----------
 
@@ -392,10 +408,10 @@ The top of ``make-signoff-3`` routed clean and had not finished its ECO
 stage when this was written, and the top of ``make-signoff-2`` stopped in
 its ECO stage, so no top has a signed-off database; the hold and slew
 misses of ``tile-signoff-4`` (the routed database of ``make-signoff-2``
-before the ECO) stand open. Flat timing, the port budget script and
-``scripts/own_checks.sh`` have therefore not run on a top built on the new
-partition budgets; the port budget script ran once, on the top before the
-budgets changed (``port-budgets-1``). ``scripts/own_checks.sh`` as a whole
+before the ECO) stand open. Flat timing and the port budget script ran on
+the top of ``make-signoff-3`` before its ECO (``flat-timing-3``,
+``port-budgets-2``), not on a final top after an ECO; their self-tests were
+not run in that pass. ``scripts/own_checks.sh`` as a whole
 has never run; each of its checks was run alone on the final databases of
 ``make-signoff-2`` (run ``checks-tile-final-11``). The partitions' mutant
 and coverage figures are repeated by ``lane-signoff-11`` and

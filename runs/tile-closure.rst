@@ -189,8 +189,33 @@ therefore not settled by one structure run: a setup margin at the top's
 global route, and the gate's place in the tree, are the next candidates.
 
 The ECO stage's router took its 266 nets from 2,534 violations after its
-first pass (17 minutes) onwards and had not finished when this record was
-written; the end of the working session stops it, so the top of ``make-signoff-3`` has no final database, no sign-off
-and no flat timing. Each ECO pass walks the whole routed top: at 28 hold
-buffers and 6 resized cells it costs about as much as the 729 nets of
-``make-signoff-2``.
+first pass (17 minutes) to 1,715 after its second, and stopped at the start
+of its third on DRT-1231, as the stage of ``make-signoff-2`` did
+(``tile-eco-12b``)::
+
+  [ERROR DRT-1231] Pin u_south/vst_data\[98\]$_DFF_P_/SI does not have access point
+
+Its retry started, and the whole run was stopped, since a second try of
+an hour or more could not end within the working session. Each ECO pass
+walks the whole routed top: at 28 hold buffers and 6 resized cells it costs
+about as much as the 729 nets of ``make-signoff-2``.
+
+The routed database before the ECO was copied and finished by the flow
+(``tile-final-12n``, ``do-finish`` and ``do-gds``), then run through the
+sign-off's slack, electrical and clocks groups (``tile-signoff-5``, so no
+sign-off) and through flat timing and the port budget script::
+
+  fail setup/func/SS: -0.043918 ns, u_crossbar/last_granted[4]$_SDFFE_PN0P_/QN to u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2/ENA; 6 of 19478 endpoints miss
+  fail hold/func/FF: -0.002962 ns, u_crossbar/u_request4.out_data[16]$_DFF_P_/QN to u_crossbar/grant_time[6]$_DFFE_PP_/D; 5 of 19478 endpoints miss
+  fail slew/func/SS: 1 pins over; worst vst_data[5] 0.3423 ns (at most 0.32)
+  fail slew/func/TT: 144.03 ps (at most 60), u_south/segment_wait$_SDFF_PN0_/CLK; 5 of 8348 pins over
+
+The south inputs meet hold. The clock-pin slew is new: ``segment_wait`` is
+one of the south port registers that ``flow/tile/port_skew.tcl`` raised one
+level up the tree (``port_skew.rpt``: +41.2 ps late, now -2.1 ps), and its
+clock pin now hangs on a longer wire from the higher buffer. Flat timing
+(``flat-timing-3``) reads the same worst setup and hold paths as the
+sign-off, now that it counts the tile's ports from the top's own registers:
+hold +6.6 ps at SS and -3.0 ps at FF against -52.1 and -36.1 ps in
+``flat-timing-2``. The budget table on the new budgets (``port-budgets-2``)
+has no group over its setup budget.

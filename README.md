@@ -18,16 +18,19 @@ partition port budgets derived from the routed top: `lane-signoff-11`,
 SIGNOFF PASS. Its sweep failed on one slew net and one hold path
 (`sweep-signoff-10`); with the fix of commit b3303e9 the sweep, rebuilt by
 `make sweep-signoff` on an empty build folder of a second checkout, passes
-(`sweep-signoff-11`). The top of `make-signoff-3` was built on the sweep
-before that fix. It routed clean in 1 h 15 min, and its ECO stage found
-hold at -3.3 ps (the south inputs, -19.4 ps before, now meet), setup at
--43.9 ps at requester 4's clock-gate enables and one output at 342.3 ps of
-slew before its repairs; the stage's router had not finished when this was
-written, so the top has no final database, no sign-off and no flat timing
-from this run. The top's last whole sign-off is `tile-signoff-4`
-(`make-signoff-2`, before its ECO stage: fails hold and one slew; routing,
-clocks, DRC, LVS, IR, power, benches pass). `signoff/pending` lists every
-open item of the sign-off.
+(`sweep-signoff-11`). The top of `make-signoff-3`, built on the sweep
+before that fix, routed clean in 1 h 15 min. Its ECO stage's router ran
+about 20 minutes a pass on 266 nets and stopped on DRT-1231 at its second
+pass, as in `make-signoff-2`, and the run was then stopped, so the top has
+no final database from it. Its routed database before the ECO, finished by
+the flow on a copy (`tile-final-12n`), was run through slack, electrical
+and clocks (`tile-signoff-5`, partial): the south inputs now meet hold, and
+it misses setup by 43.9 ps at requester 4's clock-gate enables, hold by
+3.0 ps, slew at one output (342.3 ps) and clock-pin slew at five south port
+registers (144.0 ps at TT). Flat timing on it now reads the same worst paths
+as the sign-off (`flat-timing-3`), and no partition port group exceeds its
+new setup budget (`port-budgets-2`). `signoff/pending` lists every open
+item of the sign-off.
 
 ## Targets and results
 
@@ -42,10 +45,10 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps, met at every corner; top +37.6 ps (`tile-signoff-4`); top of `make-signoff-3` -43.9 ps at requester 4's clock-gate enables before its ECO (open) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4`, `tile-eco-12` |
-| hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps; top -19.4 ps at FF in `tile-signoff-4`; top of `make-signoff-3` -3.3 ps at FF before its ECO (open) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4`, `tile-eco-12` |
-| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +37.6 ps; hold -52.1 ps (SS) and -36.1 ps (FF) in func, -6.3 and -9.1 ps in shift; all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4), requester 4's arbitration station -16 ps at FF (open); the flat run now takes the tile's port reference from the top's own registers, as the sign-off does, which no run with parasitics has used yet | `flat-timing-2` |
-| slew | at most 320 ps | lane, sweep pass; top 366.9 ps at `scan_out[15]` (open) | `tile-signoff-4` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps, met at every corner; top of `make-signoff-3` before its ECO -43.9 ps at requester 4's clock-gate enables (open; +37.6 ps in `tile-signoff-4`) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-5` |
+| hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps; top of `make-signoff-3` before its ECO -3.0 ps at FF in the crossbar, the south inputs met (open; -19.4 ps at the south inputs in `tile-signoff-4`) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-5` |
+| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | on the top of `make-signoff-3` before its ECO: setup -43.9 ps (the clock-gate enables); hold +6.6 ps (SS) and -3.0 ps (FF) in func, -1.3 ps at FF in shift, the same worst paths as the sign-off now that the flat run counts the tile's ports from the top's own registers (-52.1 ps at SS in `flat-timing-2`); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4), worst station hold -3 ps (open) | `flat-timing-3` |
+| slew | at most 320 ps | lane, sweep pass; top 342.3 ps at `vst_data[5]` before its ECO (open) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-5` |
 | top routing | no overflow, no violations | global route without overflow; detailed route 0 violations in 1 h 15 min 18 s on 7 threads (1 h 12 min 39 s in `tile-route-11`) | `tile-groute-12`, `tile-route-12` |
 | hold buffers at the top's tree | cause fixed (review finding) | 3,352 with the south inputs repaired 35 ps beyond sign-off (3,004 in `tile-cts-11`, 7,273 before the fix) | `tile-cts-12`, `tile-cts-11`, `tile-groute-10` |
 | off-diagonal throughput | 4 x MULTS multiply-adds per cycle; at least 7.75 at MULTS = 2 | 7.838 at MULTS = 2 over the lanes' busy cycles (ceiling 8, asserted) | bench `+test=workload` in `lane-signoff-11` |
@@ -56,7 +59,7 @@ estimates.
 | starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.8% and 58.6% routed | `lane-signoff-11`, `sweep-signoff-11` |
 | SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.5%, top 9.9%, overall 7.6% of cells | `scripts/check_physical.py` on `tile-final-11` |
 | outline and channels | tile 322.65 x 322.65 um; channels at most 12 um | tile 322.65 x 322.65 um; lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um; channels 11.69 to 11.84 um measured on the placed partitions | `scripts/check_physical.py` on `tile-final-11` |
-| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps; top 38.8 ps, clock slew 59.1 ps against 60 | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps; top 38.8 ps and clock slew 59.1 ps against 60 in `tile-signoff-4`; in `tile-signoff-5` port skew passes and five raised south port registers' clock pins reach 144.0 ps at TT (open) | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4`, `tile-signoff-5` |
 | static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.18%, sweep 0.17%; top 1.14% (VSS) and 1.04% (VDD), measured by `signoff` | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4` |
 | power, sustained workload | none given | lane 16.34 mW, sweep 13.95 mW (4 mW per SRAM); tile 85.47 mW for the whole tile at TT, each partition copy at its own run's power | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4` |
 | DRC and LVS | clean | lane and sweep clean; top LVS passes; DRC has no marker in a judged rule in the 218 of 1,089 windows the deck ran | `lane-signoff-11`, `sweep-signoff-11`, `tile-signoff-4` |
@@ -79,9 +82,13 @@ throughput figure's definition.
 Open:
 - The top has no signed-off database. In `make-signoff-3` its ECO stage's
   router ran long on 266 nets (2,534 violations after its first pass of
-  17 minutes) and had not finished when this was written. Each ECO pass
-  walks the whole routed top, so the stage costs about an hour whatever
-  it repairs (record Top closure in the make signoff run, in runs/).
+  17 minutes, 1,715 after its second) and stopped at its next pass on
+  DRT-1231 (`tile-eco-12b`), as in `make-signoff-2`. Each ECO pass walks the
+  whole routed top, so the stage costs an hour or more whatever it repairs
+  (record Top closure in the make signoff run, in runs/).
+- Clock-pin slew at five south port registers that the flow raises up the
+  tree to bring them near the mean arrival: 144.0 ps at TT against 60
+  (`tile-signoff-5`); 59.1 ps after the same step in `make-signoff-2`.
 - Setup at requester 4's clock-gate enables: -43.9 ps on extracted
   parasitics before the ECO in `make-signoff-3`, met in `make-signoff-2`.
   The gate is clocked 176 ps before the register that launches its enable,
@@ -91,17 +98,16 @@ Open:
 - The sweep fix (b3303e9) came after the top of `make-signoff-3` had
   started, so no `make signoff` has yet run all three levels on the same
   commit since the budgets changed.
-- Flat timing has not run on a top built with the new budgets. The flat
-  script now counts the tile's ports from the top's own registers' mean
-  clock arrival, as the tile's sign-off does (commit 2ecb59e); that was run
-  only without parasitics, on the global-route netlist of `make-signoff-3`,
-  where it found 8,274 top registers with a 464.3 ps mean at SS
-  (`flat-dev-1`). Requester
-  4's arbitration station read -16 ps of hold at FF in `flat-timing-2`;
-  the sweep's request outputs now hold 50 ps beyond the old budget, which
-  is meant to cover it, and no flat run has checked that.
-- The budget table has not been measured again on a top built with the new
-  budgets (`port-budgets-2` not run).
+- Flat timing misses where the top's sign-off does (`flat-timing-3`: the
+  clock-gate enables, and hold by 3.0 ps at FF and 1.3 ps in shift). The
+  flat script now counts the tile's ports from the top's own registers'
+  mean clock arrival, as the tile's sign-off does (commit 2ecb59e), and the
+  two read the same worst paths. It has not run on a final top after an
+  ECO.
+- The budget table on the new budgets (`port-budgets-2`): no group over its
+  setup budget; three groups under their hold figure by 1 to 11 ps (the
+  lane's bank inputs and `blk_ready`, the sweep's `rr_ready`), which the
+  budgets do not yet cover.
 - `make handoff` and release 1.0 wait for a signed-off top.
 - At `MULTS` = 2 the crossbar's refusal logic, the distributor's held row
   record and the lanes' output queues are reached by no legal stream (Lomami-SGS
