@@ -417,3 +417,9 @@ has never run; each of its checks was run alone on the final databases of
 and coverage figures are repeated by ``lane-signoff-11`` and
 ``sweep-signoff-11``, and the tile's by ``tile-signoff-4`` (27 of 30 and 18
 of 20).
+
+Not exercised yet: the flat script's failure when no register of the top
+has a clock arrival for its port reference (no bad input feeds it), the
+top's ECO round that skips its router when nothing changed (every round so
+far changed cells), and the sweep ECO's buffer ahead of a moved sink's scan
+successor on any build but ``sweep-signoff-11``, where it served one pin.
