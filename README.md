@@ -129,9 +129,9 @@ partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
 bench with its self-test and the sweep's full record queue. It prints
-`N passed, M failed`. On a clean checkout of commit 32ee15d on this machine
-(15 cores) it printed `20 passed, 0 failed` after 1,032 s, beside the
-top's flow and a sign-off run.
+`N passed, M failed`. On a clean checkout of commit 19fbe6f on this machine
+(15 cores) it printed `20 passed, 0 failed` after 841 s, beside a flat
+timing run.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
