@@ -95,9 +95,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -macro_clustering_max_diameter 20
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-# Hold margin in ps, as in the partitions: flat timing reads hold inside a
-# level a few ps worse than the level alone.
-export HOLD_SLACK_MARGIN = 5
+# Hold margin in ps: flat timing reads hold inside a level a few ps worse
+# than the level alone, and the routed top of make-signoff-3 read hold 8 ps
+# worse on extracted parasitics than at global route (-3.0 ps at FF in the
+# crossbar, repaired to +5 there).
+export HOLD_SLACK_MARGIN = 10
+# Setup margin in ps for the repairs after the tree and at global route: the
+# enables of requester 4's clock-gate clones lost 50 ps from global route
+# (+6.4 ps, tile-groute-12) to detailed route (-43.9 ps, tile-route-12),
+# behind two BUFx2 with over 20 loads each, so the routed top needed a setup
+# ECO. Repair aims that far inside the clock.
+export SETUP_SLACK_MARGIN = 50
 
 # Global route
 export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl

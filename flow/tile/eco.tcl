@@ -60,7 +60,10 @@ foreach inst [$block getInsts] {
 # BUFx2 with fanouts of 18 to 23.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The ECO repairs hold to a margin of its own: the flow's margin allows for
+# the change from global-route estimates to extracted parasitics, which this
+# stage already reads.
+repair_timing -hold -hold_margin 3 -verbose
 
 # New and resized cells
 set changed [dict create]

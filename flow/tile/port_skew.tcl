@@ -5,7 +5,16 @@
 # limit of 62.5 ps. Each port register more than port_skew_target after the
 # mean of its clock at the slow corner is hung on the net that feeds its leaf
 # buffer, and up to two levels higher, while that brings it nearer the mean.
+# A raised register hangs at the end of a longer net: in make-signoff-3 five
+# south port registers raised so reached 144 ps of clock-pin slew at TT after
+# routing (limit 60). A level is therefore taken only where the net's driver
+# stands within port_skew_reach of the register and the pin's slew, estimated
+# at the slow corner, stays within port_skew_slew_rise of its slew on its own
+# leaf and under port_skew_slew_limit.
 set port_skew_target 40.0
+set port_skew_reach 40.0
+set port_skew_slew_rise 10.0
+set port_skew_slew_limit 50.0
 set block [ord::get_db_block]
 
 # The clock port at the root of a register's tree
@@ -31,6 +40,23 @@ proc clock_root {iterm} {
 
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc clock_slew {pin} {
+  return [get_property [get_pins $pin] slew_max]
+}
+
+# Manhattan distance in um from a register to the driver of a net
+proc driver_distance {inst net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [[$candidate getInst] getLocation] driver_x driver_y
+      return [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    }
+  }
+  return 1e9
 }
 
 # Registers reached from the functional ports through logic alone
@@ -101,9 +127,12 @@ dict for {clock entries} $arrivals {
       utl::warn FLW 965 "port skew: more than 50 $clock port registers over [format %.0f $port_skew_target] ps late, the rest left"
       break
     }
-    set iterm [[$block findInst [string range $pin 0 end-4]] findITerm CLK]
+    set register [$block findInst [string range $pin 0 end-4]]
+    set iterm [$register findITerm CLK]
     set start $arrival
+    set leaf_slew [clock_slew $pin]
     set raised 0
+    set stop ""
     for {set level 0} {$level < 3 && $arrival - $mean > $port_skew_target} {incr level} {
       set net [$iterm getNet]
       set driver ""
@@ -116,11 +145,21 @@ dict for {clock entries} $arrivals {
         break
       }
       set parent [[$driver findITerm A] getNet]
+      set distance [driver_distance $register $parent]
+      if {$distance > $port_skew_reach} {
+        set stop [format ", next driver %.0f um away" $distance]
+        break
+      }
       $iterm disconnect
       $iterm connect $parent
       estimate_parasitics -placement
       set moved [clock_arrival $pin]
-      if {abs($moved - $mean) >= abs($arrival - $mean)} {
+      set slew [clock_slew $pin]
+      if {abs($moved - $mean) >= abs($arrival - $mean) || $slew > $leaf_slew + $port_skew_slew_rise \
+            || $slew > $port_skew_slew_limit} {
+        if {$slew > $leaf_slew + $port_skew_slew_rise || $slew > $port_skew_slew_limit} {
+          set stop [format ", slew %.1f ps one level up (%.1f ps on its leaf)" $slew $leaf_slew]
+        }
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
@@ -129,8 +168,8 @@ dict for {clock entries} $arrivals {
       set arrival $moved
       incr raised
     }
-    puts $report [format "  %-64s %+7.1f ps, %d levels up to %s, now %+7.1f ps" $pin [expr {$start - $mean}] \
-      $raised [[$iterm getNet] getName] [expr {$arrival - $mean}]]
+    puts $report [format "  %-64s %+7.1f ps, %d levels up to %s, now %+7.1f ps, clock slew %.1f ps%s" $pin \
+      [expr {$start - $mean}] $raised [[$iterm getNet] getName] [expr {$arrival - $mean}] [clock_slew $pin] $stop]
   }
 }
 close $report
