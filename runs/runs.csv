@@ -95,8 +95,14 @@ tile-groute-12,2026-12-23,tile,global route,0.0064,,0.0050,0,,,32ee15d,no overfl
 tile-route-12,2026-12-23,tile,detailed route,,,,,0,,32ee15d,0 violations; 1 h 15 min 18 s on 7 threads (beside the sweep's rebuild in a second checkout); 16895 violations after the 0th iteration
 flat-dev-1,2026-12-23,tile,flat timing (no parasitics),,,,,,,2ecb59e,scripts/flat_timing.sh --no-spef on the global-route netlist of make-signoff-3 with lane-final-13 and the sweep of sweep-signoff-10: development run of the port reference from the top's own registers; core_clk 8274 top registers with a mean of 464.3 ps at SS and mgmt_clk 74 at 132.3 ps; all four sessions complete; its slack figures are without parasitics and are no result
 tile-eco-12,2026-12-23,tile,ECO (unfinished),-0.0439,,-0.0033,,,,32ee15d,make-signoff-3 round 1 on extracted parasitics before its repairs: setup -43.9 ps at SS at u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2/ENA (8 endpoints); hold -3.3 ps at FF (41 endpoints; scan_in[26] into u_registers/ack_level); vst_data[5] slew 342.3 ps; repairs sized 6 cells (+11.7 ps in the flow's view) and added 28 hold buffers; 266 nets routed again; 2534 violations after the router's first pass (17 min); not finished when recorded
-tile-eco-12b,2026-12-23,tile,ECO (stopped),,,,,,,32ee15d,make-signoff-3 round 1 continued: the router's 1st pass ended at 1715 violations (about 20 min a pass); the 2nd stopped at its start on DRT-1231 at u_south/vst_data[98] SI (as in make-signoff-2); the retry started and the whole run was stopped, since it could not end within the working session
+tile-eco-12b,2026-12-23,tile,ECO (stopped),,,,,,,32ee15d,"make-signoff-3 round 1 continued: the router's 1st pass ended at 1715 violations (about 20 min a pass); the 2nd stopped at its start on DRT-1231 at u_south/vst_data[98] SI (as in make-signoff-2); the retry started and the whole run was stopped, since it could not end within the working session"
 tile-final-12n,2026-12-23,tile,final (before ECO),,,,,0,,32ee15d,ORFS do-finish and do-gds on a copy of make-signoff-3's routed top before its ECO stage (build/tile-noeco); 3 min and 21 s
-tile-signoff-5,2026-12-23,tile,sign-off (slack electrical clocks only),-0.0439,,-0.0030,,,,fd4b6cb,signoff run signoff/tile.toml -D results=build/tile-noeco/... --only slack,electrical,clocks on tile-final-12n (no sign-off: partial): setup -43.9 ps at SS at u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2/ENA (6 endpoints); hold -3.0 ps at FF u_crossbar/u_request4.out_data[16] to grant_time[6] (5 endpoints; the south inputs meet); slew vst_data[5] 342.3 ps; clocks fail: clock-pin slew 144.0 ps at TT at u_south/segment_wait CLK (5 pins), a port register raised up the tree by port_skew.tcl
-flat-timing-3,2026-12-23,tile,flat timing,-0.0439,,-0.0030,,,,fd4b6cb,scripts/flat_timing.sh on tile-final-12n with lane-final-13 and the sweep of sweep-signoff-10; port reference from the top's own registers (core_clk 574.3 ps at SS and 372.7 ps at FF over 8274 registers): MISS; setup -43.9 ps (the clock-gate enables); hold +6.6 ps SS and -3.0 ps FF in func (-52.1 and -36.1 in flat-timing-2), -1.3 ps at FF in shift; equal to tile-signoff-5 on the same paths; requester 4 stations 1 and 2 at -2 and -3 ps of hold at FF (-16 in flat-timing-2); all 168 station rows
-port-budgets-2,2026-12-23,tile,port budgets,,,,,,,fd4b6cb,scripts/port_budgets.sh on tile-final-12n with the budgets of ff585bd: MISS; 25 rows; 0 over their setup budget (least margin +5 ps at the lane's blk_ready); 3 under their hold figure by 1 to 11 ps (lane bank inputs -1 ps, lane blk_ready -2 ps, sweep rr_ready -11 ps)
+tile-signoff-5,2026-12-23,tile,sign-off (slack electrical clocks only),-0.0439,,-0.0030,,,,fd4b6cb,"signoff run signoff/tile.toml -D results=build/tile-noeco/... --only slack,electrical,clocks on tile-final-12n (no sign-off: partial): setup -43.9 ps at SS at u_crossbar/u_request4.gen_gated.u_spare_gate.u_icg_clone2/ENA (6 endpoints); hold -3.0 ps at FF u_crossbar/u_request4.out_data[16] to grant_time[6] (5 endpoints; the south inputs meet); slew vst_data[5] 342.3 ps; clocks fail: clock-pin slew 144.0 ps at TT at u_south/segment_wait CLK (5 pins), a port register raised up the tree by port_skew.tcl"
+flat-timing-3,2026-12-23,tile,flat timing,-0.0439,,-0.0030,,,,fd4b6cb,"scripts/flat_timing.sh on tile-final-12n with lane-final-13 and the sweep of sweep-signoff-10; port reference from the top's own registers (core_clk 574.3 ps at SS and 372.7 ps at FF over 8274 registers): MISS; setup -43.9 ps (the clock-gate enables); hold +6.6 ps SS and -3.0 ps FF in func (-52.1 and -36.1 in flat-timing-2), -1.3 ps at FF in shift; equal to tile-signoff-5 on the same paths; requester 4 stations 1 and 2 at -2 and -3 ps of hold at FF (-16 in flat-timing-2); all 168 station rows"
+port-budgets-2,2026-12-23,tile,port budgets,,,,,,,fd4b6cb,"scripts/port_budgets.sh on tile-final-12n with the budgets of ff585bd: MISS; 25 rows; 0 over their setup budget (least margin +5 ps at the lane's blk_ready); 3 under their hold figure by 1 to 11 ps (lane bank inputs -1 ps, lane blk_ready -2 ps, sweep rr_ready -11 ps)"
+tile-cts-13,2026-12-23,tile,clock tree,,,0.0100,,,,70456b3,make-signoff-4: repairs 50 ps inside setup and 10 ps inside hold; 192 clock-gate clones; port_skew.tcl raised no register (u_south/taken_kind[1] +45.9 ps; its next driver 151 um away); 1109 repeaters on 861 wires over 100 um; setup met with the 50 ps margin at 2 endpoints after one Vt swap; 2066 hold buffers (3352 in tile-cts-12); 31109 cells placed and 40389 after the tree
+tile-groute-13,2026-12-23,tile,global route,0.0508,,0.0100,0,,,70456b3,make-signoff-4: no overflow (M2 27.6% and M3 27.6% used); 428 buffers for slew; 39 endpoints under the 50 ps setup margin repaired by 7 resized cells to +50.8 ps; 62 hold buffers (111 in tile-groute-12); 41041 cells; 778534 um
+lane-signoff-12,2026-12-23,lane,sign-off,0.0363,,0.0005,,0,4471.5,70456b3,SIGNOFF PASS lane: 28 passed; make lane-signoff NUM_CORES=4 at 70456b3 on the lane built at ff585bd (make-signoff-3; its stamps up to date at 70456b3); every figure equal to lane-signoff-11
+sweep-signoff-12,2026-12-23,sweep,sign-off,0.0423,,0.0033,,0,5927.6,70456b3,SIGNOFF PASS sweep: 28 passed; make sweep-signoff NUM_CORES=4 at 70456b3 on the sweep built at b3303e9 (sweep-signoff-11; its inputs unchanged to 70456b3); every figure equal to sweep-signoff-11
+lane-release-1,2026-12-23,lane,release,0.0363,,0.0005,,0,4471.5,70456b3,signoff run signoff/lane.toml --release -j 4: SIGNOFF PASS lane: 29 passed (the release bars; no fault is listed); 24 min
+sweep-release-1,2026-12-23,sweep,release,0.0423,,0.0033,,0,5927.6,70456b3,signoff run signoff/sweep.toml --release -j 4: SIGNOFF PASS sweep: 29 passed (the release bars; no fault is listed)
