@@ -242,8 +242,8 @@ figure is taken over those cycles, which cannot exceed 4 x ``MULTS``.
 The planned size of each level is now the synthesized one
 (lane 25,111, sweep 37,230, top 26,140 cells at ``MULTS`` = 2), in the
 Lomami-SGS specification, section Sizes and margins. The top's figures below
-are from run ``make-signoff-2`` (record Top closure in the make signoff run,
-in runs/).
+are from runs ``make-signoff-2`` to ``make-signoff-4`` (record Top closure in
+the make signoff run, in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,13 @@ in runs/).
        repaired 35 ps beyond sign-off in the flow, ``make-signoff-3`` took
        3,352 at the tree and 111 at global route, and read -3.3 ps at FF
        before its ECO (``tile-eco-12``), with 28 hold buffers in the ECO's
-       first round. Hold after the ECO is not yet measured (open).
+       first round. In ``make-signoff-4``, with repeaters on long wires
+       and the repairs' margins, 2,066 at the tree and 62 at global route
+       (``tile-cts-13``, ``tile-groute-13``), 41,041 cells after global
+       route; the detailed route took 2 h 00 min 28 s (1 h 15 min 18 s in
+       ``make-signoff-3``); hold -3.0 ps at FF before the ECO
+       (``tile-signoff-6``), with 11 hold buffers in the ECO's first round.
+       Hold after the ECO is not yet measured (open).
    * - 3
      - Setup missed by 12.1 ps at requester 4's clock-gate enables.
      - Gates cloned per register cluster, so each sits with its registers
@@ -285,7 +291,14 @@ in runs/).
        before its ECO (``tile-eco-12``), the gate clocked 176 ps before the
        enable's launching register and the enable path behind two BUFx2
        with over 20 loads each; the ECO's sizing repairs it in the flow's
-       view (+11.7 ps). Open.
+       view (+11.7 ps). In ``make-signoff-4`` the repairs after the tree
+       and at global route aim 50 ps inside setup: +50.8 ps at global route,
+       +3.4 ps at SS on the routed top before its ECO (``tile-signoff-6``,
+       setup met at every corner). Met by margin on this build, not by a
+       change in the structure; the path still loses about 47 ps from the
+       flow's estimate to extraction, because the platform's layer values
+       give long nets less capacitance than extraction does. Open until
+       the estimate is calibrated.
    * - 4
      - Detailed route of 3 h 02 min left two violations at the sweep's west
        edge.
@@ -295,7 +308,11 @@ in runs/).
        (``make-signoff-2``), and 0 in 1 h 15 min 18 s (``tile-route-12``).
        Which of the two changes made the corner routable was not separated.
        The ECO stage's router is now the slow step: each pass walks the
-       whole top (open).
+       whole top (open). In ``make-signoff-4`` the route took 2 h 00 min
+       28 s and left one M2 spacing to the sweep's east edge after its 20
+       iterations (``tile-route-13``); the 1,109 repeaters on long wires
+       and bank 2's return registers packed at the mouth of the channel
+       beside lane 2 are the candidates, not separated (open).
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -311,8 +328,11 @@ in runs/).
        50 ps. On the top of ``make-signoff-3`` before its ECO
        (``flat-timing-3``) flat hold reads +6.6 ps at SS and -3.0 ps at FF,
        the sign-off's own worst paths, and requester 4's station -3 ps;
-       setup misses at the clock-gate enables (finding 3). Open until a
-       final top meets.
+       setup misses at the clock-gate enables (finding 3). On the top of
+       ``make-signoff-4`` before its ECO (``flat-timing-4``) setup meets
+       (+3.4 ps) and hold reads +20.2 ps at SS and -3.7 ps at FF in func
+       (6 endpoints) and -3.7 ps at FF in shift (1), worst at station 1 of
+       the sweep's requester. Open until a final top meets.
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.
@@ -321,7 +341,14 @@ in runs/).
      - The clocks group passes (``tile-signoff-4``), so the two pending
        rows it settled are removed: port registers within 38.8 ps of their mean (limit 62.5) and clock slew at most 59.1 ps (limit 60).
        Not held on the next build: in ``tile-signoff-5`` five raised south
-       port registers' clock pins reach 144.0 ps at TT (open).
+       port registers' clock pins reach 144.0 ps at TT. In
+       ``make-signoff-4`` a register is raised only to a driver within
+       40 um and while its clock-pin slew stays near its leaf's: clock-pin
+       slew passes, and the one late register, ``u_south/taken_kind[1]``,
+       was not raised (its driver one level up stood 151 um away) and is
+       clocked 68.2 ps after the mean at SS against 62.5
+       (``tile-signoff-6``; 45.9 ps on the tree's estimates). Open: such a
+       register needs a nearer earlier leaf, not a higher one.
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition

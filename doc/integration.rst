@@ -225,6 +225,17 @@ the lane's ``blk_ready``. Three groups are under their hold figure by 1 to
 where the top's own hold repair before its ECO left a few ps; their
 minimums are not yet lowered.
 
+On the top of ``make-signoff-4`` before its ECO stage (``tile-final-13n``,
+run ``port-budgets-3``; the whole table in runs/excerpts/port-budgets-3.txt)
+every lane group is inside its budgets, the least setup margin 30 ps at
+``blk_ready`` and the least hold margin 9 ps at the row beats. The sweep's
+``scan_in`` group takes 0.755 ns against its 0.750 ns budget (5 ps over;
+0.725 ns in ``port-budgets-2``), its ``rr_ready`` output is again 11 ps
+under its hold minimum of 0, and its request outputs stand exactly at their
+-50 ps minimum. The shares move by up to 40 ps from one build of the top to
+the next, so a budget derived from one build holds for the next only with
+that much margin; the budgets are not changed in this run.
+
 Power
 -----
 
@@ -284,15 +295,14 @@ functional operation. No test patterns are part of this hand-off.
 Status
 ------
 
-The lane and the sweep are signed off on the budgets above
-(``lane-signoff-11`` in ``make-signoff-3``; ``sweep-signoff-11``, ``make
-sweep-signoff`` on an empty build folder at commit b3303e9). The top is not
-signed off, and its views are for trial integration only: the top of
-``make-signoff-3`` routed clean, its ECO stage's router stopped on DRT-1231
-and the run was stopped, and its routed database before the ECO
-(``tile-final-12n``, ``tile-signoff-5``, slack, electrical and clocks only)
-misses setup at requester 4's clock-gate enables by 43.9 ps, hold by 3.0 ps,
-the slew limit at ``vst_data[5]`` and the clock-pin slew limit at five south
-port registers. The README's table of targets against measured results
-gives what has been measured, and every open item of the sign-off stands in
-``signoff/pending`` with its figure.
+The lane and the sweep are signed off on the budgets above and pass their
+release runs at commit 70456b3 (``lane-signoff-12``, ``sweep-signoff-12``,
+``lane-release-1``, ``sweep-release-1``). The top is not signed off, and its
+views are for trial integration only: the ECO stage of ``make-signoff-4``
+stopped on DRT-1231 in each of its tries, and its routed database before
+the ECO (``tile-final-13n``, whole sign-off ``tile-signoff-6``) meets setup
+(+3.4 ps), slew, clock-pin slew, IR drop and LVS, and misses hold by 3.0 ps
+at FF in the crossbar, port skew by 5.7 ps at ``u_south/taken_kind[1]``
+and routing by one M2 spacing at the sweep's east edge. The README's table
+of targets against measured results gives what has been measured, and every
+open item of the sign-off stands in ``signoff/pending`` with its figure.

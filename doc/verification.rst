@@ -401,25 +401,35 @@ hold paths are those of the sign-off's run on the same database
 of requester 4 reads -3 ps of hold at FF (-16 ps before) and station 1 -2
 ps; all 168 station rows are timed.
 
+The flat run on the routed top of ``make-signoff-4`` before its ECO stage
+(``flat-timing-4``, on ``tile-final-13n`` with ``lane-final-13`` and the
+sweep of ``sweep-signoff-11``) reads setup +3.4 ps at SS, hold +20.2 ps at
+SS and -3.7 ps at FF in func (6 endpoints) and -3.7 ps at FF in shift (1
+endpoint). The sign-off on the same database (``tile-signoff-6``) reads
+setup +3.4 ps and hold -3.0 ps at FF; the flat run's worst hold is at
+station 1 of the sweep's requester (``u_sweep/u_solve.rq_valid`` into
+``u_crossbar/waiting[4]``), inside the sweep's view at the top. All 168
+station rows are timed.
+
 Not run yet
 -----------
 
-The top of ``make-signoff-3`` routed clean and had not finished its ECO
-stage when this was written, and the top of ``make-signoff-2`` stopped in
-its ECO stage, so no top has a signed-off database; the hold and slew
-misses of ``tile-signoff-4`` (the routed database of ``make-signoff-2``
-before the ECO) stand open. Flat timing and the port budget script ran on
-the top of ``make-signoff-3`` before its ECO (``flat-timing-3``,
-``port-budgets-2``), not on a final top after an ECO; their self-tests were
-not run in that pass. ``scripts/own_checks.sh`` as a whole
-has never run; each of its checks was run alone on the final databases of
-``make-signoff-2`` (run ``checks-tile-final-11``). The partitions' mutant
-and coverage figures are repeated by ``lane-signoff-11`` and
-``sweep-signoff-11``, and the tile's by ``tile-signoff-4`` (27 of 30 and 18
-of 20).
+No top has a final database after an ECO: the ECO stage of
+``make-signoff-4`` stopped on DRT-1231 in each of its three tries
+(``tile-eco-13``), as in ``make-signoff-2`` and ``make-signoff-3``. The
+routed top before its ECO (``tile-final-13n``) had the whole sign-off
+(``tile-signoff-6``), flat timing (``flat-timing-4``), the port budget
+script (``port-budgets-3``), the scan shift of its 35 chains, the physical
+checks (18 of 18 pass) and the four-state check (pass), each run alone;
+``scripts/own_checks.sh`` as a whole has not run, and the self-tests were
+not run in that pass. The partitions' sign-off and release runs at 70456b3
+(``lane-signoff-12``, ``sweep-signoff-12``, ``lane-release-1``,
+``sweep-release-1``) repeat their mutant and coverage figures.
 
 Not exercised yet: the flat script's failure when no register of the top
-has a clock arrival for its port reference (no bad input feeds it), the
+has a clock arrival for its port reference (no bad input feeds it), and the
 top's ECO round that skips its router when nothing changed (every round so
-far changed cells), and the sweep ECO's buffer ahead of a moved sink's scan
-successor on any build but ``sweep-signoff-11``, where it served one pin.
+far changed cells). The sweep ECO's buffer ahead of a moved sink's scan
+successor served one pin in ``sweep-signoff-11`` only. ``flow/tile/port_skew.tcl``'s
+bounds stopped the one register they met (its driver 151 um away), and no
+build has yet raised a register under them.

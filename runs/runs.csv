@@ -106,3 +106,9 @@ lane-signoff-12,2026-12-23,lane,sign-off,0.0363,,0.0005,,0,4471.5,70456b3,SIGNOF
 sweep-signoff-12,2026-12-23,sweep,sign-off,0.0423,,0.0033,,0,5927.6,70456b3,SIGNOFF PASS sweep: 28 passed; make sweep-signoff NUM_CORES=4 at 70456b3 on the sweep built at b3303e9 (sweep-signoff-11; its inputs unchanged to 70456b3); every figure equal to sweep-signoff-11
 lane-release-1,2026-12-23,lane,release,0.0363,,0.0005,,0,4471.5,70456b3,signoff run signoff/lane.toml --release -j 4: SIGNOFF PASS lane: 29 passed (the release bars; no fault is listed); 24 min
 sweep-release-1,2026-12-23,sweep,release,0.0423,,0.0033,,0,5927.6,70456b3,signoff run signoff/sweep.toml --release -j 4: SIGNOFF PASS sweep: 29 passed (the release bars; no fault is listed)
+tile-route-13,2026-12-23,tile,detailed route,,,,,1,,70456b3,"make-signoff-4: 17752 violations after the 0th iteration, then 3950, 3270, 407, 128, 81, 74, 74, 5, 5, 5, 2 and 1 from the 12th iteration to the 20th, where the router stops; the one left is an M2 spacing between net10119 and the sweep's east edge; 2 h 00 min 28 s on 7 threads (23.0 GB peak), beside the partitions' sign-off and release runs for its first hour"
+tile-eco-13,2026-12-23,tile,ECO (stopped),0.0034,,-0.0030,,,,70456b3,"make-signoff-4 round 1 on extracted parasitics before its repairs: setup +3.4 ps at SS (u_crossbar/u_request4.gen_gated.u_main_gate.u_icg_clone3/ENA), hold -3.0 ps at FF (13 endpoints), no slew or capacitance repair; 1 Vt swap and 11 hold buffers; 117 to 152 nets routed again; try 1 stopped on DRT-1231 at u_south/u_mtx_skid.out_data[233] SE after pin access, try 2 at u_distributor/gen_lane_feed[0].u_feed.block[420] SI at its 2nd pass (2128 then 1675 violations), try 3 see the record"
+tile-final-13n,2026-12-23,tile,final (before ECO),,,,,1,,70456b3,ORFS do-finish and do-gds on a copy of make-signoff-4's routed top before its ECO stage (build/tile-noeco); 3 min
+flat-timing-4,2026-12-23,tile,flat timing,0.0034,,-0.0037,,,,70456b3,"scripts/flat_timing.sh on tile-final-13n with lane-final-13 and the sweep of sweep-signoff-11: MISS; func setup +3.4 ps at SS, hold +20.2 ps at SS and -3.7 ps at FF (6 endpoints); shift hold -3.7 ps at FF (1 endpoint); 168 station rows timed, worst station hold -3.7 ps (station 1 of the sweep's requester: u_sweep/u_solve.rq_valid to u_crossbar/waiting[4])"
+port-budgets-3,2026-12-23,tile,port budgets,,,,,,,70456b3,"scripts/port_budgets.sh on tile-final-13n: MISS; 25 rows; one over its setup budget (sweep scan_in 0.755 ns against 0.750); two under their hold figure (sweep rr_ready -11 ps against its 0 minimum, sweep request outputs -0.000 ps against -50); every lane group inside its budgets"
+tile-signoff-6,2026-12-23,tile,sign-off,0.0034,,-0.0030,,1,6694.4,70456b3,"SIGNOFF FAIL tile: 25 passed; signoff run signoff/tile.toml -D results=build/tile-noeco/... --out build/signoff/tile-noeco -j 7 on tile-final-13n (not recorded); open: slack (hold -3.0 ps at FF, 5 endpoints, u_crossbar/u_request4.out_data[6] to bk_addr[20]; setup +3.4 ps) and clocks (port skew 68.2 ps at u_south/taken_kind[1]; clock-pin slew passes); failed: routing (1 M2 spacing at the sweep's east edge), electrical (only the stale pending row, removed), record (stale tile rows in runs/signoff.csv); IR 1.13% VSS and 1.04% VDD; 85.56 mW; LVS pass; DRC pass in 218 of 1089 windows; mutants 27 of 30 and 18 of 20; coverage 98.3% lines and 95.6% branches; 46 min"

@@ -219,3 +219,143 @@ sign-off, now that it counts the tile's ports from the top's own registers:
 hold +6.6 ps at SS and -3.0 ps at FF against -52.1 and -36.1 ps in
 ``flat-timing-2``. The budget table on the new budgets (``port-budgets-2``)
 has no group over its setup budget.
+
+make-signoff-4: margins at the top's repairs, long-wire repeaters
+-----------------------------------------------------------------
+
+Run ``make-signoff-4`` rebuilt the top at commit 70456b3 on the partitions
+of ``make-signoff-3``: the lane of ``lane-final-13`` (built at ff585bd; its
+stamps are up to date at 70456b3) and the sweep of ``sweep-signoff-11``
+(built on an empty build folder of a second checkout at b3303e9, whose sweep
+inputs are the same at 70456b3). The sweep's build folder was moved into
+this checkout's and its stamps written again for the new folder's path,
+since a stamp hashes the command with the checkout's path in it. Both
+partitions' sign-offs ran again at 70456b3 (``lane-signoff-12``,
+``sweep-signoff-12``: SIGNOFF PASS, every figure equal to the runs before)
+and so did their release runs (``lane-release-1``, ``sweep-release-1``:
+SIGNOFF PASS). The top ran by ``make tile-final NUM_CORES=7`` from its
+synthesis, since its flow settings changed.
+
+Changes, each at a cause that ``make-signoff-3`` showed:
+
+- Repairs after the tree and at global route aim 50 ps inside setup
+  (``SETUP_SLACK_MARGIN``) and 10 ps inside hold: the clock-gate enables of
+  requester 4 lost 50 ps from global to detailed route, and hold 8 ps.
+- ``flow/tile/port_skew.tcl`` raises a port register only to a driver
+  within 40 um, and only while its clock-pin slew at the slow corner stays
+  within 10 ps of its own leaf's and under 50 ps (144 ps at TT before).
+- Repeaters on every wire over 100 um after the tree: the output buffer of
+  ``vst_data[5]`` stood 158 um from its pin (342 ps of slew after routing).
+- The ECO repairs hold to 3 ps on extracted parasitics, not to the flow's
+  margin, so that it changes only what the sign-off would see.
+
+==================================  =============================  =============================
+figure                              make-signoff-3                 make-signoff-4
+==================================  =============================  =============================
+port registers raised up the tree   5 (south)                      0 (``taken_kind[1]``, +45.9 ps,
+                                                                   next driver 151 um away)
+repeaters on wires over 100 um      none                           1,109 on 861 nets
+hold buffers at the tree            3,352 (``tile-cts-12``)        2,066 (``tile-cts-13``)
+hold buffers at global route        111                            62
+setup / hold at global route        +6.4 ps / +5.0 ps              +50.8 ps / +10.0 ps (margins)
+cells after global route            not recorded                   41,041 (31,109 placed)
+detailed route                      0 violations, 1 h 15 min 18 s  1 violation after 20 iterations,
+                                                                   2 h 00 min 28 s
+extracted, before the ECO, setup    -43.9 ps                       +3.4 ps
+extracted, before the ECO, hold     -3.3 ps                        -3.0 ps (13 endpoints)
+extracted, before the ECO, slew     vst_data[5] 342.3 ps           none over the ECO's target
+ECO round 1                         28 hold buffers, 6 resized,    11 hold buffers, 1 Vt swap,
+                                    266 nets                       117 nets
+==================================  =============================  =============================
+
+The detailed route counted 17,752 violations after its first iteration,
+then 3,950, 3,270, 407, 128, 81, 74, 74, 5, 5, 5, 2 and 1 from its 12th
+iteration to its 20th, where it stops. Until the 7th iteration the
+violations stood at the mouth of the channel between lane 2 and the sweep
+(around x = 102 um, y = 180 um), where bank 2's 128 return registers of the
+crossbar stand packed below lane 2's corner; the one left is a spacing on M2
+to the sweep's east edge::
+
+  violation type: Metal Spacing
+    srcs: inst:u_sweep net:net10119
+    bbox = (209.9340, 216.5310) - (209.9470, 216.5490) on Layer M2
+
+The route took 45 minutes longer than in ``make-signoff-3``; the 1,109
+repeaters and the denser corner are the candidates, and the two were not
+separated.
+
+Setup on extracted parasitics is +3.4 ps at the same enables as before
+(``u_crossbar/u_request4.gen_gated.u_main_gate.u_icg_clone3/ENA``), after
++50.8 ps at global route: the path still loses about 47 ps from the flow's
+estimate to extraction. The margin kept it met, so finding 3 is answered by
+margin on this build, not in the structure. The loss follows the estimate:
+the platform's layer values gave long nets to the lanes about 1.8 times less
+wire capacitance than extraction (the slew margin's note in
+``flow/tile/config.mk``), so the flow's estimates at the top are optimistic
+on every long net; calibrating them to the extraction rules is the next
+step, not taken here.
+
+The ECO stage's first round repaired on its own extraction (1 Vt swap at
+the enable above, 11 hold buffers for the 13 hold endpoints from -3.0 ps to
++3.7 ps in the flow's view) and routed again the nets of the changed cells,
+of their neighbours and of the violation left (``tile-eco-13``). Each of its
+three tries stopped on DRT-1231 at a pin of a cell that the ECO had not
+touched, each time a different one::
+
+  try 1, after pin access:  Pin u_south/u_mtx_skid.out_data\[233\]$_DFF_P_/SE does not have access point
+  try 2, at its 2nd pass:   Pin u_distributor/gen_lane_feed\[0\].u_feed.block\[420\]$_DFF_P_/SI does not have access point
+  try 3, in its 2nd pass:   Pin u_distributor/rr_mask\[2\]$_DFFE_PP_/D does not have access point
+
+Tries 2 and 3 routed the failing cells of the tries before them and their
+neighbours' nets again, as the stage's retry does; their passes counted
+2,128 and 2,147 violations after the first, 1,675 after the second, about
+20 minutes each. The stage failed after its third try (about 1 h 50 min in
+all), as in ``make-signoff-2`` and ``make-signoff-3``, so the top of
+``make-signoff-4`` has no final database. The cause lies in the router's
+incremental run on a routed top, which finds no access point on pins that
+its first route reached; which cells it picks was not found, and a retry
+that adds them does not converge. Not tried: routing the changed nets
+alone in a session where every other net is held as special wiring, or
+repairing before detailed routing on calibrated estimates so that no ECO
+is needed.
+
+Sign-off of the routed top before its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database was copied before the ECO stage began and finished by
+the flow (``tile-final-13n``: ``do-finish`` and ``do-gds`` in
+``build/tile-noeco``), then run through the whole sign-off
+(``tile-signoff-6``: ``signoff run signoff/tile.toml -D
+results=build/tile-noeco/results/asap7/tile/base --out
+build/signoff/tile-noeco -j 7``; not recorded in runs/signoff.csv, since the
+database is not the run's final one). Excerpt in
+runs/excerpts/tile-signoff-6.txt.
+
+==========================  ===============================  ==============================
+group                       ``tile-signoff-5`` (partial)     ``tile-signoff-6``
+==========================  ===============================  ==============================
+slack, setup at SS          -43.9 ps                         +3.4 ps
+slack, hold at FF           -3.0 ps (5 endpoints)            -3.0 ps (5 endpoints, both modes)
+electrical                  ``vst_data[5]`` 342.3 ps         pass
+clocks, clock-pin slew      144.0 ps at TT                   pass
+clocks, port skew           pass                             68.2 ps at ``taken_kind[1]``
+routing                     not run                          1 M2 spacing
+IR drop, VSS / VDD          not run                          1.13% / 1.04% (limit 1.5%)
+power at TT                 not run                          85.56 mW
+DRC, LVS                    not run                          pass (218 of 1,089 windows), pass
+mutants, coverage           not run                          27 of 30, 18 of 20; 98.3%, 95.6%
+verdict                     partial                          SIGNOFF FAIL, 25 passed
+==========================  ===============================  ==============================
+
+The electrical group failed only on its stale pending row (removed), and
+the record group on the tile's rows of runs/signoff.csv, which a recorded
+run on a final top will write. On the same database, flat timing
+(``flat-timing-4``) reads setup +3.4 ps and hold -3.7 ps at FF in both
+modes, the scan shift passes through all 35 chains (35,258 scan flops), the
+physical checks pass 18 of 18 (top SLVT 9.0% of cells) and the four-state
+check passes; each ran alone, not through ``scripts/own_checks.sh``.
+
+The hold miss, -3.0 ps at ``u_crossbar/bk_addr[20]``, is 13 ps below what
+the flow's repair at global route left (+10 ps); the port register's
+68.2 ps is 22 ps above the tree's estimate. Both lie in what the estimates
+miss, which the ECO was to mend.
