@@ -130,9 +130,9 @@ partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
 bench with its self-test and the sweep's full record queue. It prints
-`N passed, M failed`. On a clean checkout of commit ec5c26b on this machine
-(15 cores) it printed `20 passed, 0 failed` after 966 s, beside the top's
-ECO stage.
+`N passed, M failed`. On a clean checkout of commit e4b829c on this machine
+(15 cores) it printed `20 passed, 0 failed` after 946 s (966 s at
+ec5c26b, beside the top's ECO stage).
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
