@@ -91,35 +91,37 @@ tile-groute: tile-place
 
 # Detailed routing and filler cells
 # The router stops after 20 iterations. In tile-route-10 the last two or three
-# violations stood from the 40th iteration to the end, 90 minutes later, and
-# the ECO stage routes whatever is left with the repairs.
+# violations stood from the 40th iteration to the end, 90 minutes later; the
+# ECO stage mends whatever is left by explicit routes.
 .PHONY: tile-route
 tile-route: tile-groute
 	$(TILE_STAMP) build/tile/route.stamp build/tile/groute.stamp $(TILE_FLOW)/config.mk -- \
 	  "$(tile_orfs) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# ECO on the routed top, in two rounds: flow/tile/eco.tcl repairs slew, setup
-# and hold on parasitics that flow/tile/eco_extract.tcl extracts in a session
-# of its own. The first round reads 5_3_fillcell.odb, the second writes
-# 5_route.odb and fails on any routing violation left. The router stops
-# after 20 iterations in each.
+# ECO on the routed top, as scripted stages on the routed database:
+# flow/tile/route_fix.py mends the routing violations that the detailed route
+# left, by explicit routes that it checks against the nets it edits, and
+# flow/tile/eco_swap.tcl repairs hold and port-register skew by threshold-
+# voltage swaps alone, which move no cell and change no wire, on parasitics
+# that flow/tile/eco_extract.tcl extracts in a session of its own: first under
+# the functional mode's constraints, then under scan shift's. The router's own
+# ECO stopped on DRT-1231 in all three tries of tile-eco-13.
+tile_results := build/tile/results/asap7/tile/base
 .PHONY: tile-eco
 tile-eco: tile-route
-	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/eco.tcl \
-	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
-	  "for round in 1 2; do \
-	     $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco\$${round}_extract \
-	       ECO_ROUND=\$$round || exit 1; \
-	     access=$(CURDIR)/build/tile/eco\$${round}_access.txt; rm -f \$$access; \
-	     for try in 1 2 3; do \
-	       log=$(CURDIR)/build/tile/logs/asap7/tile/base/5_4_eco\$${round}.log; \
-	       $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$round \
-	         ECO_ROUND=\$$round ECO_ACCESS_FILE=\$$access DETAILED_ROUTE_END_ITERATION=20 && break; \
-	       cell=\$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' \$$log | head -1); \
-	       [ -n \"\$$cell\" ] && [ \$$try -lt 3 ] || exit 1; \
-	       cp \$$log \$$log.try\$$try; echo \"\$$cell\" >> \$$access; \
-	     done; \
-	   done"
+	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/route_fix.py \
+	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
+	  $(TILE_FLOW)/scan_off.sdc $(TILE_FLOW)/shift.sdc -- \
+	  "openroad -python -exit $(TILE_FLOW)/route_fix.py $(tile_results)/5_3_fillcell.odb $(tile_results)/5_4_fix.odb \
+	     > build/tile/logs/asap7/tile/base/5_4_route_fix.log 2>&1 || { cat build/tile/logs/asap7/tile/base/5_4_route_fix.log; exit 1; }; \
+	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	     ECO_INPUT=5_4_fix.odb ECO_SPEF=5_4_eco.spef && \
+	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_func \
+	     ECO_MODE=func ECO_INPUT=5_4_fix.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SPEF=5_4_eco.spef \
+	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/func.sdc $(CURDIR)/$(TILE_FLOW)/scan_off.sdc' && \
+	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_shift \
+	     ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_route.odb ECO_SPEF=5_4_eco.spef \
+	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/shift.sdc'"
 
 # Extraction, final timing and the GDS with the partitions' layouts merged
 .PHONY: tile-final

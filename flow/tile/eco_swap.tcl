@@ -1,0 +1,237 @@
+# ECO on the routed top by threshold-voltage swaps alone
+#
+# An ASAP7 cell and its twins of the other threshold voltages (names ending
+# _R, _L and _SL) share one footprint and one set of pin shapes, so a swap
+# moves no cell and changes no wire: the routed database stays routed and
+# only the GDS changes. The router-based ECO that this stage replaces stopped
+# on DRT-1231 in all three tries of tile-eco-13, at pins of cells that it had
+# not touched.
+#
+# The stage times the database on parasitics extracted from it by
+# flow/tile/eco_extract.tcl, under the sign-off's own constraints of one mode
+# (ECO_SDC), at the slow and fast corners, and repairs two things:
+#
+# 1. Port-register skew (functional mode only). A port register whose clock
+#    arrives more than eco_skew_target after the mean of its clock's port
+#    registers at the slow corner gets its leaf clock buffer swapped to the
+#    fastest threshold voltage. In make-signoff-4 (tile-signoff-6) the
+#    register u_south/taken_kind[1] arrived 68.2 ps after the mean (limit
+#    62.5 ps): its leaf buffer stands at the south edge, 142 um from the
+#    buffer that drives it, and the tree builder's balancing left it the
+#    tree's latest leaf. The bounded raise of flow/tile/port_skew.tcl refused
+#    it (driver 151 um away) for the slew that such a raise brought in
+#    make-signoff-3.
+# 2. Hold. Each endpoint under eco_hold_margin at the fast corner has the
+#    cells of its worst path, from the endpoint back to the launching
+#    register, swapped one threshold voltage slower (SL to L, L to R), one
+#    swap at a time and the path timed again, where the cell's output keeps
+#    eco_setup_guard of setup slack. In tile-signoff-6 five endpoints in the
+#    crossbar missed hold at FF by up to 3.0 ps.
+#
+# A swap that takes the design's worst setup slack under its value before the
+# stage is undone. The stage fails if hold is still
+# under zero or setup under zero at its end.
+set eco_skew_target 50.0
+set eco_hold_margin 3.0
+set eco_setup_guard 20.0
+set eco_swap_limit 200
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+# One set of extraction rules serves both corners, and each corner reads it,
+# since a SPEF read once fills the first corner only. The port budgets of the
+# SDC count from the mean clock arrival at the registers, which it measures
+# on the propagated tree when it is sourced, so the parasitics come first;
+# they are read again after it, as the sign-off's own session does, since a
+# timer that has been asked for an arrival keeps its reduced net models.
+proc read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+foreach sdc $::env(ECO_SDC) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+read_parasitics
+set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+
+# Times in ps: the timer's user unit, which the commands and properties
+# below read and write, is the libraries' ps
+if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-18} {
+  utl::error FLW 978 "ECO swaps: the timer's time unit is not ps"
+}
+proc worst {kind} {
+  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
+}
+
+# The twin of a cell at another threshold voltage, or "" if the library has none
+proc twin {master flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+    return ""
+  }
+  set name $stem$flavor
+  if {[llength [get_lib_cells -quiet */$name]] == 0} {
+    return ""
+  }
+  return $name
+}
+
+proc flavor {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+    return $flavor
+  }
+  return ""
+}
+
+set setup_start [worst max]
+set hold_start [worst min]
+set setup_floor $setup_start
+utl::info FLW 970 [format "ECO swaps, %s mode: worst setup %.1f ps, worst hold %.1f ps before" $mode $setup_start $hold_start]
+set swaps {}
+
+# 1. Port-register skew
+if {$mode eq "func"} {
+  set src [open $::env(TILE_FLOW)/port_skew.tcl]
+  set text [read $src]
+  close $src
+  # The port registers and their clock roots, found as the flow's own
+  # port_skew.tcl finds them (its procedures and search, without its moves)
+  set first [string first "# The clock port at the root" $text]
+  set last [string first "set arrivals \{\}" $text]
+  if {$first < 0 || $last < 0} {
+    utl::error FLW 971 "ECO swaps: port_skew.tcl no longer has the parts this stage reads"
+  }
+  eval [string range $text $first [expr {$last - 1}]]
+  set arrivals {}
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ne ""} {
+      dict lappend arrivals $clock [list $name [clock_arrival $name/CLK]]
+    }
+  }
+  dict for {clock entries} $arrivals {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    foreach entry [lsort -real -decreasing -index 1 $entries] {
+      lassign $entry name arrival
+      if {$arrival - $mean <= $eco_skew_target} {
+        break
+      }
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      set leaf ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set leaf [$iterm getInst]
+        }
+      }
+      set master [expr {$leaf eq "" ? "" : [[$leaf getMaster] getName]}]
+      set fast [twin $master SL]
+      if {![string match BUF* $master] || $fast eq "" || $fast eq $master} {
+        utl::warn FLW 972 [format "ECO swaps: %s arrives %.1f ps after the mean, and its leaf (%s) has no faster twin" \
+          $name [expr {$arrival - $mean}] $master]
+        continue
+      }
+      replace_cell [$leaf getName] $fast
+      set moved [clock_arrival $name/CLK]
+      if {[worst max] < $setup_floor || [worst min] < $hold_start} {
+        replace_cell [$leaf getName] $master
+        utl::warn FLW 973 "ECO swaps: leaf [$leaf getName] of $name swapped back, timing worsened"
+        continue
+      }
+      lappend swaps [list [$leaf getName] $master $fast]
+      utl::info FLW 974 [format "ECO swaps: %s %+.1f ps after the mean of %s, leaf %s to %s, now %+.1f ps" \
+        $name [expr {$arrival - $mean}] $clock [$leaf getName] $fast [expr {$moved - $mean}]]
+    }
+  }
+}
+
+# 2. Hold
+set tried {}
+for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The paths are read out before any swap, since a swap leaves the timer's
+  # path objects stale
+  set work {}
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set points [get_property $end points]
+    # Cells on the data path, from the endpoint back; the endpoint's register
+    # is left alone, since a slower capture register also needs more hold
+    set cells {}
+    foreach point [lreverse [lrange $points 0 end-1]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
+    }
+    lappend work [list $endpoint $cells]
+  }
+  set progress 0
+  foreach item $work {
+    lassign $item endpoint cells
+    if {[get_property [get_pins $endpoint] slack_min] >= $eco_hold_margin} {
+      continue
+    }
+    foreach entry $cells {
+      lassign $entry cell pin
+      set master [get_property [get_cells $cell] ref_name]
+      set next [dict get [dict create SL L L R R "" "" ""] [flavor $master]]
+      set to [expr {$next eq "" ? "" : [twin $master $next]}]
+      if {$to eq "" || [dict exists $tried $cell,$to]} {
+        continue
+      }
+      dict set tried $cell,$to 1
+      if {[get_property [get_pins $pin] slack_max] < $eco_setup_guard} {
+        continue
+      }
+      replace_cell $cell $to
+      if {[worst max] < $setup_floor} {
+        replace_cell $cell $master
+        continue
+      }
+      lappend swaps [list $cell $master $to]
+      set progress 1
+      utl::info FLW 975 [format "ECO swaps: hold at %s, %s to %s" $endpoint $cell $to]
+      break
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+
+set setup_end [worst max]
+set hold_end [worst min]
+set report [open $::env(REPORTS_DIR)/5_4_eco_swaps_$mode.rpt w]
+puts $report [format "ECO swaps, %s mode: worst setup %.1f ps before, %.1f ps after; worst hold %.1f ps before, %.1f ps after" \
+  $mode $setup_start $setup_end $hold_start $hold_end]
+foreach swap $swaps {
+  puts $report [join $swap "  "]
+}
+close $report
+utl::info FLW 976 [format "ECO swaps, %s mode: %d swaps; worst setup %.1f ps, worst hold %.1f ps after" \
+  $mode [llength $swaps] $setup_end $hold_end]
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# The database is written before the verdict, so that a failed stage can
+# still be looked at; the stage fails all the same.
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+if {$hold_end < 0 || $setup_end < 0} {
+  utl::error FLW 977 [format "ECO swaps, %s mode: worst setup %.1f ps and hold %.1f ps left" $mode $setup_end $hold_end]
+}
