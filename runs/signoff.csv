@@ -33,20 +33,21 @@ sweep,setup_slack_ns,0.042349
 sweep,synth_cells,37230
 sweep,timed_endpoints,25926
 sweep,wire_length_um,198603
-tile,bench_cycles,53201
-tile,bench_offdiag_macs_per_cycle,8.145
+tile,bench_cycles,53304
+tile,bench_offdiag_macs_per_cycle,7.838
 tile,bench_read_latency_max_cycles,7
 tile,bench_read_pairs_checked,20
 tile,bench_sweep_row_interval_max_cycles,11
-tile,cell_area_um2,6288.21
+tile,cell_area_um2,6694.38
 tile,core_area_um2,102714
 tile,die_area_um2,104103
 tile,excepted_endpoints,408
 tile,exceptions,14
-tile,hold_slack_ns,-0.013226
+tile,hold_slack_ns,0.003164
 tile,max_delays_ns,1.25
 tile,period_ns,1.25
-tile,setup_slack_ns,-0.012129
-tile,synth_cells,26140
-tile,timed_endpoints,38846
-tile,wire_length_um,705206
+tile,power_mw,85.572
+tile,setup_slack_ns,0.003422
+tile,synth_cells,26292
+tile,timed_endpoints,39362
+tile,wire_length_um,701779
