@@ -278,8 +278,9 @@ the make signoff run, in runs/).
        (``tile-cts-13``, ``tile-groute-13``), 41,041 cells after global
        route; the detailed route took 2 h 00 min 28 s (1 h 15 min 18 s in
        ``make-signoff-3``); hold -3.0 ps at FF before the ECO
-       (``tile-signoff-6``), with 11 hold buffers in the ECO's first round.
-       Hold after the ECO is not yet measured (open).
+       (``tile-signoff-6``). The ECO stage now repairs hold by
+       threshold-voltage swaps alone: 29 swaps on 19 cells, no hold buffer,
+       hold +3.2 ps at FF (``tile-eco-14``, ``tile-signoff-7``).
    * - 3
      - Setup missed by 12.1 ps at requester 4's clock-gate enables.
      - Gates cloned per register cluster, so each sits with its registers
@@ -312,7 +313,11 @@ the make signoff run, in runs/).
        28 s and left one M2 spacing to the sweep's east edge after its 20
        iterations (``tile-route-13``); the 1,109 repeaters on long wires
        and bank 2's return registers packed at the mouth of the channel
-       beside lane 2 are the candidates, not separated (open).
+       beside lane 2 are the candidates, not separated (open). The ECO stage
+       mends what the route leaves by explicit routes checked against the
+       nets they replace (``flow/tile/route_fix.py``): two nets, 0
+       violations (``tile-eco-14``, ``tile-signoff-7``); the router's own ECO
+       is no longer used, since every try of it stopped on DRT-1231.
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -332,7 +337,11 @@ the make signoff run, in runs/).
        ``make-signoff-4`` before its ECO (``flat-timing-4``) setup meets
        (+3.4 ps) and hold reads +20.2 ps at SS and -3.7 ps at FF in func
        (6 endpoints) and -3.7 ps at FF in shift (1), worst at station 1 of
-       the sweep's requester. Open until a final top meets.
+       the sweep's requester. On the final top (``flat-timing-5``): setup
+       +3.4 ps, hold -3.7 ps at FF in both modes on one path,
+       ``u_sweep/u_solve.rq_valid`` to ``u_crossbar/waiting[4]``, whose two
+       top cells are RVT already; the sign-off passes it on the sweep's
+       view (open).
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.
@@ -347,8 +356,10 @@ the make signoff run, in runs/).
        slew passes, and the one late register, ``u_south/taken_kind[1]``,
        was not raised (its driver one level up stood 151 um away) and is
        clocked 68.2 ps after the mean at SS against 62.5
-       (``tile-signoff-6``; 45.9 ps on the tree's estimates). Open: such a
-       register needs a nearer earlier leaf, not a higher one.
+       (``tile-signoff-6``; 45.9 ps on the tree's estimates). The ECO stage
+       swaps the leaf buffer of such a register to SLVT: 56.5 ps
+       (``tile-eco-14``, ``tile-signoff-7``); the register's leaf still
+       hangs 142 um from its driver, which the tree builder leaves.
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition

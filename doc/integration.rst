@@ -236,6 +236,16 @@ under its hold minimum of 0, and its request outputs stand exactly at their
 the next, so a budget derived from one build holds for the next only with
 that much margin; the budgets are not changed in this run.
 
+On the final top (``tile-final-14``, run ``port-budgets-4``; the whole table
+in runs/excerpts/flat-timing-5.txt) the figures are those of
+``port-budgets-3`` within a few ps, since the ECO moved no cell: every lane
+group inside its budgets (least setup margin 30 ps at ``blk_ready``, least
+hold margin 9 ps at the row beats); the sweep's ``scan_in`` group at
+0.751 ns against 0.750 ns (1 ps over), ``rr_ready`` 11 ps under its hold
+minimum of 0, and the request outputs at their -50 ps minimum. The sweep's
+budgets are not changed: tightening them means building the sweep again,
+and then the top on its new views (open).
+
 Power
 -----
 
@@ -297,12 +307,14 @@ Status
 
 The lane and the sweep are signed off on the budgets above and pass their
 release runs at commit 70456b3 (``lane-signoff-12``, ``sweep-signoff-12``,
-``lane-release-1``, ``sweep-release-1``). The top is not signed off, and its
-views are for trial integration only: the ECO stage of ``make-signoff-4``
-stopped on DRT-1231 in each of its tries, and its routed database before
-the ECO (``tile-final-13n``, whole sign-off ``tile-signoff-6``) meets setup
-(+3.4 ps), slew, clock-pin slew, IR drop and LVS, and misses hold by 3.0 ps
-at FF in the crossbar, port skew by 5.7 ps at ``u_south/taken_kind[1]``
-and routing by one M2 spacing at the sweep's east edge. The README's table
-of targets against measured results gives what has been measured, and every
-open item of the sign-off stands in ``signoff/pending`` with its figure.
+``lane-release-1``, ``sweep-release-1``). The top signs off on the routed
+database of ``make-signoff-4`` through the ECO stage of f5e76d8
+(``tile-final-14``, ``tile-signoff-7``: setup +3.4 ps, hold +3.2 ps, port
+registers within 56.5 ps of their mean, IR drop 1.13% and 1.04%, DRC and
+LVS clean). Two items stand open for integration: flat timing misses hold
+by 3.7 ps at FF on one path from the sweep's ``rq_valid`` output into the
+crossbar (``flat-timing-5``), and the sweep's ``scan_in`` and ``rr_ready``
+groups miss their budgets by 1 ps of setup and 11 ps of hold
+(``port-budgets-4``). ``make handoff`` builds the views from these
+databases (``handoff-2``). The README's table of targets against measured
+results gives what has been measured.

@@ -411,25 +411,32 @@ station 1 of the sweep's requester (``u_sweep/u_solve.rq_valid`` into
 ``u_crossbar/waiting[4]``), inside the sweep's view at the top. All 168
 station rows are timed.
 
+The flat run on the final top (``flat-timing-5``, on ``tile-final-14``, the
+routed top of ``make-signoff-4`` through the ECO stage of f5e76d8, in
+``checks-5``) reads setup +3.4 ps at SS, hold +20.2 ps at SS and -3.7 ps at
+FF in func and -3.7 ps at FF in shift, one endpoint each: the same station 1
+of the sweep's requester. The sign-off on the same database
+(``tile-signoff-7``) passes, with hold +3.2 ps at FF; the flat miss lies
+inside the sweep's view at the top, whose earliest output is later than
+the flat netlist's. All 168 station rows are timed.
+
 Not run yet
 -----------
 
-No top has a final database after an ECO: the ECO stage of
-``make-signoff-4`` stopped on DRT-1231 in each of its three tries
-(``tile-eco-13``), as in ``make-signoff-2`` and ``make-signoff-3``. The
-routed top before its ECO (``tile-final-13n``) had the whole sign-off
-(``tile-signoff-6``), flat timing (``flat-timing-4``), the port budget
-script (``port-budgets-3``), the scan shift of its 35 chains, the physical
-checks (18 of 18 pass) and the four-state check (pass), each run alone;
-``scripts/own_checks.sh`` as a whole has not run, and the self-tests were
-not run in that pass. The partitions' sign-off and release runs at 70456b3
+``scripts/own_checks.sh`` ran as a whole with every self-test on the final
+databases of every level (``checks-5``: 12 passed; flat timing and the
+port budgets fail as listed). ``make signoff`` has not run as one command
+from an empty build folder: the partitions were built in ``make-signoff-3``
+and the top in ``make-signoff-4``, and the top's ECO stage of f5e76d8 ran on
+that routed top. The partitions' sign-off and release runs at 70456b3
 (``lane-signoff-12``, ``sweep-signoff-12``, ``lane-release-1``,
-``sweep-release-1``) repeat their mutant and coverage figures.
+``sweep-release-1``) give their mutant and coverage figures.
 
 Not exercised yet: the flat script's failure when no register of the top
 has a clock arrival for its port reference (no bad input feeds it), and the
-top's ECO round that skips its router when nothing changed (every round so
-far changed cells). The sweep ECO's buffer ahead of a moved sink's scan
+ECO swap script's refusal of a swap that worsens the worst setup slack (no
+swap in ``tile-eco-14`` did). ``flow/tile/route_fix.py`` was seen to stop on
+a database other than the one its routes were written for (its own output). The sweep ECO's buffer ahead of a moved sink's scan
 successor served one pin in ``sweep-signoff-11`` only. ``flow/tile/port_skew.tcl``'s
 bounds stopped the one register they met (its driver 151 um away), and no
 build has yet raised a register under them.

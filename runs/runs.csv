@@ -112,3 +112,9 @@ tile-final-13n,2026-12-23,tile,final (before ECO),,,,,1,,70456b3,ORFS do-finish 
 flat-timing-4,2026-12-23,tile,flat timing,0.0034,,-0.0037,,,,70456b3,"scripts/flat_timing.sh on tile-final-13n with lane-final-13 and the sweep of sweep-signoff-11: MISS; func setup +3.4 ps at SS, hold +20.2 ps at SS and -3.7 ps at FF (6 endpoints); shift hold -3.7 ps at FF (1 endpoint); 168 station rows timed, worst station hold -3.7 ps (station 1 of the sweep's requester: u_sweep/u_solve.rq_valid to u_crossbar/waiting[4])"
 port-budgets-3,2026-12-23,tile,port budgets,,,,,,,70456b3,"scripts/port_budgets.sh on tile-final-13n: MISS; 25 rows; one over its setup budget (sweep scan_in 0.755 ns against 0.750); two under their hold figure (sweep rr_ready -11 ps against its 0 minimum, sweep request outputs -0.000 ps against -50); every lane group inside its budgets"
 tile-signoff-6,2026-12-23,tile,sign-off,0.0034,,-0.0030,,1,6694.4,70456b3,"SIGNOFF FAIL tile: 25 passed; signoff run signoff/tile.toml -D results=build/tile-noeco/... --out build/signoff/tile-noeco -j 7 on tile-final-13n (not recorded); open: slack (hold -3.0 ps at FF, 5 endpoints, u_crossbar/u_request4.out_data[6] to bk_addr[20]; setup +3.4 ps) and clocks (port skew 68.2 ps at u_south/taken_kind[1]; clock-pin slew passes); failed: routing (1 M2 spacing at the sweep's east edge), electrical (only the stale pending row, removed), record (stale tile rows in runs/signoff.csv); IR 1.13% VSS and 1.04% VDD; 85.56 mW; LVS pass; DRC pass in 218 of 1089 windows; mutants 27 of 30 and 18 of 20; coverage 98.3% lines and 95.6% branches; 46 min"
+tile-eco-14,2026-12-23,tile,ECO (explicit routes and Vt swaps),0.0034,,0.0032,,0,,f5e76d8,"make tile-final NUM_CORES=8 on the routed top of make-signoff-4 (tile-route-13); flow/tile/route_fix.py: net10119 and u_crossbar/net8523 routed again by their explicit routes (the M2 spacing at the sweep's east edge gone; signoff --only routing on the edited database: 0 violations); flow/tile/eco_swap.tcl in func: 1 leaf clock buffer to SLVT (u_south/taken_kind[1] +65.5 to +52.9 ps after the port registers' mean, estimate at SS) and 29 hold swaps one Vt slower on 19 cells (-3.0 to +3.2 ps at FF, setup unchanged at +3.4 ps); in shift: 0 swaps (hold +4.2 ps); about 5 min; the build ran at b9ac20e, whose files differ from f5e76d8 in comments and one log message only"
+tile-final-14,2026-12-23,tile,final,0.0034,,0.0032,,0,6694.4,f5e76d8,"ORFS do-finish and do-gds after tile-eco-14; 41,041 placed cells; 15 min"
+tile-signoff-7,2026-12-23,tile,sign-off,0.0034,,0.0032,,0,6694.4,f5e76d8,"SIGNOFF PASS tile: 29 passed (not applicable: frozen, antenna, rebuilt, faults, record); signoff run signoff/tile.toml --record -j 8 on tile-final-14; hold +3.2 ps at FF both modes; port skew 56.5 ps at u_south/taken_kind[1] (limit 62.5); 0 routing violations; DRC 0 violations, 258 rules; LVS pass; IR 1.13% VSS and 1.04% VDD; 85.57 mW at TT; mutants 90% and 90% control; coverage 98.3% lines, 95.6% branches; 45 min"
+flat-timing-5,2026-12-23,tile,flat timing,0.0034,,-0.0037,,,,f5e76d8,"scripts/flat_timing.sh on tile-final-14 with lane-final-13 and the sweep of sweep-signoff-11 (in checks-5): MISS; func setup +3.4 ps at SS, hold +20.2 ps at SS and -3.7 ps at FF (1 endpoint, was 6); shift hold -3.7 ps at FF (1); the one path is u_sweep/u_solve.rq_valid to u_crossbar/waiting[4], through the sweep's output buffer and two top cells already at RVT; 168 station rows timed"
+port-budgets-4,2026-12-23,tile,port budgets,,,,,,,f5e76d8,"scripts/port_budgets.sh on tile-final-14 (in checks-5): MISS; 25 rows; sweep scan_in 0.751 ns against its 0.750 setup budget; sweep rr_ready -11 ps against its 0 hold minimum and the sweep's request outputs at their -50 ps minimum; every lane group inside its budgets"
+checks-5,2026-12-23,all,own checks,,,,,,,f5e76d8,"scripts/own_checks.sh on lane-final-13, the sweep of sweep-signoff-11 and tile-final-14: 12 passed, 2 failed (flat-timing-5, port-budgets-4); four-state check, scan shift through every chain of every level (lane 5, sweep 6, tile 35 chains), physical checks and every self-test pass"

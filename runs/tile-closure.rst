@@ -359,3 +359,85 @@ The hold miss, -3.0 ps at ``u_crossbar/bk_addr[20]``, is 13 ps below what
 the flow's repair at global route left (+10 ps); the port register's
 68.2 ps is 22 ps above the tree's estimate. Both lie in what the estimates
 miss, which the ECO was to mend.
+
+The ECO by explicit routes and threshold-voltage swaps
+------------------------------------------------------
+
+Run ``tile-eco-14`` (commit f5e76d8): the ECO stage replaced, on the routed
+top of ``make-signoff-4`` (``tile-route-13``), the earlier stages kept;
+``make tile-final NUM_CORES=8`` found every stage before the ECO up to date.
+
+Why the router's ECO was dropped. Two trial sessions on a copy of the
+routed top destroyed the wire of the one net in violation and started
+``detailed_route``, with and without ``-no_pin_access``. Both counted 587
+violations at 20% and 689 at 30% of their first pass, with one net to route,
+as the stage's tries had counted 1,675 after their first pass: the router
+does not take the loaded routed database as clean, whatever it routes again.
+Both trials were stopped there.
+
+Routing. The one violation, an M2 spacing of 13 nm between the VIA23 of
+net10119 at x = 209.961 um and the sweep's obstruction (M2 needs 18), sits
+on the M3 track beside the sweep's east edge, where any via within the
+sweep's height meets the obstruction's M2 or M4 (M4 to M7 keep 72 nm from a
+shape that wide; a first edit that moved the net to the M5 track at
+x = 210.012 um left two M5 and one M6 violations of that rule, read by
+``signoff run signoff/tile.toml --only routing`` on the edited database).
+``flow/tile/route_fix.py`` moves the net one M3 track east below the
+sweep's south edge, and the one-track jog of ``u_crossbar/net8523`` that held
+that track 2.628 um east to the first free track; the second edit read 0
+routing violations in the same check. The script compares each net's wire
+with the route it replaces and stops on any difference (seen on the edited
+database: "net10119 is not routed as the edit expects ... no edit made").
+
+Swaps. ``flow/tile/eco_swap.tcl`` times the edited database on its own
+extraction under the sign-off's constraints of each mode. Its lines::
+
+  [INFO FLW-0970] ECO swaps, func mode: worst setup 3.4 ps, worst hold -3.0 ps before
+  [INFO FLW-0974] ECO swaps: u_south/taken_kind\[1\]$_SDFF_PN0_ +65.5 ps after the mean of core_clk, leaf clkbuf_leaf_74_core_clk_regs to BUFx24_ASAP7_75t_SL, now +52.9 ps
+  [INFO FLW-0976] ECO swaps, func mode: 30 swaps; worst setup 3.4 ps, worst hold 3.2 ps after
+  [INFO FLW-0976] ECO swaps, shift mode: 0 swaps; worst setup 721.3 ps, worst hold 4.2 ps after
+
+The late port register's leaf buffer stands at the south edge 142 um from
+the buffer that drives it; its LVT-to-SLVT swap moved its four sinks 12.6 ps
+earlier. The 29 hold swaps took 13 gates and buffers of the crossbar and
+the register port's scan input one or two Vt steps slower and 6 launching
+registers one step, each with at least 20 ps of setup slack at its output
+and the worst setup slack unchanged. A first version of the script
+read the timer's ps as seconds in its thresholds and stopped at +0.2 ps;
+its unit is now checked at the start.
+
+==================================  ==============================  ==============================
+figure                              ``tile-signoff-6`` (before)     ``tile-signoff-7``
+==================================  ==============================  ==============================
+setup at SS                         +3.4 ps                         +3.4 ps
+hold at FF, both modes              -3.0 ps (5 endpoints)           +3.2 ps
+port registers against the mean     68.2 ps (limit 62.5)            56.5 ps
+routing violations                  1                               0
+DRC                                 218 of 1,089 windows            0 violations, 258 rules
+cells changed by the ECO            (no final database)             20 swapped, 0 added, 0 moved
+verdict                             SIGNOFF FAIL, 25 passed         SIGNOFF PASS, 29 passed
+==================================  ==============================  ==============================
+
+``tile-signoff-7`` is ``signoff run signoff/tile.toml --record -j 8`` on
+``tile-final-14`` (excerpt in runs/excerpts/tile-signoff-7.txt); the run
+wrote the tile's rows of runs/signoff.csv.
+
+Flat timing and budgets on the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/own_checks.sh`` (``checks-5``): 12 passed, 2 failed. The
+four-state check, the scan shift through every chain of every level and the
+physical checks pass. Flat timing (``flat-timing-5``) meets setup
+(+3.4 ps) and misses hold by 3.7 ps at FF in both modes on one path, where
+it read 6 endpoints before: ``u_sweep/u_solve.rq_valid`` to
+``u_crossbar/waiting[4]``, through the sweep's output buffer and two top
+cells that are RVT already, so no swap slows it further. The sign-off,
+which reads the sweep's Liberty view, passes that path: the view keeps the
+clock-to-output of the latest arrival, so its earliest output is later than
+the flat netlist's. Mending it needs a hold buffer on the top's side (a
+placed cell and new wires, which the ECO stage does not make) or a hold
+swap stage that reads the flat timing. The port budgets (``port-budgets-4``)
+miss as in ``port-budgets-3``: the sweep's ``scan_in`` takes 0.751 ns of
+its 0.750 ns, and its ``rr_ready`` output reads 11 ps under its hold
+minimum; closing them means tightening the sweep's SDC and building the
+sweep again. Excerpts in runs/excerpts/flat-timing-5.txt.

@@ -9,107 +9,119 @@ them and solves each diagonal block, and the top holds the south-edge ports,
 the stream distributor, the five-by-four bank crossbar, the vector port and
 the register port. The tile has nine 256x128 SRAMs.
 
-![Routed tile (make-signoff-4, before the ECO stage, tile-final-13n): lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_routed.png)
+![Routed tile (tile-final-14, make-signoff-4 after its ECO stage): lanes at the corners, the sweep at the top middle, the crossbar band across the centre, the distributor below it and the south port strip](doc/images/tile_routed.png)
 
-**Status: not signed off.** The tile is not released as signed off. Run
-`make-signoff-4` (commit 70456b3; the lane and the sweep as built in
-`make-signoff-3` and `sweep-signoff-11`, whose inputs are unchanged at that
-commit, and the top rebuilt from its synthesis by `make tile-final
-NUM_CORES=7`) signs off both partitions and passes their release runs:
-`lane-signoff-12` and `sweep-signoff-12`, SIGNOFF PASS, and `lane-release-1`
-and `sweep-release-1`, SIGNOFF PASS with the release bars. The top now
-repairs 50 ps inside setup and 10 ps inside hold, puts repeaters on every
-wire over 100 um, and raises a port register up the tree only to a near
-driver. Its routed database meets setup (+3.4 ps at SS), every slew and
-clock-pin slew limit, IR drop, LVS and the rest, and misses hold by 3.0 ps
-at FF in the crossbar, port skew by 5.7 ps at one south register, and one
-M2 spacing to the sweep's edge that the router left after its 20
-iterations (`tile-signoff-6`, the whole sign-off on that database before
-its ECO stage, finished by the flow on a copy). The ECO stage, which
-repairs the hold paths and routes that net again, stopped on DRT-1231 at a
-pin of a cell it had not touched in each of its tries (`tile-eco-13`), as
-in `make-signoff-2` and `make-signoff-3`, so the top has no final database
-from the run. `signoff/pending` lists every open item of the sign-off.
+**Status: release 1.0, not signed off as a whole.** Every level passes the
+machine's `signoff` with SIGNOFF PASS: the lane and the sweep in
+`make-signoff-4` at commit 70456b3 (`lane-signoff-12`, `sweep-signoff-12`,
+and their release runs `lane-release-1`, `sweep-release-1`), and the top on
+the routed database of that run through the ECO stage of commit f5e76d8
+(`tile-final-14`, `tile-signoff-7`, 29 passed). The lane's and the sweep's
+flow files are the same at both commits. Three things keep the tile from
+being signed off as a whole:
+- the project's flat timing of the tile misses hold by 3.7 ps at FF on one
+  path from the sweep into the crossbar (`flat-timing-5`), which the
+  sign-off, reading the sweep's Liberty view, passes;
+- the partitions' port budgets miss on two sweep groups by 1 ps (setup) and
+  11 ps (hold) (`port-budgets-4`);
+- no `make signoff` has run as one command from an empty build folder at
+  one commit: the levels were built by their own targets in
+  `make-signoff-3` and `make-signoff-4`, and the top's ECO stage ran on the
+  routed top of `make-signoff-4`.
+
+The top's ECO stage no longer calls the router, whose ECO stopped on
+DRT-1231 in every try of three runs: it mends the routing violations that
+the detailed route leaves by explicit routes written out in
+`flow/tile/route_fix.py`, which checks each net's wire against the route it
+replaces, and repairs hold and port-register skew by threshold-voltage swaps
+alone (`flow/tile/eco_swap.tcl`), which move no cell and change no wire.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 Runs are rows of `runs/runs.csv`, which gives each run's commit. The lane's
 and the sweep's figures are from `make-signoff-4` at commit 70456b3
-(`lane-signoff-12`, `sweep-signoff-12`; the same figures as
-`lane-signoff-11` and `sweep-signoff-11`), and the top's from the routed
-database of `make-signoff-4` before its ECO stage, finished by the flow on
-a copy (`tile-final-13n`) and run through the whole sign-off
-(`tile-signoff-6`). Figures that rest on the SRAM's typical-only Liberty
+(`lane-signoff-12`, `sweep-signoff-12`), and the top's from the routed
+database of `make-signoff-4` through the ECO stage of commit f5e76d8
+(`tile-final-14`, `tile-signoff-7`; flat timing and the project's own checks
+in `checks-5`). Figures that rest on the SRAM's typical-only Liberty
 (derated by 10%) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps; top +3.4 ps at requester 4's clock-gate enables (+50.8 ps at global route); met at every corner in both modes | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps; top -3.0 ps at FF, 5 endpoints in the crossbar (open: the ECO that repairs it did not finish) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | on the top before its ECO: setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func (6 endpoints), -3.7 ps at FF in shift (1); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4), worst station hold -3.7 ps (open) | `flat-timing-4` |
-| slew | at most 320 ps | lane, sweep and top pass (the top's 342.3 ps at `vst_data[5]` in `tile-signoff-5` is gone with repeaters on wires over 100 um) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| top routing | no overflow, no violations | global route without overflow; detailed route left one M2 spacing to the sweep's east edge after its 20 iterations, 2 h 00 min 28 s on 7 threads (0 in 1 h 15 min 18 s in `tile-route-12`) (open) | `tile-groute-13`, `tile-route-13`, `tile-signoff-6` |
-| hold buffers at the top's tree | cause fixed (review finding) | 2,066 at the tree and 62 at global route, with the repairs' 10 ps hold margin (3,352 and 111 in `make-signoff-3`, 7,273 at the tree before the fix) | `tile-cts-13`, `tile-groute-13`, `tile-cts-12`, `tile-groute-10` |
-| off-diagonal throughput | 4 x MULTS multiply-adds per cycle; at least 7.75 at MULTS = 2 | 7.838 at MULTS = 2 over the lanes' busy cycles (ceiling 8, asserted) | bench `+test=workload` in `lane-signoff-12` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps; top +3.4 ps at requester 4's clock-gate enables (+50.8 ps at global route); met at every corner in both modes | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps, top +3.2 ps at FF (was -3.0 ps before the ECO's 29 hold swaps) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func, -3.7 ps at FF in shift, one path (`u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]`; 6 endpoints before the ECO); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4) (open) | `flat-timing-5` |
+| slew | at most 320 ps | lane, sweep and top pass | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| top routing | no overflow, no violations | global route without overflow; the detailed route left one M2 spacing to the sweep's east edge after its 20 iterations (2 h 00 min 28 s on 7 threads), mended by the ECO's explicit routes of two nets: 0 violations | `tile-groute-13`, `tile-route-13`, `tile-eco-14`, `tile-signoff-7` |
+| hold buffers at the top's tree | cause fixed (review finding) | 2,066 at the tree and 62 at global route, none in the ECO (7,273 at the tree before the fix) | `tile-cts-13`, `tile-groute-13`, `tile-groute-10` |
+| off-diagonal throughput | 4 x MULTS multiply-adds per cycle; at least 7.75 at MULTS = 2 | 7.838 at MULTS = 2 over the lanes' busy cycles (ceiling 8, asserted) | bench `+test=workload` in `tile-signoff-7` |
 | uncontended read, all 20 requester-bank pairs | at most 7 cycles | 7 for every pair, 20 pairs | bench `+test=read_pairs` |
 | diagonal row to row | at most 11 cycles | 11 | bench `+test=workload` |
 | cells per lane | estimate 22,000, limit 44,000 | 25,111 synthesized at MULTS = 2 (33,359 at MULTS = 4), 29,547 placed | `make cell-counts`, `lane-signoff-12` |
 | cells in the sweep | estimate 21,000, limit 42,000 | 37,230 synthesized, 41,834 placed | `sweep-signoff-12` |
+| cells at the top | (level of the plan) | 26,292 synthesized, 41,041 placed; 154,367 synthesized over all levels | `tile-signoff-7` |
 | starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.8% and 58.6% routed | `lane-signoff-12`, `sweep-signoff-12` |
-| SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.5%, top 9.0%, overall 7.4% of cells | `scripts/check_physical.py` on `tile-final-13n` |
-| outline and channels | tile 322.65 x 322.65 um; channels at most 12 um | tile 322.65 x 322.65 um; lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um; channels 11.69 to 11.84 um measured on the placed partitions | `scripts/check_physical.py` on `tile-final-13n` |
-| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps; top 68.2 ps at `u_south/taken_kind[1]` (open); clock-pin slew passes at every level | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.18%, sweep 0.17%; top 1.13% (VSS) and 1.04% (VDD), measured by `signoff` | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| power, sustained workload | none given | lane 16.34 mW, sweep 13.95 mW (4 mW per SRAM); tile 85.56 mW for the whole tile at TT, each partition copy at its own run's power | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| DRC and LVS | clean | lane and sweep clean; top LVS passes; DRC has no marker in a judged rule in the 218 of 1,089 windows the deck ran | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| scan shift through every chain | every chain | lane 5, sweep 6, tile 35 chains (35,258 scan flops) pass on the final netlists | `scripts/scan_shift_check.py` on `lane-final-13`, `sweep-signoff-11`'s sweep, `tile-final-13n` |
-| mutants | 26 of 30, 14 of 20 control | lane 26 and 14, sweep 29 and 17, tile 27 and 18 | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
-| coverage | 90% of lines and of branches | lane 96.9% and 90.8%, sweep 100% and 97.6%, tile 98.3% and 95.6% | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-6` |
+| SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.5%, top 8.9%, overall 7.4% of cells | `scripts/check_physical.py` in `checks-5` |
+| outline and channels | tile 322.65 x 322.65 um; channels at most 12 um | tile 322.65 x 322.65 um; lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um; channels 11.69 to 11.84 um measured on the placed partitions | `scripts/check_physical.py` in `checks-5` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps, top 56.5 ps at `u_south/taken_kind[1]` (68.2 ps before its leaf buffer's swap to SLVT); clock-pin slew passes at every level (top 55.4 ps at TT) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.18%, sweep 0.17%; top 1.13% (VSS) and 1.04% (VDD), measured by `signoff` | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| power, sustained workload | none given | lane 16.34 mW, sweep 13.95 mW (4 mW per SRAM); tile 85.57 mW for the whole tile at TT, each partition copy at its own run's power | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| DRC and LVS | clean | clean at every level; the top's deck ran all 258 rules with no violation | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| scan shift through every chain | every chain | lane 5, sweep 6, tile 35 chains pass on the final netlists | `scripts/scan_shift_check.py` in `checks-5` |
+| mutants | 26 of 30, 14 of 20 control | lane 26 and 14, sweep 29 and 17, tile 27 and 18 | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| coverage | 90% of lines and of branches | lane 96.9% and 90.8%, sweep 100% and 97.6%, tile 98.3% and 95.6% | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL, the testbench,
+the flow of every level with the top's ECO stage, and the records in
+`runs/` of the runs above; `make handoff` builds the hand-off views from it
+(`handoff-2`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
+every level, the tile's south pin order with its check, the flat timing
+reports and a manifest). Its sign-off state: SIGNOFF PASS at every level,
+and with the release bars at the lane and the sweep (`lane-release-1`,
+`sweep-release-1`) and at the top (`tile-release-1`); not signed off as a
+whole, for the three items in the status above.
 
 ## Closed and open
 
-Closed in `make-signoff-4`: both partitions sign off and pass their release
-runs at one commit (70456b3); the top's slew limit (repeaters on every wire
-over 100 um after the tree); the top's clock-pin slew (a port register is
-raised up the tree only to a near driver); setup on the routed top (+3.4 ps,
-met by the repairs' 50 ps margin, review finding 3). Closed in
-`make-signoff-3`: the partitions' port budgets derived from the routed top
-(`port-budgets-1`; record Partition port budgets from the routed top, in
-runs/) and the top's south inputs meeting hold after routing. Closed earlier
-(`make-signoff-2`): hold buffers at the top's tree, the channel check, and
-the throughput figure's definition.
+Closed with the ECO stage of f5e76d8 (`tile-signoff-7`): the top's hold
+(+3.2 ps), its port-register skew (56.5 ps) and its last routing
+violation, so that the top passes its sign-off; review findings 2, 4 and 6
+on this build. Closed in `make-signoff-4`: both partitions sign off and
+pass their release runs at one commit (70456b3); the top's slew limit
+(repeaters on every wire over 100 um after the tree); the top's clock-pin
+slew; setup on the routed top (+3.4 ps, met by the repairs' 50 ps margin,
+review finding 3). Closed in `make-signoff-3`: the partitions' port budgets
+derived from the routed top (`port-budgets-1`) and the top's south inputs
+meeting hold after routing. Closed earlier (`make-signoff-2`): hold buffers
+at the top's tree, the channel check, and the throughput figure's
+definition.
 
 Open:
-- The top has no signed-off database. Its ECO stage stopped on DRT-1231 in
-  each of its three tries (`tile-eco-13`), at a pin of a cell that it had
-  not touched, a different one each time, as in `make-signoff-2` and
-  `make-signoff-3`: about 1 h 50 min for nothing. Next: repair on
-  estimates calibrated to the extraction rules before detailed routing, so
-  that the routed top needs no ECO, or route the ECO's nets alone with
-  every other net held (record Top closure in the make signoff run, in
-  runs/).
-- Hold -3.0 ps at FF at five crossbar endpoints after routing, where the
-  flow's repair at global route left +10 ps (`tile-signoff-6`); flat timing
-  reads -3.7 ps at FF (`flat-timing-4`).
-- Port skew: `u_south/taken_kind[1]` is clocked 68.2 ps after the port
-  registers' mean (limit 62.5); the tree's estimate read 45.9 ps, and the
-  register was not raised, since the driver one level up stands 151 um
-  away (`tile-signoff-6`).
-- One M2 spacing between a net and the sweep's east edge, left by the
-  detailed route after its 20 iterations (2 h 00 min 28 s, against 1 h
-  15 min in `make-signoff-3`; review finding 4).
+- Flat hold at FF: -3.7 ps on `u_sweep/u_solve.rq_valid` to
+  `u_crossbar/waiting[4]` (`flat-timing-5`). The two top cells on the path
+  are RVT already, so no swap slows it; the sign-off passes it because the
+  sweep's view keeps the clock-to-output of its latest arrival. Mending it
+  needs a hold buffer on the top's side, which the ECO stage does not place,
+  or hold repair in the flow against the flat figure (record Top closure in
+  the make signoff run, in runs/).
+- Budgets (`port-budgets-4`): the sweep's `scan_in` group takes 0.751 ns of
+  its 0.750 ns budget, and its `rr_ready` output reads 11 ps under its hold
+  minimum; closing them means tightening the sweep's SDC and building the
+  sweep again. Every lane group is inside its budgets.
+- `make signoff` has not run as one command from an empty build folder at
+  one commit (see the status above).
+- `flow/tile/route_fix.py` holds routes written for the routed top of
+  `make-signoff-4`; a rebuild that routes otherwise stops there, and its
+  violations then need routes of their own.
 - The setup margin covers a loss of about 47 ps from the flow's estimate
   to extraction at requester 4's clock-gate enables; the estimates at the
   top are not calibrated (review finding 3).
-- Budgets (`port-budgets-3`): the sweep's `scan_in` group takes 0.755 ns of
-  its 0.750 ns budget, and its `rr_ready` output reads 11 ps under its hold
-  minimum; every lane group is inside its budgets.
-- `make signoff` has not run as one command from an empty build folder
-  since the budgets changed: `make-signoff-4` ran its levels' targets one
-  by one on partitions built in `make-signoff-3` and in a second checkout
-  (record Top closure in the make signoff run, in runs/).
-- `make handoff` and the tile's release run wait for a final top. The
-  partitions' release runs pass (`lane-release-1`, `sweep-release-1`).
+- The detailed route took 2 h 00 min 28 s (1 h 15 min in `make-signoff-3`);
+  the repeaters and the dense return registers at lane 2's channel mouth
+  are the candidates, not separated (review finding 4).
 - At `MULTS` = 2 the crossbar's refusal logic, the distributor's held row
   record and the lanes' output queues are reached by no legal stream
   (Lomami-SGS verification plan); whether they serve the function at
@@ -146,7 +158,7 @@ port budgets, each with its self-test). It fails if any of them fails.
 | `make -j2 signoff NUM_CORES=7` | every level from the RTL to its sign-off, and the project's own checks |
 | `make lane-abstract`, `make sweep-abstract` | a partition from synthesis to its GDS, LEF and Liberty at SS, TT and FF (each corner in a session of its own); the sweep's goes through its ECO stage |
 | `make tile-abstracts tile-groute` | the top's synthesis, floorplan, placement, clock tree and global route on the routed partitions |
-| `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/eco_extract.tcl`, then `flow/tile/eco.tcl`, in two rounds), GDS and its own views |
+| `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/route_fix.py`, `flow/tile/eco_extract.tcl`, then `flow/tile/eco_swap.tcl` in each mode), GDS and its own views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the tile's south pin order with its check, and the flat timing reports, in `build/handoff` with a manifest |
 | `make lane-route-image sweep-route-image tile-route-image` | the small layout pictures in `doc/images` |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff`; `--self-test` must fail on the port window |
