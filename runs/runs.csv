@@ -118,3 +118,7 @@ tile-signoff-7,2026-12-23,tile,sign-off,0.0034,,0.0032,,0,6694.4,f5e76d8,"SIGNOF
 flat-timing-5,2026-12-23,tile,flat timing,0.0034,,-0.0037,,,,f5e76d8,"scripts/flat_timing.sh on tile-final-14 with lane-final-13 and the sweep of sweep-signoff-11 (in checks-5): MISS; func setup +3.4 ps at SS, hold +20.2 ps at SS and -3.7 ps at FF (1 endpoint, was 6); shift hold -3.7 ps at FF (1); the one path is u_sweep/u_solve.rq_valid to u_crossbar/waiting[4], through the sweep's output buffer and two top cells already at RVT; 168 station rows timed"
 port-budgets-4,2026-12-23,tile,port budgets,,,,,,,f5e76d8,"scripts/port_budgets.sh on tile-final-14 (in checks-5): MISS; 25 rows; sweep scan_in 0.751 ns against its 0.750 setup budget; sweep rr_ready -11 ps against its 0 hold minimum and the sweep's request outputs at their -50 ps minimum; every lane group inside its budgets"
 checks-5,2026-12-23,all,own checks,,,,,,,f5e76d8,"scripts/own_checks.sh on lane-final-13, the sweep of sweep-signoff-11 and tile-final-14: 12 passed, 2 failed (flat-timing-5, port-budgets-4); four-state check, scan shift through every chain of every level (lane 5, sweep 6, tile 35 chains), physical checks and every self-test pass"
+tile-release-1,2026-12-23,tile,release,0.0034,,0.0032,,0,6694.4,f5e76d8,"SIGNOFF PASS tile with the release bars: 30 passed (not applicable: frozen, antenna, rebuilt, faults); signoff run signoff/tile.toml --release -j 4 --out build/signoff/tile-release on tile-final-14"
+lane-release-2,2026-12-23,lane,release,0.0363,,0.0005,,0,,5e088f0,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 3 --out build/signoff/lane-release-2, on the lane of make-signoff-4 (inputs unchanged since 70456b3)"
+sweep-release-2,2026-12-23,sweep,release,0.0423,,0.0033,,0,,5e088f0,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 3 --out build/signoff/sweep-release-2, on the sweep of make-signoff-4 (inputs unchanged since 70456b3)"
+handoff-2,2026-12-23,all,hand-off,,,,,,,5e088f0,"make handoff: 44 files in build/handoff with manifest (built while the records of 5e088f0 were uncommitted, so the manifest names 30a5c47-dirty); the tile's south pin order check passes and its self-test fails on each of its six bad inputs, as it must"

@@ -80,9 +80,10 @@ the flow of every level with the top's ECO stage, and the records in
 (`handoff-2`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
 every level, the tile's south pin order with its check, the flat timing
 reports and a manifest). Its sign-off state: SIGNOFF PASS at every level,
-and with the release bars at the lane and the sweep (`lane-release-1`,
-`sweep-release-1`) and at the top (`tile-release-1`); not signed off as a
-whole, for the three items in the status above.
+and with the release bars at every level (`lane-release-2`,
+`sweep-release-2`, `tile-release-1`, SIGNOFF PASS; the partitions' also at
+70456b3, `lane-release-1`, `sweep-release-1`); not signed off as a whole,
+for the three items in the status above.
 
 ## Closed and open
 
@@ -142,9 +143,9 @@ partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
 bench with its self-test and the sweep's full record queue. It prints
-`N passed, M failed`. On a clean checkout of commit e4b829c on this machine
-(15 cores) it printed `20 passed, 0 failed` after 946 s (966 s at
-ec5c26b, beside the top's ECO stage).
+`N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
+(15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
+release runs (946 s at e4b829c).
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
