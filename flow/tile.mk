@@ -112,7 +112,8 @@ tile-eco: tile-route
 	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/route_fix.py \
 	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
 	  $(TILE_FLOW)/scan_off.sdc $(TILE_FLOW)/shift.sdc -- \
-	  "openroad -python -exit $(TILE_FLOW)/route_fix.py $(tile_results)/5_3_fillcell.odb $(tile_results)/5_4_fix.odb \
+	  "openroad -python -exit $(TILE_FLOW)/route_fix.py $(tile_results)/5_3_fillcell.odb \
+	     build/tile/reports/asap7/tile/base/5_route_drc.rpt $(tile_results)/5_4_fix.odb \
 	     > build/tile/logs/asap7/tile/base/5_4_route_fix.log 2>&1 || { cat build/tile/logs/asap7/tile/base/5_4_route_fix.log; exit 1; }; \
 	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	     ECO_INPUT=5_4_fix.odb ECO_SPEF=5_4_eco.spef && \

@@ -39,14 +39,24 @@ set_load 5 [all_outputs]
 # Hold minimums go below 0 ps where the top's share of a hold path was
 # negative there: the request outputs (-25 ps) and the status outputs
 # (-27 ps).
+#
+# On the routed top of make-signoff-4 (run port-budgets-4) the top's share
+# grew past three of these: scan_in took 751 ps of its 750, rr_ready's hold
+# share was -11 ps against its 0 ps minimum, and the request outputs' -50 ps
+# against their -50 ps minimum, where flat timing then missed hold by 3.7 ps
+# at FF (flat-timing-5, u_sweep/u_solve.rq_valid into the crossbar). Each
+# budget is now that share with 25 ps or more to spare: scan_in 800 ps,
+# rr_ready -50 ps, the request and status outputs -75 ps (the status
+# outputs' share was -43 ps).
 set outside [at_mean_arrival core_clk]
 set input_budget 550
 set output_budget 550
 set ready_output_budget 750
-set scan_input_budget 750
+set scan_input_budget 800
 set scan_output_budget 700
-set request_output_hold -50
-set status_output_hold -50
+set request_output_hold -75
+set status_output_hold -75
+set record_ready_hold -50
 
 # Reset and scan
 # scan_en keeps the common budget: the flows leave it free so that shift
@@ -66,7 +76,8 @@ set block_outputs [get_ports {blk_ready rr_ready}]
 set_input_delay {*}$outside -max $input_budget $block_inputs
 set_input_delay {*}$outside -min 0 $block_inputs
 set_output_delay {*}$outside -max $ready_output_budget $block_outputs
-set_output_delay {*}$outside -min 0 $block_outputs
+set_output_delay {*}$outside -min 0 [get_ports blk_ready]
+set_output_delay {*}$outside -min $record_ready_hold [get_ports rr_ready]
 
 # Partial sums from the lanes (ps0_ to ps3_)
 set sum_inputs [get_ports {ps0_valid ps0_row ps0_data ps1_valid ps1_row ps1_data ps2_valid ps2_row ps2_data ps3_valid ps3_row ps3_data}]

@@ -21,20 +21,35 @@
 #    tree's latest leaf. The bounded raise of flow/tile/port_skew.tcl refused
 #    it (driver 151 um away) for the slew that such a raise brought in
 #    make-signoff-3.
-# 2. Hold. Each endpoint under eco_hold_margin at the fast corner has the
+# 2. Setup. Each endpoint under eco_setup_margin at the slow corner has the
+#    cells of its worst path, from the endpoint back to the launching
+#    register, swapped one threshold voltage faster (R to L, L to SL), one
+#    swap at a time and the path timed again, where the cell's output keeps
+#    eco_hold_guard of hold slack at the fast corner. The top's setup meets
+#    on the repairs' 50 ps margin alone (review finding 3), and a rebuild
+#    that loses more than that from the flow's estimate to extraction at
+#    requester 4's clock-gate enables would otherwise end here unmended.
+# 3. Hold. Each endpoint under eco_hold_margin at the fast corner has the
 #    cells of its worst path, from the endpoint back to the launching
 #    register, swapped one threshold voltage slower (SL to L, L to R), one
 #    swap at a time and the path timed again, where the cell's output keeps
 #    eco_setup_guard of setup slack. In tile-signoff-6 five endpoints in the
 #    crossbar missed hold at FF by up to 3.0 ps.
 #
-# A swap that takes the design's worst setup slack under its value before the
-# stage is undone. The stage fails if hold is still
-# under zero or setup under zero at its end.
+# A setup swap that takes the design's worst hold slack under its value
+# before the stage (or under zero, if it met) is undone, and so is a hold swap
+# that takes the worst setup slack under its value after the setup swaps.
+# The stage fails if hold is still under zero or setup under zero at its end.
 set eco_skew_target 50.0
 set eco_hold_margin 3.0
 set eco_setup_guard 20.0
 set eco_swap_limit 200
+set eco_setup_margin 5.0
+# A wider setup margin may be named for a trial run on a database that meets
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set eco_hold_guard 10.0
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -155,7 +170,72 @@ if {$mode eq "func"} {
   }
 }
 
-# 2. Hold
+# The cells of a path's data side as {cell output-pin} pairs, from the
+# endpoint back; the endpoint's own register is left alone
+proc path_cells {end} {
+  set cells {}
+  foreach point [lreverse [lrange [get_property $end points] 0 end-1]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
+  }
+  return $cells
+}
+
+# 2. Setup
+set hold_floor [expr {min($hold_start, 0.0)}]
+set tried {}
+for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The paths are read out before any swap, since a swap leaves the timer's
+  # path objects stale
+  set work {}
+  foreach end $ends {
+    lappend work [list [get_full_name [get_property $end endpoint]] [path_cells $end]]
+  }
+  set progress 0
+  foreach item $work {
+    lassign $item endpoint cells
+    if {[get_property [get_pins $endpoint] slack_max] >= $eco_setup_margin} {
+      continue
+    }
+    foreach entry $cells {
+      lassign $entry cell pin
+      set master [get_property [get_cells $cell] ref_name]
+      set next [dict get [dict create R L L SL SL "" "" ""] [flavor $master]]
+      set to [expr {$next eq "" ? "" : [twin $master $next]}]
+      if {$to eq "" || [dict exists $tried $cell,$to]} {
+        continue
+      }
+      dict set tried $cell,$to 1
+      if {[get_property [get_pins $pin] slack_min] < $eco_hold_guard} {
+        continue
+      }
+      replace_cell $cell $to
+      if {[worst min] < $hold_floor} {
+        replace_cell $cell $master
+        continue
+      }
+      lappend swaps [list $cell $master $to]
+      set progress 1
+      utl::info FLW 979 [format "ECO swaps: setup at %s, %s to %s" $endpoint $cell $to]
+      break
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+set setup_floor [worst max]
+utl::info FLW 980 [format "ECO swaps, %s mode: worst setup %.1f ps after the setup swaps" $mode [worst max]]
+
+# 3. Hold
 set tried {}
 for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
@@ -167,19 +247,9 @@ for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
   # path objects stale
   set work {}
   foreach end $ends {
-    set endpoint [get_full_name [get_property $end endpoint]]
-    set points [get_property $end points]
-    # Cells on the data path, from the endpoint back; the endpoint's register
-    # is left alone, since a slower capture register also needs more hold
-    set cells {}
-    foreach point [lreverse [lrange $points 0 end-1]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
-    }
-    lappend work [list $endpoint $cells]
+    # The endpoint's register is left alone, since a slower capture register
+    # also needs more hold
+    lappend work [list [get_full_name [get_property $end endpoint]] [path_cells $end]]
   }
   set progress 0
   foreach item $work {

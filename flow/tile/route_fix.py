@@ -1,6 +1,6 @@
 # Wire edits on the routed top: the last routing violations mended by explicit routes
 #
-# Usage: openroad -python -exit flow/tile/route_fix.py IN.odb OUT.odb
+# Usage: openroad -python -exit flow/tile/route_fix.py IN.odb DRC.rpt OUT.odb
 #
 # The router's own ECO cannot serve the top: a detailed_route on the loaded,
 # routed database counts some 1,700 violations in its first pass, with one
@@ -9,12 +9,17 @@
 # violations that the flow's detailed route leaves are therefore mended here,
 # each by a route written out below, in the notation of a DEF NETS section.
 #
-# Each edit names the route that it replaces, as the router wrote it. The
-# script compares the net's wire with that route, statement by statement
-# (a RECT patch's deltas are not read back and are compared by position
-# only), and stops on any difference, so that an edit never lands on a
-# database other than the one that it was written for. The sign-off's
-# routing and DRC checks judge the result.
+# The script reads the detailed route's violation report (DRC.rpt). With no
+# violation in it, the database is written out unchanged. Otherwise every
+# violation must be one that a fix below names, word for word as the router
+# reported it (type, sources and box); a violation that no fix names stops
+# the stage, since it needs a route of its own. Each edit of a fix names the
+# route that it replaces, as the router wrote it. The script compares the
+# net's wire with that route, statement by statement (a RECT patch's deltas
+# are not read back and are compared by position only), and stops on any
+# difference, so that an edit never lands on a database other than the one
+# that it was written for. The sign-off's routing and DRC checks judge the
+# result.
 import sys
 
 import odb
@@ -37,7 +42,7 @@ import odb
 # to the M3 track at x = 212.625 um, the first one free over that span with
 # its M2 tracks free to it. Every new shape keeps at least the layer's
 # minimum spacing to its neighbours on the adjacent tracks.
-EDITS = [
+EDITS_SWEEP_EAST_EDGE = [
     {
         "net": "u_crossbar/net8523",
         "old": """
@@ -184,6 +189,44 @@ EDITS = [
     },
 ]
 
+# The violations that the detailed route of make-signoff-4 left, each with
+# the edits that mend it
+FIXES = [
+    {
+        "violation": (
+            "Metal Spacing",
+            "inst:u_sweep net:net10119",
+            "(209.9340, 216.5310) - (209.9470, 216.5490) on Layer M2",
+        ),
+        "edits": EDITS_SWEEP_EAST_EDGE,
+    },
+]
+
+
+def violations(path):
+    """The report's violations as (type, sources, box), as the router wrote them."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"route_fix: cannot read the violation report {path}: {error}")
+    found = []
+    for number, line in enumerate(lines):
+        text = line.strip()
+        if not text:
+            continue
+        if text.startswith("violation type:"):
+            found.append([text[len("violation type:"):].strip(), None, None])
+        elif text.startswith("srcs:") and found and found[-1][1] is None:
+            found[-1][1] = text[len("srcs:"):].strip()
+        elif text.startswith("bbox =") and found and found[-1][2] is None:
+            found[-1][2] = text[len("bbox ="):].strip()
+        else:
+            raise SystemExit(f"route_fix: {path} line {number + 1} is not read: '{text}'")
+    for entry in found:
+        if None in entry:
+            raise SystemExit(f"route_fix: {path} holds an incomplete violation {entry}")
+    return [tuple(entry) for entry in found]
+
 
 def parse(text):
     """Statements of a DEF route: (layer, points, via, rect)."""
@@ -264,12 +307,27 @@ def encode(block, wire, statements):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: route_fix.py IN.odb OUT.odb")
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: route_fix.py IN.odb DRC.rpt OUT.odb")
+    left = violations(sys.argv[2])
+    edits = []
+    unmended = []
+    for violation in left:
+        fixes = [fix for fix in FIXES if fix["violation"] == violation]
+        if not fixes:
+            unmended.append(violation)
+        for fix in fixes:
+            edits.extend(fix["edits"])
+    for violation in unmended:
+        print(f"route_fix: no fix names the violation {violation}")
+    if unmended:
+        raise SystemExit(f"route_fix: {len(unmended)} of {len(left)} violations of the detailed route "
+                         "have no fix here; no edit made")
+    print(f"route_fix: {len(left)} violations in {sys.argv[2]}, {len(edits)} edits")
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
-    for edit in EDITS:
+    for edit in edits:
         net = block.findNet(edit["net"])
         if net is None or net.getWire() is None:
             raise SystemExit(f"route_fix: no routed net {edit['net']}")
@@ -291,8 +349,8 @@ def main():
         if again != wanted:
             raise SystemExit(f"route_fix: {edit['net']} reads back other than written")
         print(f"route_fix: {edit['net']} routed again by its explicit route, {len(wanted)} statements")
-    if odb.write_db(db, sys.argv[2]) is False:
-        raise SystemExit(f"route_fix: cannot write {sys.argv[2]}")
+    if odb.write_db(db, sys.argv[3]) is False:
+        raise SystemExit(f"route_fix: cannot write {sys.argv[3]}")
 
 
 main()
