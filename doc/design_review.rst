@@ -318,6 +318,12 @@ the make signoff run, in runs/).
        nets they replace (``flow/tile/route_fix.py``): two nets, 0
        violations (``tile-eco-14``, ``tile-signoff-7``); the router's own ECO
        is no longer used, since every try of it stopped on DRT-1231.
+       In ``make-signoff-5`` the route took 1 h 36 min and left two
+       spacings at the sweep's west edge (``tile-route-14``): vias on the
+       last free M3 and M5 tracks beside the obstruction, with every
+       neighbouring track taken, so no one-track move mends them and the
+       stage stopped (``tile-eco-15``). Open: the edge needs a fix in the
+       floorplan or in the router's view of the obstruction.
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -341,7 +347,16 @@ the make signoff run, in runs/).
        +3.4 ps, hold -3.7 ps at FF in both modes on one path,
        ``u_sweep/u_solve.rq_valid`` to ``u_crossbar/waiting[4]``, whose two
        top cells are RVT already; the sign-off passes it on the sweep's
-       view (open).
+       view. Commit 503087e holds the sweep's request outputs to -75 ps of
+       hold (25 ps inside the top's share) and sets its other budgets from
+       ``port-budgets-4``. On the top of ``make-signoff-5`` before its ECO
+       (``flat-timing-6``): setup +6.2 ps; hold +7.2 ps at SS and -1.1 ps
+       at FF in func (4 top-internal distributor endpoints, the same 4 that
+       the sign-off reads, ``tile-signoff-8``), +3.6 ps at FF in shift; the
+       sweep's requester stations +5 ps or more; port budgets pass
+       (``port-budgets-5``). Flat timing and the sign-off agree; the final
+       figure waits on the ECO stage of a build whose route it can finish
+       (open).
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.

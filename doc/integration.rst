@@ -175,11 +175,16 @@ keeps 0.55 and 0)::
    lomami_lane  scan_in                                        0.900   -0.040
    lomami_lane  scan_out                                       0.750   0
    lomami_lane  rq_valid, rq_bank, rq_addr                     0.550   -0.060
-   lomami_sweep blk_ready, rr_ready, ps0_ready to ps3_ready    0.750   0
-   lomami_sweep scan_in                                        0.750   0
+   lomami_sweep blk_ready, ps0_ready to ps3_ready              0.750   0
+   lomami_sweep rr_ready                                       0.750   -0.050
+   lomami_sweep scan_in                                        0.800   0
    lomami_sweep scan_out                                       0.700   0
-   lomami_sweep rq_* outputs                                   0.550   -0.050
-   lomami_sweep sts_* outputs                                  0.550   -0.050
+   lomami_sweep rq_* outputs                                   0.550   -0.075
+   lomami_sweep sts_* outputs                                  0.550   -0.075
+
+The sweep's rows for ``rr_ready``, ``scan_in``, the request and the status
+outputs are those of commit 503087e, set from ``port-budgets-4`` (below);
+before it they were 0.750 ns and 0 ns, 0.750 ns, -0.050 ns and -0.050 ns.
 
 ``scan_en`` keeps 0.55 ns and 0 ns: the flows leave it free so that shift
 paths get hold repair, and a wider budget on its fanout gave 4,335 setup
@@ -242,9 +247,51 @@ in runs/excerpts/flat-timing-5.txt) the figures are those of
 group inside its budgets (least setup margin 30 ps at ``blk_ready``, least
 hold margin 9 ps at the row beats); the sweep's ``scan_in`` group at
 0.751 ns against 0.750 ns (1 ps over), ``rr_ready`` 11 ps under its hold
-minimum of 0, and the request outputs at their -50 ps minimum. The sweep's
-budgets are not changed: tightening them means building the sweep again,
-and then the top on its new views (open).
+minimum of 0, and the request outputs at their -50 ps minimum.
+
+Commit 503087e gives these three groups and the status outputs the top's
+share with 25 ps or more to spare: ``scan_in`` 0.800 ns, ``rr_ready``
+-0.050 ns of hold, the request and the status outputs -0.075 ns of hold.
+The request outputs' new minimum puts the margin that flat timing lacked at
+``u_sweep/u_solve.rq_valid`` (hold -3.7 ps at FF in ``flat-timing-5``)
+inside the sweep, whose own sign-off then holds its outputs 25 ps later
+than the top's share needs. ``make-signoff-5`` built the sweep and the top on these budgets (record
+make-signoff-5: every level from an empty build folder, in runs/). On its
+routed top before the ECO stage (``tile-final-15n``, run
+``port-budgets-5``) every group of both partitions is inside its budgets::
+
+   partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
+   lomami_lane  bank          output   129   0.850   0.700   +0.150   0.000   0.002   +0.002  u_lane3/bk_rvalid / u_lane0/bk_rdata[62]
+   lomami_lane  bank          input    139   0.625   0.582   +0.043   0.000   0.042   +0.042  u_lane3/bk_wdata[63] / u_lane0/bk_wdata[31]
+   lomami_lane  row_beats     input    152   0.550   0.475   +0.075   0.000   0.032   +0.032  u_lane3/blk_valid / u_lane0/blk_row[7]
+   lomami_lane  row_beats     output     1   0.850   0.830   +0.020   0.000   0.016   +0.016  u_lane3/blk_ready / u_lane0/blk_ready
+   lomami_lane  reset         input      1   0.550   0.501   +0.049   0.000   0.070   +0.070  u_lane1/core_rst_n / u_lane2/core_rst_n
+   lomami_lane  partial_sums  input      1   0.550   0.303   +0.247   0.000   0.030   +0.030  u_lane1/ps_ready / u_lane2/ps_ready
+   lomami_lane  partial_sums  output   139   0.550   0.463   +0.087   0.000   0.054   +0.054  u_lane1/ps_valid / u_lane3/ps_data[102]
+   lomami_lane  x_requests    input    130   0.550   0.446   +0.104   0.000   0.038   +0.038  u_lane1/rs_valid / u_lane0/rs_data[94]
+   lomami_lane  x_requests    output    11   0.550   0.462   +0.088  -0.060  -0.035   +0.025  u_lane1/rq_valid / u_lane3/rq_bank[1]
+   lomami_lane  scan          input      6   0.900   0.866   +0.034  -0.040   0.005   +0.045  u_lane1/scan_in[1] / u_lane2/scan_in[2]
+   lomami_lane  status        output     1   0.550   0.175   +0.375   0.000   0.024   +0.024  u_lane3/sts_idle / u_lane0/sts_idle
+   lomami_lane  scan          output     5   0.750   0.666   +0.084   0.000   0.027   +0.027  u_lane3/scan_out[0] / u_lane0/scan_out[4]
+   lomami_sweep row_beats     input    144   0.550   0.307   +0.243   0.000   0.066   +0.066  u_sweep/blk_data[84] / u_sweep/blk_row[0]
+   lomami_sweep row_beats     output     1   0.750   0.656   +0.094   0.000   0.040   +0.040  u_sweep/blk_ready / u_sweep/blk_ready
+   lomami_sweep status        input      1   0.550   0.384   +0.166   0.000   0.151   +0.151  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
+   lomami_sweep reset         input      1   0.550   0.409   +0.141   0.000   0.159   +0.159  u_sweep/core_rst_n / u_sweep/core_rst_n
+   lomami_sweep partial_sums  output     4   0.750   0.652   +0.098   0.000   0.040   +0.040  u_sweep/ps0_ready / u_sweep/ps2_ready
+   lomami_sweep partial_sums  input    556   0.550   0.410   +0.140   0.000   0.046   +0.046  u_sweep/ps1_data[84] / u_sweep/ps2_data[108]
+   lomami_sweep x_requests    input    130   0.550   0.483   +0.067   0.000   0.028   +0.028  u_sweep/rq_ready / u_sweep/rs_data[77]
+   lomami_sweep x_requests    output   141   0.550   0.394   +0.156  -0.075  -0.052   +0.023  u_sweep/rq_valid / u_sweep/rq_addr[4]
+   lomami_sweep row_records   output     1   0.750   0.635   +0.115  -0.050  -0.013   +0.037  u_sweep/rr_ready / u_sweep/rr_ready
+   lomami_sweep row_records   input     15   0.550   0.345   +0.205   0.000   0.063   +0.063  u_sweep/rr_row[9] / u_sweep/rr_row[8]
+   lomami_sweep scan          input      7   0.800   0.748   +0.052   0.000   0.062   +0.062  u_sweep/scan_in[1] / u_sweep/scan_in[0]
+   lomami_sweep status        output    23   0.550   0.064   +0.486  -0.075  -0.026   +0.049  u_sweep/sts_err_underflow / u_sweep/sts_row_interval[7]
+   lomami_sweep scan          output     6   0.700   0.532   +0.168   0.000   0.064   +0.064  u_sweep/scan_out[4] / u_sweep/scan_out[0]
+
+The least margins are 20 ps of setup at the lane's ``blk_ready`` and 2 ps of
+hold at the lane's bank outputs. These figures are of a top that has not
+passed its ECO stage and of a sweep that did not sign off in that run
+(``sweep-signoff-13``, slew); they stand until a ``make signoff`` ends with
+every level passing.
 
 Power
 -----

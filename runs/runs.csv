@@ -122,3 +122,18 @@ tile-release-1,2026-12-23,tile,release,0.0034,,0.0032,,0,6694.4,f5e76d8,"SIGNOFF
 lane-release-2,2026-12-23,lane,release,0.0363,,0.0005,,0,,5e088f0,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 3 --out build/signoff/lane-release-2, on the lane of make-signoff-4 (inputs unchanged since 70456b3)"
 sweep-release-2,2026-12-23,sweep,release,0.0423,,0.0033,,0,,5e088f0,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 3 --out build/signoff/sweep-release-2, on the sweep of make-signoff-4 (inputs unchanged since 70456b3)"
 handoff-2,2026-12-23,all,hand-off,,,,,,,5e088f0,"make handoff: 44 files in build/handoff with manifest (built while the records of 5e088f0 were uncommitted, so the manifest names 30a5c47-dirty); the tile's south pin order check passes and its self-test fails on each of its six bad inputs, as it must"
+ci-dry-503087e,2026-12-23,all,CI dry run,,,,,,,503087e,"bash .ci/run on a clean checkout with an empty HOME (env -i): 20 passed, 0 failed, 1,124 s, beside make-signoff-5"
+make-signoff-5,2026-12-23,all,make signoff (stopped at the top's ECO),,,,,,,503087e,"make -j2 signoff NUM_CORES=7 on a clean checkout with an empty build folder, 15:37 to 18:59 (3 h 22 min), exit 2: lane and sweep side by side (lane final 16:26, sweep final 17:01), the top's chain ahead of the partitions' sign-offs; lane SIGNOFF PASS, sweep SIGNOFF FAIL (electrical); the top's ECO stage stopped at flow/tile/route_fix.py on the 2 violations that the detailed route left (no fix names them), so the top's sign-off and the own checks did not run"
+lane-final-14,2026-12-23,lane,final,0.0363,,0.0005,,0,4471.5,503087e,"make-signoff-5 from an empty build folder: the lane's 6_final.v is byte for byte that of lane-final-13 (make-signoff-3, same inputs, 7 threads); detailed route 35 min 44 s"
+lane-signoff-13,2026-12-23,lane,sign-off,0.0363,,0.0005,,0,4471.5,503087e,"SIGNOFF PASS lane: 28 passed (make-signoff-5, recorded in that checkout's runs/signoff.csv); every figure equal to lane-signoff-11 and -12: hold +0.5 ps, setup +36.3 ps, 16.34 mW"
+sweep-final-11,2026-12-23,sweep,final,0.0682,,0.0036,,0,5982.1,503087e,"make-signoff-5 on the budgets of 503087e (scan_in 800 ps; rr_ready -50 ps, request and status outputs -75 ps of hold): 419 hold buffers at global route; detailed route 43 min 27 s, 0 violations; ECO try 1 stopped on DRT-1231 at u_solve.u_loop_add.norm_magnitude[23], try 2 clean"
+sweep-signoff-13,2026-12-23,sweep,sign-off,0.0682,,0.0036,,0,5982.1,503087e,"SIGNOFF FAIL sweep (make-signoff-5): 27 passed; failed: electrical: 37 pins over the 320 ps slew limit at SS, worst place2967/A 360.1 ps, the loads of BUFx5 place2976 in scan_en's placement tree (39 scan-enable loads, 61 fF extracted, 24 fF of it wire; 268 ps in the placement estimate on the global-route database); setup +68.2 ps, hold +3.6 ps, 13.90 mW"
+tile-cts-14,2026-12-23,tile,clock tree,,,-0.0217,,,,503087e,"make-signoff-5 on lane-final-14 and sweep-final-11: hold repair after the tree stopped at -21.7 ps (RSZ-0064) on u_registers/u_req_sync.stage1 SI with 153 hold buffers (2,066 in tile-cts-13); port_skew.tcl: u_south/taken_kind[1] +45.9 ps, raised none"
+tile-groute-14,2026-12-23,tile,global route,0.0528,,0.0100,0,,,503087e,"make-signoff-5: no overflow; 378 buffers for slew; setup +52.8 ps after 9 resized cells; 454 hold buffers to the 10 ps margin (62 in tile-groute-13); 40,438 cells"
+tile-route-14,2026-12-23,tile,detailed route,,,,,2,,503087e,"make-signoff-5: 17525 violations after the 0th iteration, then 3487, 3028, 362, 43, 16, 14, 14, 3 and 2 from the 12th to the 19th; the 2 left are spacings to the sweep's west edge at y = 199.4 um: the M2 end of a VIA23 of net10387 at 13 nm (M3 on the track at x = 112.869 um, 27 nm from the edge) and the M4 end of a VIA45 of bk_wdata[21] at 61 nm (M5 at x = 112.812 um); 1 h 36 min 08 s on 7 threads"
+tile-eco-15,2026-12-23,tile,ECO (stopped),,,,,2,,503087e,"make-signoff-5: flow/tile/route_fix.py stopped the stage as written: 2 of 2 violations of the detailed route have no fix; no edit made. Every M3 track from x = 112.581 to 112.833 um and every M5 track from 112.620 to 112.812 um is taken over the 13 um that net10387 and bk_wdata[21] climb beside the sweep, so explicit routes for them were not written in this session"
+tile-final-15n,2026-12-23,tile,final (before ECO),,,,,2,,503087e,"ORFS do-finish and do-gds on a copy of make-signoff-5's routed top before its ECO stage (build/tile-noeco of that checkout)"
+tile-signoff-8,2026-12-23,tile,sign-off (slack electrical clocks only),0.0062,,-0.0011,,,,503087e,"signoff run signoff/tile.toml -D results=build/tile-noeco/results/asap7/tile/base --only slack,electrical,clocks --out build/signoff/tile-noeco -j 4 on tile-final-15n (no sign-off: partial): electrical and clocks pass; hold -1.1 ps at FF in both modes, 4 endpoints, u_distributor/u_stream_skid.out_data[57] to gen_lane_feed[1].u_feed.block[57] (top-internal)"
+flat-timing-6,2026-12-23,tile,flat timing,0.0062,,-0.0011,,,,503087e,"scripts/flat_timing.sh --require-met on tile-final-15n with lane-final-14 and sweep-final-11: MISS; func setup +6.2 ps at SS, hold +7.2 ps at SS and -1.1 ps at FF (4 endpoints, the same top-internal distributor paths as tile-signoff-8, which the ECO's hold swaps mend); shift hold +3.6 ps at FF and +26.7 at SS; the sweep's requester stations now +5 to +11 ps of hold at FF (-3.7 ps in flat-timing-5); 168 station rows"
+sweep-signoff-14,2026-12-23,sweep,sign-off (stopped),,,-0.0016,,,,e50c143,"make sweep-signoff NUM_CORES=7 on an empty build folder of a clean checkout at e50c143 (repairs 40% inside the slew limit): electrical passes (13 of 13); slack fails: hold -1.6 ps at FF in both modes from scan_in[3] to g_lane[2].u_sums.g_entry[1].value[136] SI (the port's BUFx2 on 17.9 fF of wire, 82 ps of slew at SI); stopped after those results to free the cores for the next build"
+port-budgets-5,2026-12-23,tile,port budgets,,,,,,,503087e,"scripts/port_budgets.sh on tile-final-15n with lane-final-14 and sweep-final-11: PASS; 25 rows, 0 over their setup budget at SS, 0 under their hold figure at FF; least setup margin +20 ps (lane blk_ready), least hold margin +2 ps (lane bank outputs); the sweep's request outputs -0.052 ns against -0.075 (+23 ps), rr_ready -0.013 against -0.050, scan_in 0.748 ns against 0.800"

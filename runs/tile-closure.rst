@@ -441,3 +441,89 @@ miss as in ``port-budgets-3``: the sweep's ``scan_in`` takes 0.751 ns of
 its 0.750 ns, and its ``rr_ready`` output reads 11 ps under its hold
 minimum; closing them means tightening the sweep's SDC and building the
 sweep again. Excerpts in runs/excerpts/flat-timing-5.txt.
+
+make-signoff-5: every level from an empty build folder
+------------------------------------------------------
+
+Commit 503087e set the sweep's budgets from ``port-budgets-4`` (``scan_in``
+0.800 ns; ``rr_ready`` -0.050 ns of hold; the request and status outputs
+-0.075 ns), made ``flow/tile/route_fix.py`` read the detailed route's
+violation report (no violation, no edit; a violation that no fix names
+stops the stage), gave ``flow/tile/eco_swap.tcl`` setup swaps one Vt faster
+(a trial at a 15 ps margin on the routed top of ``make-signoff-4`` took
+setup from +3.4 to +20.6 ps with two repeaters to SLVT), and named the top's
+chain first in ``make signoff``. ``make -j2 signoff NUM_CORES=7`` then ran on
+a clean checkout of 503087e with an empty build folder (``make-signoff-5``),
+beside the CI dry run of the same commit (20 passed, 0 failed, 1,124 s).
+
+==================================  ==============================================
+step                                result
+==================================  ==============================================
+lane, 15:37 to 16:26                ``lane-final-14``: its netlist byte for byte that
+                                    of ``lane-final-13``; ``lane-signoff-13`` SIGNOFF
+                                    PASS, 28 passed, every figure as before
+sweep, 15:37 to 17:01               ``sweep-final-11``: 419 hold buffers at global
+                                    route; ``sweep-signoff-13`` SIGNOFF FAIL
+                                    (electrical): 37 pins of scan_en's placement
+                                    tree up to 360.1 ps at SS, limit 320
+top to global route, to 17:22       153 hold buffers at the tree (repair stopped at
+                                    -21.7 ps on a synchronizer's SI, RSZ-0064), 454
+                                    at global route to the 10 ps margin; setup
+                                    +52.8 ps; no overflow
+top detailed route, to 18:59        2 violations after 20 iterations, 1 h 36 min
+top ECO stage                       stopped by route_fix.py: 2 of 2 violations have
+                                    no fix; exit 2 after 3 h 22 min
+==================================  ==============================================
+
+The two violations stand at the sweep's west edge (x = 112.896 um), both at
+y = 199.4 um, where two nets that climb beside the sweep turn west:
+``net10387`` on M3 at x = 112.869 um (27 nm from the edge) turns to M2 by a
+VIA23 whose M2 end comes within 13 nm of the obstruction, and
+``bk_wdata[21]`` on M5 at x = 112.812 um turns to M4 by a VIA45 whose M4 end
+comes within 61 nm (M4 needs 72 beside a shape that wide). Over the 13 um
+that they climb, every M3 track from x = 112.581 to 112.833 um and every M5
+track from 112.620 to 112.812 um holds another net, so neither moves one
+track as ``net10119`` did in ``make-signoff-4``; explicit routes for them
+were not written in this session. The class is the same as there (a via on
+the last free track beside a partition's obstruction): the router fills the
+channel's tracks up to the edge and cannot then place a via there. The cause
+lies in the floorplan and the router's view of the edge, not in these nets,
+and is open (review finding 4).
+
+The top's pre-ECO database was taken through the flow's finish
+(``tile-final-15n``) and timed:
+
+==================================  ==============================  ==============================
+figure                              ``make-signoff-4`` (before ECO)  ``make-signoff-5`` (before ECO)
+==================================  ==============================  ==============================
+flat setup at SS                    +3.4 ps                         +6.2 ps (``flat-timing-6``)
+flat hold at FF, func               -3.7 ps, 6 endpoints            -1.1 ps, 4 endpoints
+flat hold at FF, shift              -3.7 ps                         +3.6 ps
+worst flat hold path                sweep rq_valid into crossbar    distributor, top-internal
+sweep requester stations, hold FF   -3.7 ps at station 1            +5 ps or more
+sign-off hold at FF                 -3.0 ps (``tile-signoff-6``)    -1.1 ps, the same 4 endpoints
+                                                                    as flat (``tile-signoff-8``)
+port budgets                        3 groups miss                   PASS, 25 rows (``port-budgets-5``)
+port registers against the mean     68.2 ps                         clocks pass (u_south/taken_kind[1]
+                                                                    +45.9 ps at the tree)
+==================================  ==============================  ==============================
+
+With the sweep's request outputs held 25 ps inside the top's share, flat
+timing and the sign-off now agree at the top: the four hold misses are
+top-internal paths of the distributor (``u_stream_skid.out_data[57]`` to
+the lane feeds' ``block[57]``), which the ECO's hold swaps mend as they did
+in ``tile-eco-14``, and no boundary path misses. Those swaps, the ECO and
+the top's whole sign-off did not run, since the stage stopped first.
+
+The sweep's slew miss: ``place2976`` (BUFx5) drives 39 scan-enable loads,
+61 fF after extraction of which 24 fF is wire; the placement estimate on the
+global-route database reads 23 fF of wire but 268 ps of slew at
+``place2967/A``, against 360 ps extracted, so the flow's 20% margin (target
+256 ps) did not cover the step. Commit e50c143 sets the sweep's repairs 40%
+inside the limit, as the top's are. The sweep built so from an empty folder
+(``sweep-signoff-14``, stopped after these results) passes electrical, and
+misses hold by 1.6 ps at FF from ``scan_in[3]`` into its first scan flop,
+whose port buffer drives 17.9 fF of wire straight to the flop's SI (82 ps of
+slew there), where the flow had repaired to 8 ps: the step that made the
+lane repair hold to 15 ps. Commit dd3a0ba gives the sweep the lane's 15 ps.
+Excerpts in runs/excerpts/flat-timing-6.txt.

@@ -37,6 +37,32 @@ replaces, and repairs hold and port-register skew by threshold-voltage swaps
 alone (`flow/tile/eco_swap.tcl`), which move no cell and change no wire.
 `signoff/pending` is empty.
 
+**After release 1.0.** `make -j2 signoff NUM_CORES=7` has now run as one
+command on a clean checkout of commit 503087e with an empty build folder
+(`make-signoff-5`, 3 h 22 min, exit 2; record make-signoff-5 in
+runs/tile-closure.rst). That commit holds the sweep's request outputs 25 ps
+inside the top's hold share and widens its `scan_in` and `rr_ready`
+budgets from `port-budgets-4`. Its results:
+- the lane rebuilt byte for byte and signed off again (`lane-signoff-13`,
+  SIGNOFF PASS);
+- the sweep failed its sign-off on slew (`sweep-signoff-13`: 37 pins of
+  scan_en's placement tree at up to 360.1 ps at SS, limit 320);
+- the top's detailed route left two spacings at the sweep's west edge that
+  `flow/tile/route_fix.py` has no route for, so the top's ECO stage stopped
+  as written and the top's sign-off and the own checks did not run;
+- on that routed top before its ECO stage, flat timing and the sign-off
+  agree: hold -1.1 ps at FF on the same 4 top-internal distributor paths
+  (which the ECO's hold swaps mend), setup +6.2 ps, no boundary path under
+  zero, the sweep's requester stations +5 ps or more, shift +3.6 ps; the
+  port budgets pass on all 25 groups (`flat-timing-6`, `tile-signoff-8`
+  partial, `port-budgets-5`).
+
+Commit e50c143 sets the sweep's repairs 40% inside the slew limit; a sweep
+built on it from an empty folder passes electrical and misses hold by
+1.6 ps at one scan input (`sweep-signoff-14`). Commit dd3a0ba repairs the
+sweep's hold to 15 ps, as the lane's. The tile is therefore still not
+signed off as a whole; release 1.0 stands as tagged.
+
 ## Targets and results
 
 Runs are rows of `runs/runs.csv`, which gives each run's commit. The lane's
@@ -51,7 +77,7 @@ in `checks-5`). Figures that rest on the SRAM's typical-only Liberty
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps; top +3.4 ps at requester 4's clock-gate enables (+50.8 ps at global route); met at every corner in both modes | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps, top +3.2 ps at FF (was -3.0 ps before the ECO's 29 hold swaps) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
-| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func, -3.7 ps at FF in shift, one path (`u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]`; 6 endpoints before the ECO); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4) (open) | `flat-timing-5` |
+| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func, -3.7 ps at FF in shift, one path (`u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]`; 6 endpoints before the ECO); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4) (open). On the top of `make-signoff-5` before its ECO: setup +6.2 ps, hold -1.1 ps at FF in func on 4 top-internal endpoints, +3.6 ps in shift, no boundary path under zero | `flat-timing-5`, `flat-timing-6` |
 | slew | at most 320 ps | lane, sweep and top pass | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | top routing | no overflow, no violations | global route without overflow; the detailed route left one M2 spacing to the sweep's east edge after its 20 iterations (2 h 00 min 28 s on 7 threads), mended by the ECO's explicit routes of two nets: 0 violations | `tile-groute-13`, `tile-route-13`, `tile-eco-14`, `tile-signoff-7` |
 | hold buffers at the top's tree | cause fixed (review finding) | 2,066 at the tree and 62 at global route, none in the ECO (7,273 at the tree before the fix) | `tile-cts-13`, `tile-groute-13`, `tile-groute-10` |
@@ -101,22 +127,27 @@ at the top's tree, the channel check, and the throughput figure's
 definition.
 
 Open:
-- Flat hold at FF: -3.7 ps on `u_sweep/u_solve.rq_valid` to
-  `u_crossbar/waiting[4]` (`flat-timing-5`). The two top cells on the path
-  are RVT already, so no swap slows it; the sign-off passes it because the
-  sweep's view keeps the clock-to-output of its latest arrival. Mending it
-  needs a hold buffer on the top's side, which the ECO stage does not place,
-  or hold repair in the flow against the flat figure (record Top closure in
-  the make signoff run, in runs/).
-- Budgets (`port-budgets-4`): the sweep's `scan_in` group takes 0.751 ns of
-  its 0.750 ns budget, and its `rr_ready` output reads 11 ps under its hold
-  minimum; closing them means tightening the sweep's SDC and building the
-  sweep again. Every lane group is inside its budgets.
-- `make signoff` has not run as one command from an empty build folder at
-  one commit (see the status above).
-- `flow/tile/route_fix.py` holds routes written for the routed top of
-  `make-signoff-4`; a rebuild that routes otherwise stops there, and its
-  violations then need routes of their own.
+- Flat hold at FF on the released top: -3.7 ps on
+  `u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]` (`flat-timing-5`).
+  Addressed at the boundary by commit 503087e (the sweep's request outputs
+  held to -75 ps): on the top of `make-signoff-5` before its ECO no boundary
+  path misses (`flat-timing-6`); the final figure waits on a build that
+  passes its ECO stage.
+- Budgets: `port-budgets-4` missed on the sweep's `scan_in` and `rr_ready`;
+  set anew in 503087e, and `port-budgets-5` passes on every group of the
+  `make-signoff-5` top before its ECO. Not yet on a signed-off build.
+- The sweep's slew (`sweep-signoff-13`) and its scan-in hold at the wider
+  slew margin (`sweep-signoff-14`): fixed in the flow by e50c143 and
+  dd3a0ba; the sweep at dd3a0ba is built and signed off next (see
+  runs/runs.csv for its row when it ends).
+- The top's detailed route leaves spacings to the sweep's obstruction at
+  its edges (one in `make-signoff-4`, two in `make-signoff-5`), vias on the
+  last free track beside the obstruction. `flow/tile/route_fix.py` mends
+  only the violations that it names, word for word, and stops on any
+  other, which stopped `make-signoff-5`. The edge needs a fix in the
+  floorplan or in the router's view of the obstruction (review finding 4).
+- `make signoff` has run as one command from an empty build folder
+  (`make-signoff-5`) but has not ended with every level passing.
 - The setup margin covers a loss of about 47 ps from the flow's estimate
   to extraction at requester 4's clock-gate enables; the estimates at the
   top are not calibrated (review finding 3).
@@ -145,7 +176,8 @@ bad input, and runs the testbench's throughput self-test, the whole-tile
 bench with its self-test and the sweep's full record queue. It prints
 `N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
 (15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
-release runs (946 s at e4b829c).
+release runs (946 s at e4b829c), and on 503087e after 1,124 s, beside
+`make-signoff-5`.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
