@@ -177,7 +177,7 @@ bench with its self-test and the sweep's full record queue. It prints
 `N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
 (15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
 release runs (946 s at e4b829c), and on 503087e after 1,124 s, beside
-`make-signoff-5`.
+`make-signoff-5`, and on 3268009 after 1,138 s.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
