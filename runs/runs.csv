@@ -138,3 +138,4 @@ flat-timing-6,2026-12-23,tile,flat timing,0.0062,,-0.0011,,,,503087e,"scripts/fl
 sweep-signoff-14,2026-12-23,sweep,sign-off (stopped),,,-0.0016,,,,e50c143,"make sweep-signoff NUM_CORES=7 on an empty build folder of a clean checkout at e50c143 (repairs 40% inside the slew limit): electrical passes (13 of 13); slack fails: hold -1.6 ps at FF in both modes from scan_in[3] to g_lane[2].u_sums.g_entry[1].value[136] SI (the port's BUFx2 on 17.9 fF of wire, 82 ps of slew at SI); stopped after those results to free the cores for the next build"
 port-budgets-5,2026-12-23,tile,port budgets,,,,,,,503087e,"scripts/port_budgets.sh on tile-final-15n with lane-final-14 and sweep-final-11: PASS; 25 rows, 0 over their setup budget at SS, 0 under their hold figure at FF; least setup margin +20 ps (lane blk_ready), least hold margin +2 ps (lane bank outputs); the sweep's request outputs -0.052 ns against -0.075 (+23 ps), rr_ready -0.013 against -0.050, scan_in 0.748 ns against 0.800"
 ci-dry-3268009,2026-12-23,all,CI dry run,,,,,,,3268009,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the sweep's repairs of e50c143 and dd3a0ba: 20 passed, 0 failed, 1,138 s"
+sweep-signoff-15,2026-12-23,sweep,sign-off,0.0779,,0.0055,,0,6194.2,dd3a0ba,"SIGNOFF PASS sweep: 28 passed; make sweep-signoff NUM_CORES=7 on an empty build folder of a clean checkout at dd3a0ba (repairs 40% inside the slew limit, hold to 15 ps; budgets of 503087e): setup +77.9 ps, hold +5.5 ps at FF, electrical passes, 13.97 mW; 547 hold buffers at global route; detailed route 39 min; ECO clean at its first try. The top has not been built on this sweep"

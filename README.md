@@ -60,7 +60,9 @@ budgets from `port-budgets-4`. Its results:
 Commit e50c143 sets the sweep's repairs 40% inside the slew limit; a sweep
 built on it from an empty folder passes electrical and misses hold by
 1.6 ps at one scan input (`sweep-signoff-14`). Commit dd3a0ba repairs the
-sweep's hold to 15 ps, as the lane's. The tile is therefore still not
+sweep's hold to 15 ps, as the lane's: the sweep built on it from an empty
+folder signs off (`sweep-signoff-15`, SIGNOFF PASS, 28 passed; setup
++77.9 ps, hold +5.5 ps). The top has not yet been built on that sweep. The tile is therefore still not
 signed off as a whole; release 1.0 stands as tagged.
 
 ## Targets and results
@@ -138,8 +140,8 @@ Open:
   `make-signoff-5` top before its ECO. Not yet on a signed-off build.
 - The sweep's slew (`sweep-signoff-13`) and its scan-in hold at the wider
   slew margin (`sweep-signoff-14`): fixed in the flow by e50c143 and
-  dd3a0ba; the sweep at dd3a0ba is built and signed off next (see
-  runs/runs.csv for its row when it ends).
+  dd3a0ba, whose sweep signs off (`sweep-signoff-15`); the top is to be
+  built on it.
 - The top's detailed route leaves spacings to the sweep's obstruction at
   its edges (one in `make-signoff-4`, two in `make-signoff-5`), vias on the
   last free track beside the obstruction. `flow/tile/route_fix.py` mends
