@@ -139,3 +139,10 @@ sweep-signoff-14,2026-12-23,sweep,sign-off (stopped),,,-0.0016,,,,e50c143,"make 
 port-budgets-5,2026-12-23,tile,port budgets,,,,,,,503087e,"scripts/port_budgets.sh on tile-final-15n with lane-final-14 and sweep-final-11: PASS; 25 rows, 0 over their setup budget at SS, 0 under their hold figure at FF; least setup margin +20 ps (lane blk_ready), least hold margin +2 ps (lane bank outputs); the sweep's request outputs -0.052 ns against -0.075 (+23 ps), rr_ready -0.013 against -0.050, scan_in 0.748 ns against 0.800"
 ci-dry-3268009,2026-12-23,all,CI dry run,,,,,,,3268009,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the sweep's repairs of e50c143 and dd3a0ba: 20 passed, 0 failed, 1,138 s"
 sweep-signoff-15,2026-12-23,sweep,sign-off,0.0779,,0.0055,,0,6194.2,dd3a0ba,"SIGNOFF PASS sweep: 28 passed; make sweep-signoff NUM_CORES=7 on an empty build folder of a clean checkout at dd3a0ba (repairs 40% inside the slew limit, hold to 15 ps; budgets of 503087e): setup +77.9 ps, hold +5.5 ps at FF, electrical passes, 13.97 mW; 547 hold buffers at global route; detailed route 39 min; ECO clean at its first try. The top has not been built on this sweep"
+ci-dry-cca9ce4,2026-12-23,all,CI dry run,,,,,,,cca9ce4,"bash .ci/run on a clean checkout with an empty HOME (env -i), beside make-signoff-6: 20 passed, 0 failed, 928 s"
+lane-final-15,2026-12-23,lane,final,,,,,0,4471.5,cca9ce4,"make-signoff-6 (make -j2 signoff NUM_CORES=7 on a clean checkout of cca9ce4 with an empty build folder): 193 hold buffers at the tree and 119 at global route; detailed route 33 min 29 s on 7 threads, 0 violations; lane flow files unchanged since 503087e"
+lane-signoff-14,2026-12-23,lane,sign-off,0.0363,,0.0005,,0,4471.5,cca9ce4,"SIGNOFF PASS lane: 28 passed (make-signoff-6); setup +36.3 ps, hold +0.5 ps at FF, 16.34 mW, IR 0.18%, every figure equal to lane-signoff-13"
+sweep-final-12,2026-12-23,sweep,final,,,,,0,6194.2,cca9ce4,"make-signoff-6: 6,578 hold buffers at the tree and 547 at global route (hold repaired to 15 ps); detailed route 41 min 21 s on 7 threads, 0 violations; sweep flow files unchanged since dd3a0ba"
+sweep-signoff-16,2026-12-23,sweep,sign-off,0.0779,,0.0055,,0,6194.2,cca9ce4,"SIGNOFF PASS sweep: 28 passed (make-signoff-6); setup +77.9 ps, hold +5.5 ps at FF, 13.96 mW, IR 0.18%, every figure equal to sweep-signoff-15"
+lane-release-3,2026-12-24,lane,release,0.0363,,0.0005,,0,4471.5,cca9ce4,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 4 --out build/signoff/lane-release on the lane of make-signoff-6"
+sweep-release-3,2026-12-24,sweep,release,0.0779,,0.0055,,0,6194.2,cca9ce4,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 4 --out build/signoff/sweep-release on the sweep of make-signoff-6"
