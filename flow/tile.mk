@@ -85,7 +85,7 @@ tile-place: tile-floorplan
 .PHONY: tile-groute
 tile-groute: tile-place
 	$(TILE_STAMP) build/tile/groute.stamp build/tile/place.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl \
-	  $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/scan_restitch.tcl \
+	  $(TILE_FLOW)/clock_pin_buffers.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/scan_restitch.tcl \
 	  $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/pre_global_route.tcl $(TILE_FLOW)/flow.sdc $(TILE_FLOW)/func.sdc -- \
 	  "$(tile_orfs) do-cts do-5_1_grt"
 

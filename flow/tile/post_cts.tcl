@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# A buffer beside each partition's clock pin that hangs far from its driver
+source $::env(TILE_FLOW)/clock_pin_buffers.tcl
+::lomami::clock_pin_buffers core_clk 30
 estimate_parasitics -placement
 
 source $::env(TILE_FLOW)/port_skew.tcl

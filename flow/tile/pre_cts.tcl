@@ -6,27 +6,36 @@ set_wire_rc -clock -layer M5
 # The tree builder hangs a gate that clocks hundreds of registers high in the
 # tree and balances the three buffer levels below it, so the gate's clock
 # arrives up to 240 ps before that of the register launching its enable
-# (requester 4 in the top's second whole run). Each gate with more than
-# gate_limit registers is split by recursive bisection of its registers'
-# positions into clones that share its enable and test enable. A clone stands
-# at the centre of its registers and the legalizer after the tree moves it
-# onto a row.
+# (requester 4 in the top's second whole run). Each gate whose registers
+# number more than gate_limit, or span more than span_limit in x or in y, is
+# split by recursive bisection of their positions into clones that share its
+# enable and test enable, until each cluster is within both limits. A clone
+# stands at the centre of its registers and the legalizer after the tree
+# moves it onto a row.
+# The span limit: in make-signoff-6 one clone's 37 registers spanned 78 um,
+# and one of them (u_distributor/gen_lane_feed[3].u_feed.side[16]) stood
+# 100 um from the other eleven of its leaf net, whose 12 sinks the tree
+# builder left in one cluster; its clock pin reached 81.9 ps of slew at TT
+# (limit 60), with four more pins over the limit (tile-signoff-9). Ten
+# clones spanned more than 50 um there, and eighteen more than 30 um.
 set gate_limit 48
 set block [ord::get_db_block]
+set span_limit [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit span_limit} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit &&
+      ([llength $sinks] < 2 || ($width <= $span_limit && $height <= $span_limit))} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index [lsort -dictionary -index 0 $sinks]]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span_limit] \
+    [split_sinks [lrange $sorted $half end] $limit $span_limit]]
 }
 
 set gates {}
@@ -48,10 +57,13 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] $x $y $iterm]
     }
   }
-  if {[llength $sinks] <= $gate_limit} {
+  if {[llength $sinks] == 0} {
     continue
   }
-  set clusters [split_sinks $sinks $gate_limit]
+  set clusters [split_sinks $sinks $gate_limit $span_limit]
+  if {[llength $clusters] == 1} {
+    continue
+  }
   set master [$gate getMaster]
   set inputs {}
   foreach pin {CLK ENA SE} {
@@ -95,7 +107,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts $report [format "%-64s %6d %6d" [$gate getName] [llength $sinks] [llength $clusters]]
 }
 close $report
-utl::info FLW 940 "clock gates: $clone_count clones of gates over $gate_limit registers"
+utl::info FLW 940 "clock gates: $clone_count clones of gates over $gate_limit registers or [expr {$span_limit / [[ord::get_db_tech] getDbUnitsPerMicron]}] um"
 global_connect
 
 # The enables now reach every clone of their gate. The flow sets the cells
