@@ -146,3 +146,14 @@ sweep-final-12,2026-12-23,sweep,final,,,,,0,6194.2,cca9ce4,"make-signoff-6: 6,57
 sweep-signoff-16,2026-12-23,sweep,sign-off,0.0779,,0.0055,,0,6194.2,cca9ce4,"SIGNOFF PASS sweep: 28 passed (make-signoff-6); setup +77.9 ps, hold +5.5 ps at FF, 13.96 mW, IR 0.18%, every figure equal to sweep-signoff-15"
 lane-release-3,2026-12-24,lane,release,0.0363,,0.0005,,0,4471.5,cca9ce4,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 4 --out build/signoff/lane-release on the lane of make-signoff-6"
 sweep-release-3,2026-12-24,sweep,release,0.0779,,0.0055,,0,6194.2,cca9ce4,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 4 --out build/signoff/sweep-release on the sweep of make-signoff-6"
+make-signoff-6,2026-12-24,all,make signoff,,,,,,,cca9ce4,"make -j2 signoff NUM_CORES=7 on a clean checkout of cca9ce4 (edge keep-out strips) with an empty build folder: 4 h 47 min 15 s, exit 2, 23.3 GB peak; lane and sweep SIGNOFF PASS; tile SIGNOFF FAIL (clocks, electrical); own checks 12 passed, 2 failed (flat timing, port budgets)"
+tile-cts-15,2026-12-23,tile,clock tree,,,0.0100,,,,cca9ce4,"make-signoff-6: 192 clock-gate clones; 356 hold buffers at the tree, repaired to +10.0 ps"
+tile-groute-15,2026-12-23,tile,global route,0.0508,,0.0100,0,,,cca9ce4,"make-signoff-6: 20 keep-out strips (FLW-0992); no overflow; setup +50.8 ps after repair to the 50 ps margin; 926 hold buffers to +10.0 ps; 37 min (31 of them in hold repair)"
+tile-route-15,2026-12-24,tile,detailed route,,,,,0,,cca9ce4,"make-signoff-6: 0 violations after 9 iterations (18466, 3565, 2941, 245, 51, 12, 6, 6, 0); 1 h 30 min 04 s on 7 threads, 23.3 GB peak; the first detailed route of the top to end clean by itself since make-signoff-3"
+tile-eco-16,2026-12-24,tile,ECO,0.0073,,0.0031,,0,,cca9ce4,"make-signoff-6: route_fix.py 0 violations, 0 edits; func swaps: setup -17.4 to +7.3 ps (2 to SLVT at requester 4's clone enables), hold -3.4 to +3.1 ps (20 swaps), one leaf to SLVT (u_south/segment_wait 53.4 to 42.3 ps after the mean); shift: 0 swaps"
+tile-final-16,2026-12-24,tile,final,,,,,0,6803.4,cca9ce4,"make-signoff-6: 42,425 placed cells"
+tile-signoff-9,2026-12-24,tile,sign-off,0.0073,,0.0031,,0,6803.4,cca9ce4,"SIGNOFF FAIL tile (make-signoff-6): 27 passed; failed: electrical (u_lane0/core_clk 399.2 ps and u_lane2/core_clk 393.5 ps of slew at SS, limit 320: their net from a BUFx24 96 and 126 um away routed on 63 um of M2 and 49 um of M3), clocks (clock-pin slew 81.9 ps at TT at u_distributor/gen_lane_feed[3].u_feed.side[16], 5 pins over 60: 100 um from the rest of its clone's leaf net); setup +7.3 ps, hold +3.1 ps, port skew 47.6 ps, DRC and LVS pass, 85.67 mW, IR 1.13%"
+flat-timing-7,2026-12-24,tile,flat timing,0.0073,,-0.0093,,,,cca9ce4,"scripts/flat_timing.sh --require-met on tile-final-16 with lane-final-15 and sweep-final-12: MISS; func setup +7.3 ps, hold +10.9 ps at SS and -9.3 ps at FF (51 endpoints, all inside lanes 0 and 2, u_queue to u_reduce, capture clock 75 ps after launch behind the 400 ps clock edge at their pins); banks 0 and 2's SRAM-input stations -3 and -2 ps; shift hold +35.5 ps SS, +5.5 ps FF; 168 station rows"
+port-budgets-6,2026-12-24,tile,port budgets,,,,,,,cca9ce4,"scripts/port_budgets.sh on tile-final-16: MISS; 25 rows, 2 over their setup budget (lane blk_ready share 0.881 ns against 0.850, lane ps outputs 0.572 against 0.550) and 6 under their hold figure (lane ps_ready -23 ps, rs_data -20, bk_wdata -11, blk_data -8; sweep ps ready -18, blk_ready -3); all but the sweep's blk_ready (into the distributor, not examined) at lanes 0 and 2"
+checks-6,2026-12-24,all,own checks,,,,,,,cca9ce4,"scripts/own_checks.sh in make-signoff-6: 12 passed, 2 failed (flat-timing-7, port-budgets-6); scan shift through every chain of every level, the four-state check and the physical checks pass, each after its self-test fails on its bad input"
+tile-groute-16t,2026-12-24,tile,global route (trial),0.0541,,0.0100,0,,,b0cbd15,"trial of the clock-pin buffers and the 40 um clone span from the clock tree to global route on a copy of make-signoff-6's placed top: 241 clones (192), widest 37.4 um (78.1), 4 clock-pin buffers; lanes 0 and 2's upstream clock net guided on M5 to M7; tree-stage hold repair stopped at -15.1 ps after 138 buffers (RSZ-0064); global route no overflow, setup +54.1 ps, 357 hold buffers (926) to +10.0 ps"

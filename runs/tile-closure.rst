@@ -527,3 +527,118 @@ whose port buffer drives 17.9 fF of wire straight to the flop's SI (82 ps of
 slew there), where the flow had repaired to 8 ps: the step that made the
 lane repair hold to 15 ps. Commit dd3a0ba gives the sweep the lane's 15 ps.
 Excerpts in runs/excerpts/flat-timing-6.txt.
+
+make-signoff-6: the edge keep-out, and the lanes' clock pins
+------------------------------------------------------------
+
+Commit cca9ce4 puts strips of M3 and M5, 0.075 um wide, along each
+partition's west and east edges before global route
+(``flow/tile/pre_global_route.tcl``), at the layer's minimum width for
+spacing. On those tracks a wire fits beside the partition's obstruction but a
+via does not: a VIA23's M2 end reaches 14 nm either side and needs 18 nm to
+the obstruction, and a VIA34's or VIA45's M4 end reaches 23 nm and needs
+72 nm beside a shape that wide; the two spacings that stopped
+``make-signoff-5`` (and the one of ``make-signoff-4``) were such vias. The
+strips' code was tried on a scratch database (one macro: four strips at the
+expected coordinates, effective width 18 and 24 nm; no macro: FLW-0991).
+``make -j2 signoff NUM_CORES=7`` then ran on a clean checkout of cca9ce4
+with an empty build folder (``make-signoff-6``, 4 h 47 min, exit 2), beside
+the CI dry run of the same commit (20 passed, 0 failed, 928 s) and, in its
+last hour, the partitions' release runs.
+
+==================================  ==============================================
+step                                result
+==================================  ==============================================
+lane, 21:28 to 22:22                ``lane-final-15``; ``lane-signoff-14`` SIGNOFF
+                                    PASS, 28 passed, every figure as in
+                                    ``lane-signoff-13``; ``lane-release-3`` PASS
+sweep, 21:28 to 22:58               ``sweep-final-12`` (6,578 hold buffers at the
+                                    tree, 547 at global route); ``sweep-signoff-16``
+                                    SIGNOFF PASS, 28 passed, every figure as in
+                                    ``sweep-signoff-15``; ``sweep-release-3`` PASS
+top to global route, to 23:46       192 clock-gate clones; 356 hold buffers at the
+                                    tree (repaired to +10.0 ps); 20 keep-out strips;
+                                    no overflow; setup +50.8 ps; 926 hold buffers at
+                                    global route, hold +10.0 ps
+top detailed route, to 01:16        0 violations after 9 iterations (18,466, 3,565,
+                                    2,941, 245, 51, 12, 6, 6, 0), 1 h 30 min 04 s on
+                                    7 threads, 23.3 GB
+top ECO stage                       route_fix.py: 0 violations, 0 edits; func:
+                                    setup -17.4 to +7.3 ps (2 swaps to SLVT at
+                                    requester 4's clone enables), hold -3.4 to
+                                    +3.1 ps (20 swaps), one leaf swap for a south
+                                    port register (53.4 to 42.3 ps); shift: none
+top sign-off                        ``tile-signoff-9`` SIGNOFF FAIL, 27 passed;
+                                    failed: electrical, clocks
+own checks                          ``checks-6``: 12 passed, 2 failed (flat timing,
+                                    port budgets); scan shift through every chain,
+                                    the four-state check and the physical checks pass
+==================================  ==============================================
+
+For the first time the top's detailed route ended clean by itself, in 9 of
+its 20 iterations and 1 h 30 min (2 h 00 min and 1 h 36 min with one and
+two violations left in ``make-signoff-4`` and ``make-signoff-5``), so the
+ECO stage had no route to write. The top meets setup (+7.3 ps at SS) and hold
+(+3.1 ps at FF), its DRC deck and LVS pass, and it draws 85.67 mW with 1.13%
+of static drop, all in ``tile-signoff-9``.
+
+Two failures of the top's clock tree remain, and both raise the flat run's
+misses:
+
+- ``electrical``: ``u_lane0/core_clk`` and ``u_lane2/core_clk`` reach 399.2
+  and 393.5 ps of slew at SS (limit 320). The tree hung both lanes on
+  ``clknet_3_2_0_core_clk``, whose BUFx24 at (104, 121) um stands 96 and
+  126 um from their pins and gives 16.6 ps at its output. The global router
+  keeps the clock layers (M4 to M7) only for clock nets that drive buffers
+  alone; a net that reaches a register's or a partition's clock pin is routed
+  as a signal, and this one went on 63 um of M2 and 49 um of M3. The slow
+  edge then spreads the lanes' own trees: flat timing reads lane 0's
+  ``u_queue`` to ``u_reduce`` paths with the capture clock 75 ps after the
+  launch and misses hold by 9.3 ps at FF (51 endpoints, all inside lanes 0
+  and 2), and banks 0 and 2's SRAM-input stations by 2 to 3 ps. The
+  sign-off times the lanes by their Liberty views and does not see those
+  paths. ``port-budgets-6`` misses in 8 groups, 7 of them at lanes 0 and 2
+  (for instance hold -23 ps at ``ps_ready``, -20 ps at ``rs_data``); the
+  eighth is the sweep's ``blk_ready`` into the distributor, whose hold
+  share reads -3 ps at FF against a budget of 0 (+40 ps in
+  ``port-budgets-5``), not examined.
+- ``clocks``: ``u_distributor/gen_lane_feed[3].u_feed.side[16]`` has 81.9 ps
+  of clock-pin slew at TT (limit 60), with four more pins over. Its clock
+  gate's clone hangs 37 registers that span 78 um; this one stands 100 um
+  from the other eleven of its leaf net, and the tree builder left the 12
+  sinks in one cluster. Ten clones spanned more than 50 um.
+
+``make-signoff-5`` passed both checks on its own tree (``tile-signoff-8``):
+the lanes' clock nets there happened to be short. The fixes are structural
+(commit b0cbd15): ``flow/tile/clock_pin_buffers.tcl``, run after the tree,
+puts a buffer of the driver's type 3 um outside each partition's clock pin
+whose driver stands more than 30 um away, so that the long net drives only
+buffers and keeps to the clock layers; ``flow/tile/pre_cts.tcl`` splits a
+clock gate's registers until each clone's span is within 40 um in x and y,
+besides the 48 registers it already allowed.
+
+A trial of b0cbd15 from the clock tree to global route on a copy of
+``make-signoff-6``'s placed top (``tile-groute-16t``; not a ``make
+signoff``, since the copy's stamps name another folder) gave:
+
+==================================  ==============================  ==============================
+figure                              ``make-signoff-6``              ``tile-groute-16t``
+==================================  ==============================  ==============================
+clock-gate clones                   192                             241
+widest clone (x or y)               78.1 um                         37.4 um
+clones over 40 um                   11                              0
+clock-pin buffers                   none                            4 (lanes 0 to 3: 96, 33, 126
+                                                                    and 98 um from their drivers)
+lanes 0 and 2's clock net, guides   M2 and M3 (routed: 63 um of     M5 39 um, M6 64 um, M7 30 um
+                                    M2, 49 um of M3)                (2 um a layer at the driver)
+hold buffers at the tree            356 (repaired to +10.0 ps)      138 (stopped at -15.1 ps on
+                                                                    u_registers/perf_cycles[31]
+                                                                    SI, RSZ-0064)
+global route                        no overflow, setup +50.8 ps,    no overflow, setup +54.1 ps,
+                                    926 hold buffers, +10.0 ps      357 hold buffers, +10.0 ps
+==================================  ==============================  ==============================
+
+The tree-stage hold repair stopped short again in the trial, as in
+``make-signoff-5``, on a counter's scan input; global route repairs it, and
+its cause is still not examined. Excerpts in
+runs/excerpts/make-signoff-6.txt.

@@ -62,8 +62,43 @@ built on it from an empty folder passes electrical and misses hold by
 1.6 ps at one scan input (`sweep-signoff-14`). Commit dd3a0ba repairs the
 sweep's hold to 15 ps, as the lane's: the sweep built on it from an empty
 folder signs off (`sweep-signoff-15`, SIGNOFF PASS, 28 passed; setup
-+77.9 ps, hold +5.5 ps). The top has not yet been built on that sweep. The tile is therefore still not
-signed off as a whole; release 1.0 stands as tagged.
++77.9 ps, hold +5.5 ps).
+
+**Latest whole run.** `make -j2 signoff NUM_CORES=7` on a clean checkout of
+commit cca9ce4 with an empty build folder (`make-signoff-6`, 4 h 47 min,
+exit 2; record in runs/tile-closure.rst, section "make-signoff-6: the edge
+keep-out, and the lanes' clock pins"; excerpts in
+runs/excerpts/make-signoff-6.txt):
+- the lane and the sweep sign off (`lane-signoff-14`, `sweep-signoff-16`,
+  SIGNOFF PASS, 28 passed each) and pass their release runs
+  (`lane-release-3`, `sweep-release-3`);
+- the top's detailed route ends clean by itself for the first time since
+  `make-signoff-3`, after 9 iterations in 1 h 30 min, with the M3 and M5
+  keep-out strips along the partitions' west and east edges of cca9ce4
+  (`tile-route-15`); its ECO stage then meets setup (+7.3 ps) and hold
+  (+3.1 ps);
+- the top fails its sign-off on two faults of its clock tree
+  (`tile-signoff-9`, 27 passed): lanes 0 and 2's clock pins reach 399 and
+  393 ps of slew at SS (limit 320), because their clock net, 96 and 126 um
+  long, reaches partition clock pins and the global router therefore routed
+  it as a signal on M2 and M3; and one distributor register 100 um from the
+  rest of its clock-gate clone's leaf net has 81.9 ps of clock-pin slew at
+  TT (limit 60);
+- the slow clock edge at lanes 0 and 2 spreads their own trees, so flat
+  timing misses hold by 9.3 ps at FF inside those lanes (`flat-timing-7`)
+  and the port budgets miss in 8 groups, 7 of them at those lanes
+  (`port-budgets-6`; the eighth, the sweep's `blk_ready` at -3 ps of hold,
+  is not examined).
+
+Commit b0cbd15 fixes both faults in the tree's construction: a buffer beside
+each partition clock pin that hangs more than 30 um from its driver, and
+clock-gate clones split to a 40 um span. Run from the clock tree to global
+route on a copy of that run's placed top (`tile-groute-16t`), lanes 0 and
+2's clock net is guided on M5 to M7, the widest clone spans 37.4 um (78.1
+before), and global route has no overflow, setup +54.1 ps and hold +10.0 ps
+with 357 hold buffers (926 before). No `make signoff` has run on b0cbd15.
+The tile is therefore still not signed off as a whole; release 1.0 stands as
+tagged.
 
 ## Targets and results
 
@@ -129,33 +164,35 @@ at the top's tree, the channel check, and the throughput figure's
 definition.
 
 Open:
-- Flat hold at FF on the released top: -3.7 ps on
-  `u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]` (`flat-timing-5`).
-  Addressed at the boundary by commit 503087e (the sweep's request outputs
-  held to -75 ps): on the top of `make-signoff-5` before its ECO no boundary
-  path misses (`flat-timing-6`); the final figure waits on a build that
-  passes its ECO stage.
-- Budgets: `port-budgets-4` missed on the sweep's `scan_in` and `rr_ready`;
-  set anew in 503087e, and `port-budgets-5` passes on every group of the
-  `make-signoff-5` top before its ECO. Not yet on a signed-off build.
-- The sweep's slew (`sweep-signoff-13`) and its scan-in hold at the wider
-  slew margin (`sweep-signoff-14`): fixed in the flow by e50c143 and
-  dd3a0ba, whose sweep signs off (`sweep-signoff-15`); the top is to be
-  built on it.
-- The top's detailed route leaves spacings to the sweep's obstruction at
-  its edges (one in `make-signoff-4`, two in `make-signoff-5`), vias on the
-  last free track beside the obstruction. `flow/tile/route_fix.py` mends
-  only the violations that it names, word for word, and stops on any
-  other, which stopped `make-signoff-5`. The edge needs a fix in the
-  floorplan or in the router's view of the obstruction (review finding 4).
+- Flat hold at FF: -3.7 ps on the released top at the sweep's request
+  outputs (`flat-timing-5`), addressed at the boundary by 503087e; on the
+  top of `make-signoff-6` after its ECO no station of the sweep's own
+  misses, and the misses (-9.3 ps, and -3 ps at the SRAM inputs of banks 0
+  and 2) lie inside lanes 0 and 2, behind their slow clock edge
+  (`flat-timing-7`).
+- Budgets: `port-budgets-5` passed on every group of the `make-signoff-5`
+  top before its ECO; `port-budgets-6` misses in 8 groups on the
+  `make-signoff-6` top, 7 at lanes 0 and 2, and the sweep's `blk_ready`
+  at -3 ps of hold (+40 ps in `port-budgets-5`), not examined.
+- The top's clock tree (`tile-signoff-9`: partition clock-pin slew and
+  one register's clock-pin slew), with flat timing and the port budgets
+  that miss on it (`flat-timing-7`, `port-budgets-6`): fixed in the flow by
+  b0cbd15 and tried to global route only (`tile-groute-16t`); listed in
+  `signoff/pending`.
+- The top's detailed route no longer leaves spacings at the partitions'
+  edges (`tile-route-15`, 0 violations in 1 h 30 min, with the keep-out
+  strips of cca9ce4); `flow/tile/route_fix.py` stays as the guard that
+  stops the ECO stage on any violation that it has no route for.
 - `make signoff` has run as one command from an empty build folder
-  (`make-signoff-5`) but has not ended with every level passing.
+  (`make-signoff-5`, `make-signoff-6`) but has not ended with every level
+  passing.
+- The top's tree-stage hold repair stops short on a counter's or a
+  synchronizer's scan input in some builds (-21.7 ps in `make-signoff-5`,
+  -15.1 ps in `tile-groute-16t`; RSZ-0064); global route repairs it to
+  +10 ps. Its cause is not examined.
 - The setup margin covers a loss of about 47 ps from the flow's estimate
   to extraction at requester 4's clock-gate enables; the estimates at the
   top are not calibrated (review finding 3).
-- The detailed route took 2 h 00 min 28 s (1 h 15 min in `make-signoff-3`);
-  the repeaters and the dense return registers at lane 2's channel mouth
-  are the candidates, not separated (review finding 4).
 - At `MULTS` = 2 the crossbar's refusal logic, the distributor's held row
   record and the lanes' output queues are reached by no legal stream
   (Lomami-SGS verification plan); whether they serve the function at
@@ -179,7 +216,8 @@ bench with its self-test and the sweep's full record queue. It prints
 `N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
 (15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
 release runs (946 s at e4b829c), and on 503087e after 1,124 s, beside
-`make-signoff-5`, and on 3268009 after 1,138 s.
+`make-signoff-5`, on 3268009 after 1,138 s, and on cca9ce4 after 928 s,
+beside `make-signoff-6`.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
