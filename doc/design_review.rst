@@ -322,8 +322,13 @@ the make signoff run, in runs/).
        spacings at the sweep's west edge (``tile-route-14``): vias on the
        last free M3 and M5 tracks beside the obstruction, with every
        neighbouring track taken, so no one-track move mends them and the
-       stage stopped (``tile-eco-15``). Open: the edge needs a fix in the
-       floorplan or in the router's view of the obstruction.
+       stage stopped (``tile-eco-15``). Commit cca9ce4 keeps the last
+       tracks of M3 and M5 beside each partition's west and east edges out
+       of use (strips 0.075 um wide, before global route), where a wire
+       fits but a via does not: in ``make-signoff-6`` the route ended with
+       0 violations after 9 iterations in 1 h 30 min on 7 threads
+       (``tile-route-15``), and the ECO stage had nothing to mend (pass on
+       that build).
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -374,7 +379,18 @@ the make signoff run, in runs/).
        (``tile-signoff-6``; 45.9 ps on the tree's estimates). The ECO stage
        swaps the leaf buffer of such a register to SLVT: 56.5 ps
        (``tile-eco-14``, ``tile-signoff-7``); the register's leaf still
-       hangs 142 um from its driver, which the tree builder leaves.
+       hangs 142 um from its driver, which the tree builder leaves. In
+       ``make-signoff-6`` the port registers pass (47.6 ps), and the tree
+       fails elsewhere (``tile-signoff-9``): lanes 0 and 2's clock pins at
+       399 and 393 ps of slew at SS (limit 320), on a net from a buffer
+       96 and 126 um away that the global router took as a signal (a clock
+       net reaching a partition's clock pin) and routed on M2 and M3; and a
+       distributor register 100 um from the rest of its clock-gate clone's
+       leaf net at 81.9 ps of clock-pin slew at TT. Commit b0cbd15 puts a
+       buffer beside each far partition clock pin and splits clones to a
+       40 um span; tried to global route only (``tile-groute-16t``: the
+       net guided on M5 to M7, widest clone 37.4 um, hold buffers 926 to
+       357) (open).
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition
