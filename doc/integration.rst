@@ -293,6 +293,16 @@ passed its ECO stage and of a sweep that did not sign off in that run
 (``sweep-signoff-13``, slew); they stand until a ``make signoff`` ends with
 every level passing.
 
+On the final top of ``make-signoff-6`` (commit cca9ce4, run
+``port-budgets-6``, table in runs/excerpts/make-signoff-6.txt) 8 groups
+miss: 7 at lanes 0 and 2, whose clock pins had about 400 ps of slew there
+(setup over budget at the lanes' ``blk_ready`` and ``ps_*`` outputs by 31
+and 22 ps; hold under the figure at their bank, row-beat, x-request and
+``ps_ready`` inputs by 8 to 23 ps), and the sweep's ``blk_ready`` at -3 ps
+of hold into the distributor (+40 ps on the top of ``make-signoff-5``),
+whose cause is not examined. The budgets are unchanged; the clock-pin fix
+of commit b0cbd15 has not yet been through a whole run.
+
 Power
 -----
 
