@@ -157,3 +157,4 @@ flat-timing-7,2026-12-24,tile,flat timing,0.0073,,-0.0093,,,,cca9ce4,"scripts/fl
 port-budgets-6,2026-12-24,tile,port budgets,,,,,,,cca9ce4,"scripts/port_budgets.sh on tile-final-16: MISS; 25 rows, 2 over their setup budget (lane blk_ready share 0.881 ns against 0.850, lane ps outputs 0.572 against 0.550) and 6 under their hold figure (lane ps_ready -23 ps, rs_data -20, bk_wdata -11, blk_data -8; sweep ps ready -18, blk_ready -3); all but the sweep's blk_ready (into the distributor, not examined) at lanes 0 and 2"
 checks-6,2026-12-24,all,own checks,,,,,,,cca9ce4,"scripts/own_checks.sh in make-signoff-6: 12 passed, 2 failed (flat-timing-7, port-budgets-6); scan shift through every chain of every level, the four-state check and the physical checks pass, each after its self-test fails on its bad input"
 tile-groute-16t,2026-12-24,tile,global route (trial),0.0541,,0.0100,0,,,b0cbd15,"trial of the clock-pin buffers and the 40 um clone span from the clock tree to global route on a copy of make-signoff-6's placed top: 241 clones (192), widest 37.4 um (78.1), 4 clock-pin buffers; lanes 0 and 2's upstream clock net guided on M5 to M7; tree-stage hold repair stopped at -15.1 ps after 138 buffers (RSZ-0064); global route no overflow, setup +54.1 ps, 357 hold buffers (926) to +10.0 ps"
+ci-dry-db5ea88,2026-12-24,all,CI dry run,,,,,,,db5ea88,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the clock-pin buffers and clone span of b0cbd15, beside the detailed route of a trial top: 20 passed, 0 failed, 1,056 s"

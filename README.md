@@ -216,8 +216,8 @@ bench with its self-test and the sweep's full record queue. It prints
 `N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
 (15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
 release runs (946 s at e4b829c), and on 503087e after 1,124 s, beside
-`make-signoff-5`, on 3268009 after 1,138 s, and on cca9ce4 after 928 s,
-beside `make-signoff-6`.
+`make-signoff-5`, on 3268009 after 1,138 s, on cca9ce4 after 928 s,
+beside `make-signoff-6`, and on db5ea88 after 1,056 s.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
