@@ -175,7 +175,7 @@ keeps 0.55 and 0)::
    lomami_lane  scan_in                                        0.900   -0.040
    lomami_lane  scan_out                                       0.750   0
    lomami_lane  rq_valid, rq_bank, rq_addr                     0.550   -0.060
-   lomami_sweep blk_ready, ps0_ready to ps3_ready              0.750   0
+   lomami_sweep blk_ready, ps0_ready to ps3_ready              0.750   -0.050
    lomami_sweep rr_ready                                       0.750   -0.050
    lomami_sweep scan_in                                        0.800   0
    lomami_sweep scan_out                                       0.700   0
@@ -185,6 +185,9 @@ keeps 0.55 and 0)::
 The sweep's rows for ``rr_ready``, ``scan_in``, the request and the status
 outputs are those of commit 503087e, set from ``port-budgets-4`` (below);
 before it they were 0.750 ns and 0 ns, 0.750 ns, -0.050 ns and -0.050 ns.
+The sweep's row for ``blk_ready`` and ``ps0_ready`` to ``ps3_ready`` has
+its hold minimum from ``port-budgets-6`` (below; before it 0 ns): their
+shares there were -3 ps and -18 ps.
 
 ``scan_en`` keeps 0.55 ns and 0 ns: the flows leave it free so that shift
 paths get hold repair, and a wider budget on its fanout gave 4,335 setup

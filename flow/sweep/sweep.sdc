@@ -48,6 +48,17 @@ set_load 5 [all_outputs]
 # budget is now that share with 25 ps or more to spare: scan_in 800 ps,
 # rr_ready -50 ps, the request and status outputs -75 ps (the status
 # outputs' share was -43 ps).
+#
+# On the routed top of make-signoff-6 (run port-budgets-6) the ready
+# outputs' hold shares went below 0: blk_ready -3 ps (+39 ps in
+# port-budgets-2), where the distributor's feed register is clocked 62 ps
+# after the sweep's mean, and ps2_ready -18 ps, into lane 2. The shares move
+# by up to 40 ps from one build of the top to the next, so blk_ready and
+# ps0_ready to ps3_ready take rr_ready's -50 ps minimum. Each is a register
+# at the pin: blk_ready reached its pin 71 ps after the sweep's mean clock at
+# FF in that run, ps2_ready 35 ps, so the sweep's hold repair delays the
+# partial-sum ready outputs by 15 ps or more (setup budget 750 ps, share
+# 633 ps there).
 set outside [at_mean_arrival core_clk]
 set input_budget 550
 set output_budget 550
@@ -57,6 +68,7 @@ set scan_output_budget 700
 set request_output_hold -75
 set status_output_hold -75
 set record_ready_hold -50
+set ready_output_hold -50
 
 # Reset and scan
 # scan_en keeps the common budget: the flows leave it free so that shift
@@ -76,7 +88,7 @@ set block_outputs [get_ports {blk_ready rr_ready}]
 set_input_delay {*}$outside -max $input_budget $block_inputs
 set_input_delay {*}$outside -min 0 $block_inputs
 set_output_delay {*}$outside -max $ready_output_budget $block_outputs
-set_output_delay {*}$outside -min 0 [get_ports blk_ready]
+set_output_delay {*}$outside -min $ready_output_hold [get_ports blk_ready]
 set_output_delay {*}$outside -min $record_ready_hold [get_ports rr_ready]
 
 # Partial sums from the lanes (ps0_ to ps3_)
@@ -85,7 +97,7 @@ set sum_outputs [get_ports {ps0_ready ps1_ready ps2_ready ps3_ready}]
 set_input_delay {*}$outside -max $input_budget $sum_inputs
 set_input_delay {*}$outside -min 0 $sum_inputs
 set_output_delay {*}$outside -max $ready_output_budget $sum_outputs
-set_output_delay {*}$outside -min 0 $sum_outputs
+set_output_delay {*}$outside -min $ready_output_hold $sum_outputs
 
 # Crossbar, requester 4 (rq_, rs_)
 set request_inputs [get_ports {rq_ready rs_valid rs_data}]
