@@ -24,12 +24,12 @@ routing at the mouths of the two channels beside the sweep::
 
 Every upper lane's bank port (268 pins), its stream (153) and the partial
 sums of two lanes (280) climbed the same 12 um channel from the band, about
-700 wires against some 770 vertical tracks. We stopped that run at its ninth
-extra iteration and changed the lane's pins:
+700 wires against some 770 vertical tracks. That run was stopped at its ninth
+extra iteration and the lane's pins changed:
 
-====================  =============================================  =========================
-run                   lane pin plan (R0)                             lane global route
-====================  =============================================  =========================
+====================  ==============================================  ==========================
+run                   lane pin plan (R0)                              lane global route
+====================  ==============================================  ==========================
 ``lane-groute-4``     ``bk_`` north over the x SRAM, ``ps_`` east     149 overflow, all at the
                       over its upper part                             x SRAM's north-east corner
 ``lane-groute-5``     ``bk_`` north over the x SRAM, ``ps_`` east     16 overflow, M3 and M5 at
@@ -38,7 +38,7 @@ run                   lane pin plan (R0)                             lane global
                       track, ``bk_`` north over the channel and b     b SRAM's top
 ``lane-groute-7``     ``bk_`` east over x's upper part, ``ps_`` east  no overflow, +34.9 ps
                       over its lower part, ``rq_``/``rs_`` north      setup, +8.0 ps hold
-====================  =============================================  =========================
+====================  ==============================================  ==========================
 
 Over an SRAM only M5 and M6 are free, so every wire from a pin above it
 needs an M6 track across it to reach its register. North-edge pins over

@@ -493,20 +493,20 @@ and is open (review finding 4).
 The top's pre-ECO database was taken through the flow's finish
 (``tile-final-15n``) and timed:
 
-==================================  ==============================  ==============================
-figure                              ``make-signoff-4`` (before ECO)  ``make-signoff-5`` (before ECO)
-==================================  ==============================  ==============================
-flat setup at SS                    +3.4 ps                         +6.2 ps (``flat-timing-6``)
-flat hold at FF, func               -3.7 ps, 6 endpoints            -1.1 ps, 4 endpoints
-flat hold at FF, shift              -3.7 ps                         +3.6 ps
-worst flat hold path                sweep rq_valid into crossbar    distributor, top-internal
-sweep requester stations, hold FF   -3.7 ps at station 1            +5 ps or more
-sign-off hold at FF                 -3.0 ps (``tile-signoff-6``)    -1.1 ps, the same 4 endpoints
-                                                                    as flat (``tile-signoff-8``)
-port budgets                        3 groups miss                   PASS, 25 rows (``port-budgets-5``)
-port registers against the mean     68.2 ps                         clocks pass (u_south/taken_kind[1]
-                                                                    +45.9 ps at the tree)
-==================================  ==============================  ==============================
+==================================  ==================================  ==================================
+figure                              ``make-signoff-4`` (before ECO)     ``make-signoff-5`` (before ECO)
+==================================  ==================================  ==================================
+flat setup at SS                    +3.4 ps                             +6.2 ps (``flat-timing-6``)
+flat hold at FF, func               -3.7 ps, 6 endpoints                -1.1 ps, 4 endpoints
+flat hold at FF, shift              -3.7 ps                             +3.6 ps
+worst flat hold path                sweep rq_valid into crossbar        distributor, top-internal
+sweep requester stations, hold FF   -3.7 ps at station 1                +5 ps or more
+sign-off hold at FF                 -3.0 ps (``tile-signoff-6``)        -1.1 ps, the same 4 endpoints
+                                                                        as flat (``tile-signoff-8``)
+port budgets                        3 groups miss                       PASS, 25 rows (``port-budgets-5``)
+port registers against the mean     68.2 ps                             clocks pass (u_south/taken_kind[1]
+                                                                        +45.9 ps at the tree)
+==================================  ==================================  ==================================
 
 With the sweep's request outputs held 25 ps inside the top's share, flat
 timing and the sign-off now agree at the top: the four hold misses are
