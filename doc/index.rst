@@ -11,6 +11,6 @@ accelerator, in ASAP7 at 800 MHz. Its documents are:
 * `Lomami-SGS design review <design_review.rst>`_, the review of the plan and
   what covers each finding
 * `Lomami-SGS verification plan <verification.rst>`_, the model, the cases,
-  the testbench runs and the checks of our own
+  the testbench runs and the project's own checks
 * `Lomami-SGS integration notes <integration.rst>`_, the hand-off to chip
   integration

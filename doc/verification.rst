@@ -8,7 +8,7 @@ set of cases that the self-checking testbench plays through the tile's ports.
 The testbench is written from the Lomami-SGS interface and the
 specification, apart from the RTL, and it sees only the ports and the
 registers. Sign-off runs it on the RTL and on the netlists and grades it with
-coverage and mutants. A few short scripts of our own cover what the sign-off
+coverage and mutants. A few short scripts of the project cover what the sign-off
 command does not.
 
 Reference model
@@ -217,8 +217,8 @@ register, distributor, staging, row queue and the 7-cycle read of x), so the
 short phases of 292 and 312 blocks give 7.79 and 7.80 against 7.93 in the
 long ones.
 
-Sign-off and our own checks
----------------------------
+Sign-off and the project's own checks
+-------------------------------------
 
 The sign-off command runs the testbench on the RTL, and on the synthesized
 and final netlists from random and all-ones starts. It grades the runs with
@@ -273,9 +273,9 @@ reaches at ``MULTS`` = 2:
      - a lane's sums held back by the sweep
      - the sweep never holds them
 
-To find out whether any legal stream refuses a lane's request, we ran
-``tests/unit/tile/run_whole.sh``, which watches every lane's request port in
-the whole tile. None of its four hard streams, with all four lanes reading
+To find out whether any legal stream refuses a lane's request,
+``tests/unit/tile/run_whole.sh`` was run, which watches every lane's
+request port in the whole tile. None of its four hard streams, with all four lanes reading
 one bank, nor the workload, had a single refused request (table above),
 while ``--self-test`` shows that the monitor counts a forced refusal. This
 agrees with the timing of the requests. A lane offers at most one request
