@@ -158,3 +158,8 @@ port-budgets-6,2026-12-24,tile,port budgets,,,,,,,cca9ce4,"scripts/port_budgets.
 checks-6,2026-12-24,all,own checks,,,,,,,cca9ce4,"scripts/own_checks.sh in make-signoff-6: 12 passed, 2 failed (flat-timing-7, port-budgets-6); scan shift through every chain of every level, the four-state check and the physical checks pass, each after its self-test fails on its bad input"
 tile-groute-16t,2026-12-24,tile,global route (trial),0.0541,,0.0100,0,,,b0cbd15,"trial of the clock-pin buffers and the 40 um clone span from the clock tree to global route on a copy of make-signoff-6's placed top: 241 clones (192), widest 37.4 um (78.1), 4 clock-pin buffers; lanes 0 and 2's upstream clock net guided on M5 to M7; tree-stage hold repair stopped at -15.1 ps after 138 buffers (RSZ-0064); global route no overflow, setup +54.1 ps, 357 hold buffers (926) to +10.0 ps"
 ci-dry-db5ea88,2026-12-24,all,CI dry run,,,,,,,db5ea88,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the clock-pin buffers and clone span of b0cbd15, beside the detailed route of a trial top: 20 passed, 0 failed, 1,056 s"
+ci-dry-bc65be5,2026-12-24,all,CI dry run,,,,,,,bc65be5,"bash .ci/run on a clean checkout with an empty HOME (env -i), beside the detailed route of make-signoff-7: 20 passed, 0 failed, 1,191 s"
+lane-final-16,2026-12-24,lane,final,,,,,0,4471.5,2a6b3c3,"make-signoff-7 (make -j2 signoff NUM_CORES=7 on a clean checkout of 2a6b3c3 with an empty build folder): 193 hold buffers at the tree and 119 at global route; detailed route 30 min 02 s on 7 threads, 0 violations; lane flow files unchanged since 503087e"
+lane-signoff-15,2026-12-24,lane,sign-off,0.0363,,0.0005,,0,4471.5,2a6b3c3,"SIGNOFF PASS lane: 28 passed (make-signoff-7); setup +36.3 ps, hold +0.5 ps at FF, 16.34 mW, IR 0.18%, 29,547 placed cells, every figure equal to lane-signoff-14"
+sweep-final-13,2026-12-24,sweep,final,,,,,0,6245.0,2a6b3c3,"make-signoff-7, with blk_ready and ps0_ready to ps3_ready held to a -50 ps hold minimum (2a6b3c3): 6,579 hold buffers at the tree and 552 at global route; detailed route 41 min 51 s on 7 threads, 0 violations; its ECO's router 0 violations"
+sweep-signoff-17,2026-12-24,sweep,sign-off,0.0781,,0.0088,,0,6245.0,2a6b3c3,"SIGNOFF PASS sweep: 28 passed (make-signoff-7); setup +78.1 ps, hold +8.8 ps at FF (+5.5 ps in sweep-signoff-16), 13.97 mW, IR 0.18%, 45,221 placed cells"
