@@ -163,3 +163,5 @@ lane-final-16,2026-12-24,lane,final,,,,,0,4471.5,2a6b3c3,"make-signoff-7 (make -
 lane-signoff-15,2026-12-24,lane,sign-off,0.0363,,0.0005,,0,4471.5,2a6b3c3,"SIGNOFF PASS lane: 28 passed (make-signoff-7); setup +36.3 ps, hold +0.5 ps at FF, 16.34 mW, IR 0.18%, 29,547 placed cells, every figure equal to lane-signoff-14"
 sweep-final-13,2026-12-24,sweep,final,,,,,0,6245.0,2a6b3c3,"make-signoff-7, with blk_ready and ps0_ready to ps3_ready held to a -50 ps hold minimum (2a6b3c3): 6,579 hold buffers at the tree and 552 at global route; detailed route 41 min 51 s on 7 threads, 0 violations; its ECO's router 0 violations"
 sweep-signoff-17,2026-12-24,sweep,sign-off,0.0781,,0.0088,,0,6245.0,2a6b3c3,"SIGNOFF PASS sweep: 28 passed (make-signoff-7); setup +78.1 ps, hold +8.8 ps at FF (+5.5 ps in sweep-signoff-16), 13.97 mW, IR 0.18%, 45,221 placed cells"
+lane-release-4,2026-12-24,lane,release,0.0363,,0.0005,,0,4471.5,2a6b3c3,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 4 --out build/signoff/lane-release on the lane of make-signoff-7, 28 min 22 s"
+sweep-release-4,2026-12-24,sweep,release,0.0781,,0.0088,,0,6245.0,2a6b3c3,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 4 --out build/signoff/sweep-release on the sweep of make-signoff-7, 29 min 03 s"
