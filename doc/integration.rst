@@ -169,9 +169,9 @@ partitions' SDCs, and so in the hand-off, are now, in ns (every other port
 keeps 0.55 and 0)::
 
    partition    ports                                         setup   hold minimum
-   lomami_lane  bk_rvalid, bk_rdata                            0.850   0
+   lomami_lane  bk_rvalid, bk_rdata                            0.850   -0.050
    lomami_lane  bk_valid, bk_write, bk_sel, bk_addr, bk_wdata  0.625   0
-   lomami_lane  blk_ready                                      0.850   0
+   lomami_lane  blk_ready                                      0.900   0
    lomami_lane  scan_in                                        0.900   -0.040
    lomami_lane  scan_out                                       0.750   0
    lomami_lane  rq_valid, rq_bank, rq_addr                     0.550   -0.060
@@ -188,6 +188,9 @@ before it they were 0.750 ns and 0 ns, 0.750 ns, -0.050 ns and -0.050 ns.
 The sweep's row for ``blk_ready`` and ``ps0_ready`` to ``ps3_ready`` has
 its hold minimum from ``port-budgets-6`` (below; before it 0 ns): their
 shares there were -3 ps and -18 ps.
+The lane's rows for ``blk_ready`` (setup, 0.850 ns before) and the bank
+outputs (hold minimum, 0 ns before) are from ``port-budgets-7``, where their
+shares were 0.869 ns and -21 ps.
 
 ``scan_en`` keeps 0.55 ns and 0 ns: the flows leave it free so that shift
 paths get hold repair, and a wider budget on its fanout gave 4,335 setup

@@ -38,16 +38,26 @@ set_load 5 [all_outputs]
 # each of which is a register at the pin on the lane's side. Hold minimums
 # go below 0 ps where the top's share of a hold path was negative there: the
 # request outputs (-38 ps) and the scan inputs (-16 ps).
+#
+# On the routed top of make-signoff-7 (run port-budgets-7) two lane groups
+# went past these: blk_ready took 869 ps of its 850 (881 ps in
+# port-budgets-6), and the bank outputs' hold share was -21 ps against their
+# 0 ps minimum (u_lane0/bk_rdata[12]). Each is now that share with 25 ps or
+# more to spare: blk_ready 900 ps, the bank outputs -50 ps of hold. Both are
+# registers at the pin, so the lane keeps 315 ps for blk_ready's
+# clock-to-output and wire, and its hold repair delays the bank outputs
+# where they reach the pin less than 50 ps after the mean clock at FF.
 set outside [at_mean_arrival core_clk]
 set input_budget 550
 set output_budget 550
 set bank_input_budget 625
 set bank_output_budget 850
-set ready_output_budget 850
+set ready_output_budget 900
 set scan_input_budget 900
 set scan_output_budget 750
 set request_output_hold -60
 set scan_input_hold -40
+set bank_output_hold -50
 
 # Reset and scan
 # scan_en keeps the common budget: the flows leave it free so that shift
@@ -82,7 +92,7 @@ set bank_outputs [get_ports {bk_rvalid bk_rdata}]
 set_input_delay {*}$outside -max $bank_input_budget $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
 set_output_delay {*}$outside -max $bank_output_budget $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+set_output_delay {*}$outside -min $bank_output_hold $bank_outputs
 
 # Partial sums to the sweep (ps_) and status
 set sum_outputs [get_ports {ps_valid ps_row ps_data sts_idle}]
