@@ -165,3 +165,12 @@ sweep-final-13,2026-12-24,sweep,final,,,,,0,6245.0,2a6b3c3,"make-signoff-7, with
 sweep-signoff-17,2026-12-24,sweep,sign-off,0.0781,,0.0088,,0,6245.0,2a6b3c3,"SIGNOFF PASS sweep: 28 passed (make-signoff-7); setup +78.1 ps, hold +8.8 ps at FF (+5.5 ps in sweep-signoff-16), 13.97 mW, IR 0.18%, 45,221 placed cells"
 lane-release-4,2026-12-24,lane,release,0.0363,,0.0005,,0,4471.5,2a6b3c3,"SIGNOFF PASS lane with the release bars: 29 passed; signoff run signoff/lane.toml --release -j 4 --out build/signoff/lane-release on the lane of make-signoff-7, 28 min 22 s"
 sweep-release-4,2026-12-24,sweep,release,0.0781,,0.0088,,0,6245.0,2a6b3c3,"SIGNOFF PASS sweep with the release bars: 29 passed; signoff run signoff/sweep.toml --release -j 4 --out build/signoff/sweep-release on the sweep of make-signoff-7, 29 min 03 s"
+tile-cts-16,2026-12-24,tile,clock tree,,,0.0100,,,,2a6b3c3,"make-signoff-7: 229 clock-gate clones (48 registers or 40 um); clock-pin buffers beside lanes 0 to 3 (96 to 147 um from their drivers, FLW-0996); 721 hold buffers at the tree, repaired to +10.0 ps with no RSZ-0064; port_skew.rpt: 5 south port registers +81.0 ps after the mean at SS, their leaf 142 um from its parent, not moved"
+tile-groute-16,2026-12-24,tile,global route,0.0571,,0.0101,0,,,2a6b3c3,"make-signoff-7: no overflow; setup repaired to 57.1 ps against the 50 ps margin; 381 hold buffers to +10.1 ps; 11 min 10 s"
+tile-route-16,2026-12-24,tile,detailed route,,,,,0,,2a6b3c3,"make-signoff-7: 0 violations after 10 iterations (18320, 3769, 3179, 198, 40, 28, 18, 16, 16, 0); 2 h 15 min 27 s on 7 threads, 22.9 GB peak"
+tile-eco-17,2026-12-24,tile,ECO,0.0164,,0.0049,,0,,2a6b3c3,"make-signoff-7: route_fix.py 0 violations, 0 edits; func: setup +16.4 ps with no setup swap, hold +2.7 to +4.9 ps (1 swap), one leaf to SLVT (u_south/segment_wait 97.6 to 86.5 ps after the mean; four registers on a leaf already SLVT left at 97.2 to 97.6 ps, FLW-0972); shift: 0 swaps, hold +7.9 ps"
+flat-timing-8,2026-12-24,tile,flat timing,0.0164,,0.0049,,,,2a6b3c3,"scripts/flat_timing.sh --require-met on tile-final-17 with lane-final-16 and sweep-final-13: PASS; func setup +16.4 ps, hold +23.8 ps at SS and +4.9 ps at FF; shift hold +36.6 ps SS, +7.9 ps FF; 168 station rows timed, 0 negative figures; the first flat run to pass"
+port-budgets-7,2026-12-24,tile,port budgets,,,,,,,2a6b3c3,"scripts/port_budgets.sh on tile-final-17: MISS; 25 rows, 1 over its setup budget (lane blk_ready share 0.869 ns against 0.850) and 1 under its hold figure (lane bank outputs -21 ps at u_lane0/bk_rdata[12]); the sweep's ready outputs pass on their new -50 ps minimum (blk_ready -27 ps, ps ready +46 ps); 1850d91 widens both lane budgets"
+checks-7,2026-12-24,all,own checks,,,,,,,2a6b3c3,"scripts/own_checks.sh in make-signoff-7: 13 passed, 1 failed (port-budgets-7); flat timing, scan shift through every chain of every level, the four-state check and the physical checks pass, each after its self-test fails on its bad input"
+tile-cts-17t,2026-12-24,tile,clock tree (trial),,,,,,,8fc80b7,"trial of 8fc80b7's port-skew remedy on a copy of make-signoff-7's placed top: leaf clkbuf_leaf_75_core_clk_regs fed from clknet_leaf_65_core_clk 41 um away (5 port registers +81.0 to -43.6 ps from the mean at SS), clkbuf_leaf_74_core_clk_regs from u_south/delaynet_94_core_clk 14 um away (8 registers +42.3 to -38.9 ps); 662 hold buffers at the tree"
+tile-groute-17t,2026-12-24,tile,global route (trial),0.0503,,0.0100,0,,,8fc80b7,"global route of tile-cts-17t: no overflow; setup repaired to 50.3 ps against the 50 ps margin; hold -24.2 ps before repair (u_south/diag_in_flight[3]), +10.0 ps after; 16 min 28 s on 4 threads; not routed further"
