@@ -642,3 +642,66 @@ The tree-stage hold repair stopped short again in the trial, as in
 ``make-signoff-5``, on a counter's scan input; global route repairs it, and
 its cause is still not examined. Excerpts in
 runs/excerpts/make-signoff-6.txt.
+
+make-signoff-7: the clock pins mended, flat timing met, one late leaf
+---------------------------------------------------------------------
+
+``make -j2 signoff NUM_CORES=7`` on a clean checkout of commit 2a6b3c3 with
+an empty build folder (record ``make-signoff-7`` in runs/runs.csv). That
+commit carries the clock-pin buffers and the 40 um clone span of b0cbd15
+and holds the sweep's ready outputs to a -50 ps hold minimum
+(``port-budgets-6``: ``blk_ready`` -3 ps, ``ps2_ready`` -18 ps against 0).
+
+- The lane signs off with every figure of ``lane-signoff-14``
+  (``lane-signoff-15``); the sweep signs off with setup +78.1 ps and hold
+  +8.8 ps (``sweep-signoff-17``); both pass their release runs
+  (``lane-release-4``, ``sweep-release-4``, 29 passed each).
+- The top's tree puts a BUFx24 beside each lane's clock pin (96 to 147 um
+  from the drivers) and makes 229 clones; its detailed route ends clean
+  after 10 iterations in 2 h 15 min (``tile-route-16``; the last 16
+  violations stood for two iterations and went in the stubborn-tiles pass),
+  and the ECO's swaps leave setup +16.4 ps and hold +4.9 ps.
+- Electrical passes at the top (the lanes' clock pins were 399 and 393 ps
+  in ``tile-signoff-9``), and so do the clock-pin slews at TT.
+- The project's flat timing passes for the first time, in both modes at SS
+  and FF, with all 168 station rows timed (``flat-timing-8``: setup
+  +16.4 ps; hold +4.9 ps at FF in func, +7.9 ps in shift).
+- The port budgets miss on two lane groups (``port-budgets-7``):
+  ``blk_ready`` takes 869 ps of its 850 ps setup budget and the bank
+  outputs' hold share is -21 ps against 0. The sweep's ready outputs pass on
+  their new minimum (``blk_ready`` -27 ps against -50). Commit 1850d91
+  gives the lane 900 ps and -50 ps there.
+- The sign-off (``tile-signoff-10``) misses port-register skew: five south
+  port registers (``u_south/segment_wait``, ``taken_any``,
+  ``taken_kind[0]`` and ``[1]``, ``mtx_allow``) are clocked 76.7 ps after
+  the port registers' mean at SS (limit 62.5), 70.4 ps at TT and 67.3 ps at
+  FF.
+
+The late leaf, read from the final database with its SPEF at SS: the
+register tree's level-3 buffer ``clkbuf_3_4__f_core_clk_regs`` stands at
+(101.0, 158.2) um in the crossbar band and drives six leaves of the band and,
+through a BUFx16f that the long-wire repair put beside it, two leaves at the
+south edge, ``clkbuf_leaf_75_core_clk_regs`` at (91.6, 16.7) um and its
+neighbour, 142 um away. The wire adds 87 ps to the leaf, so its registers
+came +81.0 ps after the mean at the tree stage (``port_skew.rpt``) and
++97.6 ps after routing in the ECO's figure. ``flow/tile/port_skew.tcl``
+could not raise them: their only way up the tree is that 142 um wire, and the
+ECO swaps cell types only. Commit 8fc80b7 therefore feeds such a leaf buffer
+from a nearer net of the tree (one that drives clock buffers and clock gates
+alone, same clock and gates, within 60 um), chosen among the eight nearest
+for the arrival nearest the mean within the slew bounds, and hangs a still
+late register on a nearby leaf net of the same clock and gates. On a copy of
+this run's placed top (``tile-cts-17t``) the south leaf is fed from
+``clknet_leaf_65_core_clk``, 41 um away, and its five registers come
+-43.6 ps from the mean; the leaf beside it (eight port registers, +42.3 ps)
+comes -38.9 ps. Global route of that trial has no overflow, setup +50.3 ps
+against the 50 ps margin and hold +10.0 ps (``tile-groute-17t``). It has not
+been routed; the routed skew is not known.
+
+The tree-stage hold repair stall of earlier builds (``tile-groute-16t``:
+-15.1 ps at ``u_registers/perf_cycles[31]`` SI, RSZ-0064) did not occur in
+this run. Read on the trial database, its cause was a scan input port whose
+capture register hangs on a leaf 92 ps after the input's reference at FF
+(``clkbuf_leaf_4_core_clk_regs``, fed over a 44 ps wire); setup on that path
+had +448 ps, so the repair was not setup-bound, and global route's repair
+closed it.

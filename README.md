@@ -65,40 +65,34 @@ folder signs off (`sweep-signoff-15`, SIGNOFF PASS, 28 passed; setup
 +77.9 ps, hold +5.5 ps).
 
 **Latest whole run.** `make -j2 signoff NUM_CORES=7` on a clean checkout of
-commit cca9ce4 with an empty build folder (`make-signoff-6`, 4 h 47 min,
-exit 2; record in runs/tile-closure.rst, section "make-signoff-6: the edge
-keep-out, and the lanes' clock pins"; excerpts in
-runs/excerpts/make-signoff-6.txt):
-- the lane and the sweep sign off (`lane-signoff-14`, `sweep-signoff-16`,
+commit 2a6b3c3 with an empty build folder (`make-signoff-7`; record in
+runs/tile-closure.rst, section "make-signoff-7: the clock pins mended, flat
+timing met, one late leaf"; excerpts in runs/excerpts/make-signoff-7.txt):
+- the lane and the sweep sign off (`lane-signoff-15`, `sweep-signoff-17`,
   SIGNOFF PASS, 28 passed each) and pass their release runs
-  (`lane-release-3`, `sweep-release-3`);
-- the top's detailed route ends clean by itself for the first time since
-  `make-signoff-3`, after 9 iterations in 1 h 30 min, with the M3 and M5
-  keep-out strips along the partitions' west and east edges of cca9ce4
-  (`tile-route-15`); its ECO stage then meets setup (+7.3 ps) and hold
-  (+3.1 ps);
-- the top fails its sign-off on two faults of its clock tree
-  (`tile-signoff-9`, 27 passed): lanes 0 and 2's clock pins reach 399 and
-  393 ps of slew at SS (limit 320), because their clock net, 96 and 126 um
-  long, reaches partition clock pins and the global router therefore routed
-  it as a signal on M2 and M3; and one distributor register 100 um from the
-  rest of its clock-gate clone's leaf net has 81.9 ps of clock-pin slew at
-  TT (limit 60);
-- the slow clock edge at lanes 0 and 2 spreads their own trees, so flat
-  timing misses hold by 9.3 ps at FF inside those lanes (`flat-timing-7`)
-  and the port budgets miss in 8 groups, 7 of them at those lanes
-  (`port-budgets-6`; the eighth, the sweep's `blk_ready` at -3 ps of hold,
-  is not examined).
+  (`lane-release-4`, `sweep-release-4`, 29 passed each);
+- the top's detailed route ends clean after 10 iterations in 2 h 15 min
+  (`tile-route-16`); after the ECO's swaps setup is +16.4 ps and hold
+  +4.9 ps;
+- the clock-pin buffers of b0cbd15 mend the lanes' clock pins: electrical
+  and the clock-pin slews pass at the top, and the project's flat timing
+  passes for the first time, both modes at SS and FF, all 168 station rows
+  (`flat-timing-8`);
+- the top's sign-off misses port-register skew (`tile-signoff-10`): five
+  south port registers are clocked 76.7 ps after the mean at SS (limit
+  62.5), because the tree hung their leaf 142 um from a branch of the
+  crossbar band;
+- the port budgets miss on two lane groups (`port-budgets-7`: `blk_ready`
+  869 ps of its 850 ps setup budget, the bank outputs -21 ps of hold
+  against 0); the own checks give 13 passed, 1 failed (`checks-7`).
 
-Commit b0cbd15 fixes both faults in the tree's construction: a buffer beside
-each partition clock pin that hangs more than 30 um from its driver, and
-clock-gate clones split to a 40 um span. Run from the clock tree to global
-route on a copy of that run's placed top (`tile-groute-16t`), lanes 0 and
-2's clock net is guided on M5 to M7, the widest clone spans 37.4 um (78.1
-before), and global route has no overflow, setup +54.1 ps and hold +10.0 ps
-with 357 hold buffers (926 before). No `make signoff` has run on b0cbd15.
-The tile is therefore still not signed off as a whole; release 1.0 stands as
-tagged.
+Commit 8fc80b7 feeds such a far leaf from a nearer net of the tree: on a
+copy of that run's placed top the five registers come -43.6 ps from the
+mean at the tree stage, and global route has no overflow, setup +50.3 ps
+and hold +10.0 ps (`tile-cts-17t`, `tile-groute-17t`; not routed). Commit
+1850d91 widens the two lane budgets from `port-budgets-7` with 25 ps to
+spare. No `make signoff` has run on these commits. The tile is therefore
+still not signed off as a whole; release 1.0 stands as tagged.
 
 ## Targets and results
 
@@ -114,7 +108,7 @@ in `checks-5`). Figures that rest on the SRAM's typical-only Liberty
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup slack at least 0 | lane +36.3 ps, sweep +42.3 ps; top +3.4 ps at requester 4's clock-gate enables (+50.8 ps at global route); met at every corner in both modes | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | hold, every corner | slack at least 0 | lane +0.5 ps, sweep +3.3 ps, top +3.2 ps at FF (was -3.0 ps before the ECO's 29 hold swaps) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
-| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func, -3.7 ps at FF in shift, one path (`u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]`; 6 endpoints before the ECO); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4) (open). On the top of `make-signoff-5` before its ECO: setup +6.2 ps, hold -1.1 ps at FF in func on 4 top-internal endpoints, +3.6 ps in shift, no boundary path under zero | `flat-timing-5`, `flat-timing-6` |
+| flat timing, both modes, SS and FF, 20 pairs | slack at least 0 | setup +3.4 ps; hold +20.2 ps at SS and -3.7 ps at FF in func, -3.7 ps at FF in shift, one path (`u_sweep/u_solve.rq_valid` to `u_crossbar/waiting[4]`; 6 endpoints before the ECO); all 168 station rows timed (the 20 pairs, with the sweep and the vector port both on requester 4) (open). On the top of `make-signoff-5` before its ECO: setup +6.2 ps, hold -1.1 ps at FF in func on 4 top-internal endpoints, +3.6 ps in shift, no boundary path under zero. On the final top of `make-signoff-7` (2a6b3c3): PASS, setup +16.4 ps, hold +4.9 ps at FF in func and +7.9 ps in shift, 168 station rows | `flat-timing-5`, `flat-timing-6`, `flat-timing-8` |
 | slew | at most 320 ps | lane, sweep and top pass | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | top routing | no overflow, no violations | global route without overflow; the detailed route left one M2 spacing to the sweep's east edge after its 20 iterations (2 h 00 min 28 s on 7 threads), mended by the ECO's explicit routes of two nets: 0 violations | `tile-groute-13`, `tile-route-13`, `tile-eco-14`, `tile-signoff-7` |
 | hold buffers at the top's tree | cause fixed (review finding) | 2,066 at the tree and 62 at global route, none in the ECO (7,273 at the tree before the fix) | `tile-cts-13`, `tile-groute-13`, `tile-groute-10` |
@@ -127,7 +121,7 @@ in `checks-5`). Figures that rest on the SRAM's typical-only Liberty
 | starting utilization | lanes 52%, sweep 54% | 52.0%, 54.0% at the start; 56.8% and 58.6% routed | `lane-signoff-12`, `sweep-signoff-12` |
 | SLVT share | at most 35% of cells per partition and overall | lane 6.2%, sweep 9.5%, top 8.9%, overall 7.4% of cells | `scripts/check_physical.py` in `checks-5` |
 | outline and channels | tile 322.65 x 322.65 um; channels at most 12 um | tile 322.65 x 322.65 um; lane 99.52 x 135.00 um, sweep 97.04 x 135.00 um; channels 11.69 to 11.84 um measured on the placed partitions | `scripts/check_physical.py` in `checks-5` |
-| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps, top 56.5 ps at `u_south/taken_kind[1]` (68.2 ps before its leaf buffer's swap to SLVT); clock-pin slew passes at every level (top 55.4 ps at TT) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
+| port registers against the mean clock arrival | within 62.5 ps | lane 18.5 ps, sweep 23.4 ps, top 56.5 ps at `u_south/taken_kind[1]` (68.2 ps before its leaf buffer's swap to SLVT); clock-pin slew passes at every level (top 55.4 ps at TT). In `make-signoff-7` the top misses: 76.7 ps at SS at five south port registers (open) | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7`, `tile-signoff-10` |
 | static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.18%, sweep 0.17%; top 1.13% (VSS) and 1.04% (VDD), measured by `signoff` | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | power, sustained workload | none given | lane 16.34 mW, sweep 13.95 mW (4 mW per SRAM); tile 85.57 mW for the whole tile at TT, each partition copy at its own run's power | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
 | DRC and LVS | clean | clean at every level; the top's deck ran all 258 rules with no violation | `lane-signoff-12`, `sweep-signoff-12`, `tile-signoff-7` |
@@ -163,33 +157,30 @@ meeting hold after routing. Closed earlier (`make-signoff-2`): hold buffers
 at the top's tree, the channel check, and the throughput figure's
 definition.
 
+Closed in `make-signoff-7` (commit 2a6b3c3): flat timing in both modes at
+SS and FF with all 20 pairs (`flat-timing-8`, review finding 5); the lanes'
+clock-pin slew at the top (electrical passes in `tile-signoff-10`); the
+sweep's ready-output hold budgets (`port-budgets-7`).
+
 Open:
-- Flat hold at FF: -3.7 ps on the released top at the sweep's request
-  outputs (`flat-timing-5`), addressed at the boundary by 503087e; on the
-  top of `make-signoff-6` after its ECO no station of the sweep's own
-  misses, and the misses (-9.3 ps, and -3 ps at the SRAM inputs of banks 0
-  and 2) lie inside lanes 0 and 2, behind their slow clock edge
-  (`flat-timing-7`).
-- Budgets: `port-budgets-5` passed on every group of the `make-signoff-5`
-  top before its ECO; `port-budgets-6` misses in 8 groups on the
-  `make-signoff-6` top, 7 at lanes 0 and 2, and the sweep's `blk_ready`
-  at -3 ps of hold (+40 ps in `port-budgets-5`), not examined.
-- The top's clock tree (`tile-signoff-9`: partition clock-pin slew and
-  one register's clock-pin slew), with flat timing and the port budgets
-  that miss on it (`flat-timing-7`, `port-budgets-6`): fixed in the flow by
-  b0cbd15 and tried to global route only (`tile-groute-16t`); listed in
-  `signoff/pending`.
-- The top's detailed route no longer leaves spacings at the partitions'
-  edges (`tile-route-15`, 0 violations in 1 h 30 min, with the keep-out
-  strips of cca9ce4); `flow/tile/route_fix.py` stays as the guard that
-  stops the ECO stage on any violation that it has no route for.
+- Port-register skew at the top (`tile-signoff-10`: 76.7 ps at SS against
+  62.5 at five south port registers on a leaf hung 142 um from its
+  parent): fixed in the flow by 8fc80b7 and tried to global route only
+  (`tile-groute-17t`); listed in `signoff/pending`.
+- Budgets: `port-budgets-7` misses on the lane's `blk_ready` setup (869 ps
+  against 850) and the lane's bank-output hold (-21 ps against 0);
+  1850d91 widens both, and no lane has been built on them yet.
 - `make signoff` has run as one command from an empty build folder
-  (`make-signoff-5`, `make-signoff-6`) but has not ended with every level
-  passing.
-- The top's tree-stage hold repair stops short on a counter's or a
-  synchronizer's scan input in some builds (-21.7 ps in `make-signoff-5`,
-  -15.1 ps in `tile-groute-16t`; RSZ-0064); global route repairs it to
-  +10 ps. Its cause is not examined.
+  (`make-signoff-5` to `make-signoff-7`) but has not ended with every
+  level passing.
+- The top's detailed route ends clean by itself (`tile-route-15`,
+  `tile-route-16`) but took 2 h 15 min in `make-signoff-7` against 1 h
+  30 min in `make-signoff-6`; `flow/tile/route_fix.py` stays as the guard
+  that stops the ECO stage on any violation that it has no route for.
+- The top's tree-stage hold repair stopped short on a scan input in some
+  builds (-21.7 ps in `make-signoff-5`, -15.1 ps in `tile-groute-16t`;
+  RSZ-0064), not in `make-signoff-7`; its capture register hung on a leaf
+  92 ps after the input's reference at FF. Global route repairs it.
 - The setup margin covers a loss of about 47 ps from the flow's estimate
   to extraction at requester 4's clock-gate enables; the estimates at the
   top are not calibrated (review finding 3).
