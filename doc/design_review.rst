@@ -328,7 +328,10 @@ the make signoff run, in runs/).
        fits but a via does not: in ``make-signoff-6`` the route ended with
        0 violations after 9 iterations in 1 h 30 min on 7 threads
        (``tile-route-15``), and the ECO stage had nothing to mend (pass on
-       that build).
+       that build). In ``make-signoff-7`` the route ended with 0
+       violations after 10 iterations in 2 h 15 min (``tile-route-16``);
+       the last 16 stood for two iterations before the stubborn-tiles pass
+       cleared them, so the route time still varies by build (open).
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -360,8 +363,11 @@ the make signoff run, in runs/).
        the sign-off reads, ``tile-signoff-8``), +3.6 ps at FF in shift; the
        sweep's requester stations +5 ps or more; port budgets pass
        (``port-budgets-5``). Flat timing and the sign-off agree; the final
-       figure waits on the ECO stage of a build whose route it can finish
-       (open).
+       figure waits on the ECO stage of a build whose route it can finish.
+       On the final top of ``make-signoff-7`` (``flat-timing-8``) flat
+       timing passes in both modes at SS and FF with all 168 station rows:
+       setup +16.4 ps, hold +4.9 ps at FF in func and +7.9 ps in shift
+       (pass on that build).
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.
@@ -390,7 +396,13 @@ the make signoff run, in runs/).
        buffer beside each far partition clock pin and splits clones to a
        40 um span; tried to global route only (``tile-groute-16t``: the
        net guided on M5 to M7, widest clone 37.4 um, hold buffers 926 to
-       357) (open).
+       357). In ``make-signoff-7`` both hold: electrical and the clock-pin
+       slews pass at the top (``tile-signoff-10``). Port-register skew
+       misses there instead: five south port registers at 76.7 ps after
+       the mean at SS, on a leaf that the tree hung 142 um from its
+       parent in the crossbar band. Commit 8fc80b7 feeds such a leaf from
+       a nearer net of the tree; tried to global route only
+       (``tile-cts-17t``: -43.6 ps at the tree stage) (open).
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition
