@@ -174,3 +174,6 @@ port-budgets-7,2026-12-24,tile,port budgets,,,,,,,2a6b3c3,"scripts/port_budgets.
 checks-7,2026-12-24,all,own checks,,,,,,,2a6b3c3,"scripts/own_checks.sh in make-signoff-7: 13 passed, 1 failed (port-budgets-7); flat timing, scan shift through every chain of every level, the four-state check and the physical checks pass, each after its self-test fails on its bad input"
 tile-cts-17t,2026-12-24,tile,clock tree (trial),,,,,,,8fc80b7,"trial of 8fc80b7's port-skew remedy on a copy of make-signoff-7's placed top: leaf clkbuf_leaf_75_core_clk_regs fed from clknet_leaf_65_core_clk 41 um away (5 port registers +81.0 to -43.6 ps from the mean at SS), clkbuf_leaf_74_core_clk_regs from u_south/delaynet_94_core_clk 14 um away (8 registers +42.3 to -38.9 ps); 662 hold buffers at the tree"
 tile-groute-17t,2026-12-24,tile,global route (trial),0.0503,,0.0100,0,,,8fc80b7,"global route of tile-cts-17t: no overflow; setup repaired to 50.3 ps against the 50 ps margin; hold -24.2 ps before repair (u_south/diag_in_flight[3]), +10.0 ps after; 16 min 28 s on 4 threads; not routed further"
+tile-final-17,2026-12-24,tile,final,,,,,0,,2a6b3c3,"make-signoff-7: 41,236 placed cells (42,425 in tile-final-16); 702,408 um of wire"
+tile-signoff-10,2026-12-24,tile,sign-off,0.0164,,0.0049,,0,,2a6b3c3,"SIGNOFF FAIL tile (make-signoff-7): 27 passed; failed: electrical, only because its pending row (the lanes' clock pins) no longer fails, so the row is to go (removed in a744450); open: clocks, port-register skew 76.7 ps at SS (70.4 TT, 67.3 FF) against 62.5 at five south port registers; clock-pin slews pass; setup +16.4 ps, hold +4.9 ps, DRC (2,989 s) and LVS pass, 86.03 mW, IR 1.14%, throughput 7.838"
+make-signoff-7,2026-12-24,all,make signoff,,,,,,,2a6b3c3,"make -j2 signoff NUM_CORES=7 on a clean checkout of 2a6b3c3 (clock-pin buffers, 40 um clone span, sweep ready-output hold minimum) with an empty build folder: 5 h 04 min 52 s, exit 2, 22.9 GB peak; lane and sweep SIGNOFF PASS; tile SIGNOFF FAIL (electrical row to remove, clocks open); own checks 13 passed, 1 failed (port budgets)"

@@ -21,33 +21,33 @@ sweep,bench_offdiag_macs_per_cycle,7.838
 sweep,bench_read_latency_max_cycles,7
 sweep,bench_read_pairs_checked,20
 sweep,bench_sweep_row_interval_max_cycles,11
-sweep,cell_area_um2,6194.2
+sweep,cell_area_um2,6194.63
 sweep,core_area_um2,12603.6
 sweep,die_area_um2,13100.1
 sweep,excepted_endpoints,0
 sweep,exceptions,2
-sweep,hold_slack_ns,0.005473
+sweep,hold_slack_ns,0.008759
 sweep,period_ns,1.25
-sweep,power_mw,13.9646
-sweep,setup_slack_ns,0.077886
+sweep,power_mw,13.9661
+sweep,setup_slack_ns,0.078084
 sweep,synth_cells,37230
 sweep,timed_endpoints,25926
-sweep,wire_length_um,208829
+sweep,wire_length_um,208850
 tile,bench_cycles,53304
 tile,bench_offdiag_macs_per_cycle,7.838
 tile,bench_read_latency_max_cycles,7
 tile,bench_read_pairs_checked,20
 tile,bench_sweep_row_interval_max_cycles,11
-tile,cell_area_um2,6803.44
+tile,cell_area_um2,6756.52
 tile,core_area_um2,102714
 tile,die_area_um2,104103
 tile,excepted_endpoints,408
 tile,exceptions,14
-tile,hold_slack_ns,0.003076
+tile,hold_slack_ns,0.004895
 tile,max_delays_ns,1.25
 tile,period_ns,1.25
-tile,power_mw,85.6722
-tile,setup_slack_ns,0.007304
+tile,power_mw,86.0347
+tile,setup_slack_ns,0.016412
 tile,synth_cells,26292
-tile,timed_endpoints,39362
-tile,wire_length_um,708553
+tile,timed_endpoints,39436
+tile,wire_length_um,702408
