@@ -65,7 +65,8 @@ folder signs off (`sweep-signoff-15`, SIGNOFF PASS, 28 passed; setup
 +77.9 ps, hold +5.5 ps).
 
 **Latest whole run.** `make -j2 signoff NUM_CORES=7` on a clean checkout of
-commit 2a6b3c3 with an empty build folder (`make-signoff-7`; record in
+commit 2a6b3c3 with an empty build folder (`make-signoff-7`, 5 h 05 min,
+exit 2; record in
 runs/tile-closure.rst, section "make-signoff-7: the clock pins mended, flat
 timing met, one late leaf"; excerpts in runs/excerpts/make-signoff-7.txt):
 - the lane and the sweep sign off (`lane-signoff-15`, `sweep-signoff-17`,
@@ -75,7 +76,9 @@ timing met, one late leaf"; excerpts in runs/excerpts/make-signoff-7.txt):
   (`tile-route-16`); after the ECO's swaps setup is +16.4 ps and hold
   +4.9 ps;
 - the clock-pin buffers of b0cbd15 mend the lanes' clock pins: electrical
-  and the clock-pin slews pass at the top, and the project's flat timing
+  and the clock-pin slews pass at the top (the verdict lists electrical
+  as failed only because its pending row no longer fails; a744450 removes
+  the row), and the project's flat timing
   passes for the first time, both modes at SS and FF, all 168 station rows
   (`flat-timing-8`);
 - the top's sign-off misses port-register skew (`tile-signoff-10`): five
