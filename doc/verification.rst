@@ -299,8 +299,20 @@ was sized for one-block rows at ``MULTS`` = 4, a record every cycle. At
 fill the queue to 28, and no record or lane sum is ever held back in the
 tile, so the held row record and the lanes' output queues are not used
 there. The sweep's own ``fill`` case shows that the sweep handles a full
-queue, but it does not reach the distributor. Whether ``MULTS`` = 4 uses this
-logic is not shown, because the testbench cannot change ``MULTS``.
+queue, but it does not reach the distributor.
+
+At ``MULTS`` = 4, ``MULTS=4 tests/unit/tile/run_whole.sh`` builds the same
+bench on a copy of the package with four multipliers per lane (the sources
+are not changed; CI runs it as ``whole-tile-mults4``). Run on commit
+f8eb489 with the change to the script, it passed (``BENCH PASS``), with no
+refused request in any of the four streams, record queue peaks of 31, 7, 31
+and 8 of 32, the queue never full, and no record or lane sum held back. Over
+the workload the lanes issue 45,728 multiply-adds in 2,922 cycles (15.65 per
+cycle against a ceiling of 16; phases 15.17 to 15.78). So at ``MULTS`` = 4
+too no stream of this bench reaches the crossbar's refusal logic, the held
+row record or the lanes' output queues. One-block rows come within one
+entry of a full record queue at ``MULTS`` = 4; the bench does not show
+whether another legal stream fills it.
 
 These checks are ours, because the command does not make them. Each has a
 ``--self-test`` option, or a bad input in CI, that shows it failing once.

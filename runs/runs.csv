@@ -178,3 +178,4 @@ tile-final-17,2026-12-24,tile,final,,,,,0,,2a6b3c3,"make-signoff-7: 41,236 place
 tile-signoff-10,2026-12-24,tile,sign-off,0.0164,,0.0049,,0,,2a6b3c3,"SIGNOFF FAIL tile (make-signoff-7): 27 passed; failed: electrical, only because its pending row (the lanes' clock pins) no longer fails, so the row is to go (removed in a744450); open: clocks, port-register skew 76.7 ps at SS (70.4 TT, 67.3 FF) against 62.5 at five south port registers; clock-pin slews pass; setup +16.4 ps, hold +4.9 ps, DRC (2,989 s) and LVS pass, 86.03 mW, IR 1.14%, throughput 7.838"
 make-signoff-7,2026-12-24,all,make signoff,,,,,,,2a6b3c3,"make -j2 signoff NUM_CORES=7 on a clean checkout of 2a6b3c3 (clock-pin buffers, 40 um clone span, sweep ready-output hold minimum) with an empty build folder: 5 h 04 min 52 s, exit 2, 22.9 GB peak; lane and sweep SIGNOFF PASS; tile SIGNOFF FAIL (electrical row to remove, clocks open); own checks 13 passed, 1 failed (port budgets)"
 ci-dry-7d57b84,2026-12-24,all,CI dry run,,,,,,,7d57b84,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the port-skew remedy of 8fc80b7 and the lane budgets of 1850d91: 20 passed, 0 failed, 883 s"
+whole-tile-mults4-1,2026-12-24,tile,RTL simulation,,,,,,,f8eb489,"MULTS=4 tests/unit/tile/run_whole.sh (the whole tile on a package copy with four multipliers per lane; script change committed with this row): BENCH PASS; no refused request in the four streams; record queue peaks 31, 7, 31, 8 of 32, never full; no record or sum held back; workload 45,728 multiply-adds in 2,922 cycles (15.65 per cycle, ceiling 16)"

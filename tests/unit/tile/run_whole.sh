@@ -1,10 +1,16 @@
 #!/bin/sh
 # Builds the whole tile under its inside bench and runs it, from the repository root; with --self-test a forced refusal and a port-side window must both be reported
+# MULTS=n in the environment builds it with n multipliers per lane: the package is copied into the build folder with that value, the sources stay untouched
 set -e
-out=${OUT:-build/tile-rtl/whole}
+out=${OUT:-build/tile-rtl/whole${MULTS:+-mults$MULTS}}
 mkdir -p "$out"
 
 sources="rtl/lomami_pkg.sv"
+if [ -n "${MULTS:-}" ]; then
+  sed "s/localparam int MULTS = [0-9]*;/localparam int MULTS = $MULTS;/" rtl/lomami_pkg.sv > "$out/lomami_pkg.sv"
+  grep -q "localparam int MULTS = $MULTS;" "$out/lomami_pkg.sv" || { echo "FAIL: MULTS=$MULTS could not be set in the package copy"; exit 1; }
+  sources="$out/lomami_pkg.sv"
+fi
 for file in rtl/*.sv; do
   [ "$file" = rtl/lomami_pkg.sv ] || sources="$sources $file"
 done

@@ -189,8 +189,10 @@ Open:
   top are not calibrated (review finding 3).
 - At `MULTS` = 2 the crossbar's refusal logic, the distributor's held row
   record and the lanes' output queues are reached by no legal stream
-  (Lomami-SGS verification plan); whether they serve the function at
-  `MULTS` = 4 is not checked.
+  (Lomami-SGS verification plan). At `MULTS` = 4 the whole-tile bench
+  (`MULTS=4 tests/unit/tile/run_whole.sh`) reaches none of them either, and
+  its one-block rows fill the record queue to 31 of 32; whether any legal
+  stream fills it at `MULTS` = 4 is not shown.
 
 ## Building and testing
 
@@ -206,7 +208,7 @@ placement with the flow's own checks, synthesizes the top on the placed
 partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
-bench with its self-test and the sweep's full record queue. It prints
+bench with its self-test and at `MULTS` = 4, and the sweep's full record queue. It prints
 `N passed, M failed`. On a clean checkout of commit 5e088f0 on this machine
 (15 cores) it printed `20 passed, 0 failed` after 1,034 s, beside the
 release runs (946 s at e4b829c), and on 503087e after 1,124 s, beside
@@ -229,7 +231,7 @@ port budgets, each with its self-test). It fails if any of them fails.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the tile's south pin order with its check, and the flat timing reports, in `build/handoff` with a manifest |
 | `make lane-route-image sweep-route-image tile-route-image` | the small layout pictures in `doc/images` |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff`; `--self-test` must fail on the port window |
-| `tests/unit/tile/run_whole.sh` | the whole tile under its inside bench; `--self-test` |
+| `tests/unit/tile/run_whole.sh` | the whole tile under its inside bench; `--self-test`; `MULTS=4` in the environment builds it with four multipliers per lane |
 | `tests/unit/sweep/run.sh fill` | the sweep's record queue held full |
 | `python3 model/test_model.py` | the reference model against float64 Gauss-Seidel |
 | `scripts/own_checks.sh` | the project's own checks on the final databases |
