@@ -179,3 +179,5 @@ tile-signoff-10,2026-12-24,tile,sign-off,0.0164,,0.0049,,0,,2a6b3c3,"SIGNOFF FAI
 make-signoff-7,2026-12-24,all,make signoff,,,,,,,2a6b3c3,"make -j2 signoff NUM_CORES=7 on a clean checkout of 2a6b3c3 (clock-pin buffers, 40 um clone span, sweep ready-output hold minimum) with an empty build folder: 5 h 04 min 52 s, exit 2, 22.9 GB peak; lane and sweep SIGNOFF PASS; tile SIGNOFF FAIL (electrical row to remove, clocks open); own checks 13 passed, 1 failed (port budgets)"
 ci-dry-7d57b84,2026-12-24,all,CI dry run,,,,,,,7d57b84,"bash .ci/run on a clean checkout with an empty HOME (env -i), with the port-skew remedy of 8fc80b7 and the lane budgets of 1850d91: 20 passed, 0 failed, 883 s"
 whole-tile-mults4-1,2026-12-24,tile,RTL simulation,,,,,,,f8eb489,"MULTS=4 tests/unit/tile/run_whole.sh (the whole tile on a package copy with four multipliers per lane; script change committed with this row): BENCH PASS; no refused request in the four streams; record queue peaks 31, 7, 31, 8 of 32, never full; no record or sum held back; workload 45,728 multiply-adds in 2,922 cycles (15.65 per cycle, ceiling 16)"
+lane-final-17,2026-12-24,lane,final,,,,,0,4480.0,f8eb489,"make-signoff-8 (make -j2 signoff NUM_CORES=7 on a clean checkout of f8eb489 with an empty build folder; lane blk_ready setup budget 900 ps and bank-output hold minimum -50 ps from 1850d91): tree-stage hold repair to +13.5 ps with RSZ-0064 after a stall at u_reduce order_big[5]/SI, 151 hold buffers at global route (3,406 hold instances in the netlist, 3,271 in lane-final-16); global route setup +7.5 ps; detailed route 25 min 49 s on 7 threads, 0 violations"
+lane-signoff-16,2026-12-24,lane,sign-off,0.0354,,0.0066,,0,4480.0,f8eb489,"SIGNOFF PASS lane: 28 passed (make-signoff-8, on the new budgets); setup +35.4 ps at SS, hold +6.6 ps at FF, 16.35 mW, IR 0.19%, 29,655 placed cells, port skew 18.6 ps, clock slew 48.9 ps"
