@@ -4,18 +4,18 @@ lane,bench_offdiag_macs_per_cycle,7.838
 lane,bench_read_latency_max_cycles,7
 lane,bench_read_pairs_checked,20
 lane,bench_sweep_row_interval_max_cycles,11
-lane,cell_area_um2,4471.5
+lane,cell_area_um2,4479.95
 lane,core_area_um2,12933.6
 lane,die_area_um2,13435.5
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.00051
+lane,hold_slack_ns,0.006606
 lane,period_ns,1.25
-lane,power_mw,16.3434
-lane,setup_slack_ns,0.036266
+lane,power_mw,16.3541
+lane,setup_slack_ns,0.035413
 lane,synth_cells,25111
 lane,timed_endpoints,21816
-lane,wire_length_um,174284
+lane,wire_length_um,173570
 sweep,bench_cycles,53304
 sweep,bench_offdiag_macs_per_cycle,7.838
 sweep,bench_read_latency_max_cycles,7
@@ -38,16 +38,16 @@ tile,bench_offdiag_macs_per_cycle,7.838
 tile,bench_read_latency_max_cycles,7
 tile,bench_read_pairs_checked,20
 tile,bench_sweep_row_interval_max_cycles,11
-tile,cell_area_um2,6756.52
+tile,cell_area_um2,6720.07
 tile,core_area_um2,102714
 tile,die_area_um2,104103
 tile,excepted_endpoints,408
 tile,exceptions,14
-tile,hold_slack_ns,0.004895
+tile,hold_slack_ns,0.003288
 tile,max_delays_ns,1.25
 tile,period_ns,1.25
-tile,power_mw,86.0347
-tile,setup_slack_ns,0.016412
+tile,power_mw,86.1833
+tile,setup_slack_ns,0.007148
 tile,synth_cells,26292
-tile,timed_endpoints,39436
-tile,wire_length_um,702408
+tile,timed_endpoints,39446
+tile,wire_length_um,696057
