@@ -281,6 +281,13 @@ the make signoff run, in runs/).
        (``tile-signoff-6``). The ECO stage now repairs hold by
        threshold-voltage swaps alone: 29 swaps on 19 cells, no hold buffer,
        hold +3.2 ps at FF (``tile-eco-14``, ``tile-signoff-7``).
+       Read again on the final netlists: the RSZ-0032 line counts only the
+       repair's last pass, so the counts above that come from it are not
+       the buffers inserted. The top's final netlist holds 5,226 hold
+       buffers in ``make-signoff-8`` (``tile-final-18``; 12 by RSZ-0032 at
+       the tree) and 5,264 in ``make-signoff-7`` (721 by RSZ-0032), 12.8%
+       of the top's placed cells; the lane's holds 3,406. Hold buffers
+       remain a large share of the top (open in part).
    * - 3
      - Setup missed by 12.1 ps at requester 4's clock-gate enables.
      - Gates cloned per register cluster, so each sits with its registers
@@ -299,7 +306,10 @@ the make signoff run, in runs/).
        change in the structure; the path still loses about 47 ps from the
        flow's estimate to extraction, because the platform's layer values
        give long nets less capacitance than extraction does. Open until
-       the estimate is calibrated.
+       the estimate is calibrated. In ``make-signoff-8`` the routed top
+       misses by 18.0 ps there before its ECO (+50.9 ps at global route)
+       and two swaps bring it to +7.1 ps (``tile-eco-18``,
+       ``tile-signoff-11``); still open.
    * - 4
      - Detailed route of 3 h 02 min left two violations at the sweep's west
        edge.
@@ -331,7 +341,9 @@ the make signoff run, in runs/).
        that build). In ``make-signoff-7`` the route ended with 0
        violations after 10 iterations in 2 h 15 min (``tile-route-16``);
        the last 16 stood for two iterations before the stubborn-tiles pass
-       cleared them, so the route time still varies by build (open).
+       cleared them, so the route time still varies by build (open). In
+       ``make-signoff-8``: 0 violations after 10 iterations in 1 h 31 min
+       (``tile-route-17``), nothing for the ECO to mend.
    * - 5
      - Flat timing missed hold at SS and FF.
      - Hold uncertainty of 25 ps and an early derate of 0.92 on the partition
@@ -367,7 +379,10 @@ the make signoff run, in runs/).
        On the final top of ``make-signoff-7`` (``flat-timing-8``) flat
        timing passes in both modes at SS and FF with all 168 station rows:
        setup +16.4 ps, hold +4.9 ps at FF in func and +7.9 ps in shift
-       (pass on that build).
+       (pass on that build). In ``make-signoff-8`` (``flat-timing-9``) it
+       passes again: setup +7.1 ps, hold +2.4 ps at FF in func and +7.5 ps
+       in shift, 168 station rows; the port budgets pass on all 25 groups
+       (``port-budgets-8``).
    * - 6
      - Core reset synchronizer clocked 69.2 ps after the port registers'
        mean; one clock pin at 62.3 ps of slew.
@@ -402,7 +417,13 @@ the make signoff run, in runs/).
        the mean at SS, on a leaf that the tree hung 142 um from its
        parent in the crossbar band. Commit 8fc80b7 feeds such a leaf from
        a nearer net of the tree; tried to global route only
-       (``tile-cts-17t``: -43.6 ps at the tree stage) (open).
+       (``tile-cts-17t``: -43.6 ps at the tree stage). In
+       ``make-signoff-8`` the tree has no such far leaf (latest port
+       registers +43.2 ps at the tree stage; the remedy moves four onto
+       nearer leaf nets and finds no nearer net for leaf 72), and the
+       sign-off passes: 41.4 ps at SS, 38.3 TT, 35.9 FF, clock-pin slew
+       24.2 ps (``tile-signoff-11``; pass on that build). The far-leaf feed
+       itself has not been routed.
    * - 7
      - The channel check read the plan's fences, not the placed lanes.
      - ``scripts/check_physical.py`` measures the placed partition
@@ -415,7 +436,9 @@ the make signoff run, in runs/).
        presses the lanes' request ports.
      - The queue fills to 32 of 32 and a record waits 257 cycles (pass, in
        CI). No legal stream refuses a lane's request at ``MULTS`` = 2; the
-       survivors stay listed in the Lomami-SGS verification plan.
+       survivors stay listed in the Lomami-SGS verification plan. At
+       ``MULTS`` = 4 the whole-tile bench refuses none either and fills the
+       record queue to 31 of 32 (``whole-tile-mults4-1``, in CI).
    * - 9
      - The planned size was 120,000 cells against about 164,000 built.
      - The specification gives the synthesized size per level and where the
