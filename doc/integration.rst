@@ -293,11 +293,10 @@ routed top before the ECO stage (``tile-final-15n``, run
    lomami_sweep status        output    23   0.550   0.064   +0.486  -0.075  -0.026   +0.049  u_sweep/sts_err_underflow / u_sweep/sts_row_interval[7]
    lomami_sweep scan          output     6   0.700   0.532   +0.168   0.000   0.064   +0.064  u_sweep/scan_out[4] / u_sweep/scan_out[0]
 
-The least margins are 20 ps of setup at the lane's ``blk_ready`` and 2 ps of
-hold at the lane's bank outputs. These figures are of a top that has not
-passed its ECO stage and of a sweep that did not sign off in that run
-(``sweep-signoff-13``, slew); they stand until a ``make signoff`` ends with
-every level passing.
+In ``port-budgets-5`` the least margins were 20 ps of setup at the lane's
+``blk_ready`` and 2 ps of hold at the lane's bank outputs, on a top that
+had not passed its ECO stage and a sweep that did not sign off in that run
+(``sweep-signoff-13``, slew); ``port-budgets-8`` below replaces them.
 
 On the final top of ``make-signoff-6`` (commit cca9ce4, run
 ``port-budgets-6``, table in runs/excerpts/make-signoff-6.txt) 8 groups
@@ -308,6 +307,41 @@ and 22 ps; hold under the figure at their bank, row-beat, x-request and
 of hold into the distributor (+40 ps on the top of ``make-signoff-5``),
 whose cause is not examined. The budgets are unchanged; the clock-pin fix
 of commit b0cbd15 has not yet been through a whole run.
+
+On the final databases of ``make-signoff-8`` (the hand-off's run; commit
+d9522d3, with the budgets of the table above), every group of both
+partitions is inside its budgets (run ``port-budgets-8``, PASS)::
+
+   partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
+   lomami_lane  bank          output   129   0.850   0.731   +0.119  -0.050  -0.004   +0.046  u_lane1/bk_rvalid / u_lane0/bk_rdata[49]
+   lomami_lane  bank          input    139   0.625   0.556   +0.069   0.000   0.027   +0.027  u_lane0/bk_wdata[93] / u_lane1/bk_wdata[83]
+   lomami_lane  row_beats     input    152   0.550   0.473   +0.077   0.000   0.024   +0.024  u_lane3/blk_valid / u_lane1/blk_col[0]
+   lomami_lane  row_beats     output     1   0.900   0.843   +0.057   0.000   0.009   +0.009  u_lane3/blk_ready / u_lane0/blk_ready
+   lomami_lane  reset         input      1   0.550   0.471   +0.079   0.000   0.083   +0.083  u_lane1/core_rst_n / u_lane0/core_rst_n
+   lomami_lane  partial_sums  input      1   0.550   0.343   +0.207   0.000   0.049   +0.049  u_lane0/ps_ready / u_lane3/ps_ready
+   lomami_lane  partial_sums  output   139   0.550   0.468   +0.082   0.000   0.046   +0.046  u_lane1/ps_valid / u_lane2/ps_data[107]
+   lomami_lane  x_requests    input    130   0.550   0.445   +0.105   0.000   0.033   +0.033  u_lane3/rs_valid / u_lane3/rs_data[115]
+   lomami_lane  x_requests    output    11   0.550   0.457   +0.093  -0.060  -0.034   +0.026  u_lane3/rq_valid / u_lane3/rq_bank[1]
+   lomami_lane  scan          input      6   0.900   0.853   +0.047  -0.040   0.023   +0.063  u_lane3/scan_in[0] / u_lane2/scan_in[0]
+   lomami_lane  status        output     1   0.550   0.257   +0.293   0.000   0.013   +0.013  u_lane3/sts_idle / u_lane2/sts_idle
+   lomami_lane  scan          output     5   0.750   0.675   +0.075   0.000   0.011   +0.011  u_lane1/scan_out[2] / u_lane2/scan_out[3]
+   lomami_sweep row_beats     input    144   0.550   0.314   +0.236   0.000   0.059   +0.059  u_sweep/blk_data[0] / u_sweep/blk_data[11]
+   lomami_sweep row_beats     output     1   0.750   0.621   +0.129  -0.050  -0.005   +0.045  u_sweep/blk_ready / u_sweep/blk_ready
+   lomami_sweep status        input      1   0.550   0.404   +0.146   0.000   0.168   +0.168  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
+   lomami_sweep reset         input      1   0.550   0.402   +0.148   0.000   0.152   +0.152  u_sweep/core_rst_n / u_sweep/core_rst_n
+   lomami_sweep partial_sums  output     4   0.750   0.656   +0.094  -0.050   0.079   +0.129  u_sweep/ps0_ready / u_sweep/ps3_ready
+   lomami_sweep partial_sums  input    556   0.550   0.448   +0.102   0.000   0.037   +0.037  u_sweep/ps1_data[93] / u_sweep/ps2_data[108]
+   lomami_sweep x_requests    input    130   0.550   0.445   +0.105   0.000   0.024   +0.024  u_sweep/rq_ready / u_sweep/rs_data[101]
+   lomami_sweep x_requests    output   141   0.550   0.373   +0.176  -0.075  -0.059   +0.016  u_sweep/rq_valid / u_sweep/rq_valid
+   lomami_sweep row_records   output     1   0.750   0.645   +0.105  -0.050  -0.008   +0.042  u_sweep/rr_ready / u_sweep/rr_ready
+   lomami_sweep row_records   input     15   0.550   0.365   +0.185   0.000   0.091   +0.091  u_sweep/rr_valid / u_sweep/rr_mask[1]
+   lomami_sweep scan          input      7   0.800   0.763   +0.037   0.000   0.067   +0.067  u_sweep/scan_in[0] / u_sweep/scan_in[4]
+   lomami_sweep status        output    23   0.550   0.120   +0.430  -0.075  -0.053   +0.022  u_sweep/sts_stack_depth[5] / u_sweep/sts_err_reserved
+   lomami_sweep scan          output     6   0.700   0.511   +0.189   0.000   0.059   +0.059  u_sweep/scan_out[1] / u_sweep/scan_out[0]
+
+The least setup margins are 37 ps at the sweep's ``scan_in`` and 47 ps at
+the lane's; the least hold margins are 9 ps at the lane's ``blk_ready`` and
+11 ps at its ``scan_out``. These are the margins that the hand-off carries.
 
 Power
 -----
@@ -333,7 +367,12 @@ On the routed top of ``make-signoff-2`` before its ECO stage
 the top's 1.5%, and the tile draws 85.47 mW on the sustained workload at TT,
 of which the partitions' copies count 79.38 mW at their own runs' power and
 the top's own cells the rest. The lane's drop is 0.21% and the sweep's 0.17%
-against 0.5% (``lane-signoff-10``, ``sweep-signoff-9``). The project's
+against 0.5% (``lane-signoff-10``, ``sweep-signoff-9``). On the hand-off's
+run, ``make-signoff-8``, the top reads 1.14% on VSS (at lane 1) and 1.04%
+on VDD (at the sweep), the tile 86.18 mW at TT (79.38 mW of it the
+partitions' copies), the lane 0.19% and 16.35 mW and the sweep 0.18% and
+13.97 mW (``tile-signoff-11``, ``lane-signoff-16``, ``sweep-signoff-18``).
+The project's
 earlier own drop check is no longer used; these are the sign-off's figures.
 
 Scan
@@ -368,16 +407,17 @@ functional operation. No test patterns are part of this hand-off.
 Status
 ------
 
-The lane and the sweep are signed off on the budgets above and pass their
-release runs at commit 70456b3 (``lane-signoff-12``, ``sweep-signoff-12``,
-``lane-release-1``, ``sweep-release-1``). The top signs off on the routed
-database of ``make-signoff-4`` through the ECO stage of f5e76d8
-(``tile-final-14``, ``tile-signoff-7``: setup +3.4 ps, hold +3.2 ps, port
-registers within 56.5 ps of their mean, IR drop 1.13% and 1.04%, DRC and
-LVS clean). Two items stand open for integration: flat timing misses hold
-by 3.7 ps at FF on one path from the sweep's ``rq_valid`` output into the
-crossbar (``flat-timing-5``), and the sweep's ``scan_in`` and ``rr_ready``
-groups miss their budgets by 1 ps of setup and 11 ps of hold
-(``port-budgets-4``). ``make handoff`` builds the views from these
-databases (``handoff-2``). The README's table of targets against measured
-results gives what has been measured.
+The hand-off comes from ``make-signoff-8``: the lane and the sweep sign
+off on the budgets above and pass their release runs (``lane-signoff-16``,
+``sweep-signoff-18``, ``lane-release-5``, ``sweep-release-5``), and the top
+signs off and passes its release run (``tile-signoff-11``,
+``tile-release-2``: setup +7.1 ps, hold +3.3 ps, port registers within
+41.4 ps of their mean at SS, IR drop 1.14% on VSS and 1.04% on VDD,
+86.18 mW at TT on the sustained workload, DRC and LVS clean). Flat timing
+passes in both modes at SS and FF (``flat-timing-9``: setup +7.1 ps, hold
++2.4 ps) and the port budgets pass on every group (``port-budgets-8``).
+``make handoff`` built the views from these databases (``handoff-3``, 44
+files with their manifest). Release 1.0's views (``handoff-2``) came from
+``make-signoff-4`` with flat timing missing hold by 3.7 ps at FF. The
+README's table of targets against measured results gives what has been
+measured.
