@@ -705,3 +705,66 @@ capture register hangs on a leaf 92 ps after the input's reference at FF
 (``clkbuf_leaf_4_core_clk_regs``, fed over a 44 ps wire); setup on that path
 had +448 ps, so the repair was not setup-bound, and global route's repair
 closed it.
+
+make-signoff-8: every level signed off
+--------------------------------------
+
+``make -j2 signoff NUM_CORES=7`` on a clean checkout of commit f8eb489 with
+an empty build folder (record ``make-signoff-8`` in runs/runs.csv; excerpts
+in runs/excerpts/make-signoff-8.txt). That commit carries the far-leaf feed
+of 8fc80b7 and the lane budgets of 1850d91 (``blk_ready`` 900 ps, bank
+outputs' hold minimum -50 ps). At 11:04, during the top's detailed route,
+the checkout was fast-forwarded to d9522d3, which removes the
+``tile:clocks`` row of ``signoff/pending`` and changes records, CI and the
+whole-tile bench's ``MULTS`` option; no RTL, flow, constraint or sign-off
+configuration file differs. A pending row whose check passes fails the
+sign-off ("nothing fails under the pending row"), so with the row the top
+could not have read SIGNOFF PASS. The run ended with exit 0 after 4 h 22 min
+44 s.
+
+- The lane rebuilds on its new budgets and signs off (``lane-signoff-16``:
+  setup +35.4 ps, hold +6.6 ps, 29,655 placed cells); the sweep's build
+  equals ``make-signoff-7``'s (``sweep-signoff-18``). Both pass their
+  release runs (``lane-release-5``, ``sweep-release-5``, 29 passed each).
+- The top's tree has no far leaf this time: the latest port registers are
+  +43.2 ps after the mean at the tree stage (+81.0 in ``tile-cts-16``). The
+  far-leaf feed looks at leaf 72 (eight south registers, +42.6 ps, parent
+  134 um away) and finds no nearer net that brings them nearer the mean;
+  four registers move onto nearer leaf nets (FLW-0966, +30.2 to +34.7 ps).
+  So the feed itself has still not been routed.
+- Global route: no overflow, setup +50.9 ps, hold +10.0 ps
+  (``tile-groute-18``). Detailed route: 0 violations after 10 iterations in
+  1 h 31 min 19 s (``tile-route-17``).
+- ECO: requester 4's clock-gate clone enables miss setup by 18.0 ps on the
+  extracted top; two swaps (a NAND2 and a BUFx2 to SLVT, FLW-0979) give
+  +7.1 ps. Five hold swaps take hold from -2.0 to +3.3 ps. No port register
+  is past the ECO's skew target (``tile-eco-18``).
+- Sign-off: SIGNOFF PASS, 29 passed (``tile-signoff-11``); port registers
+  within 41.4 ps of their mean at SS (38.3 TT, 35.9 FF) at
+  ``u_south/u_vld_skid.spare_valid``; clock-pin slew 24.2 ps; DRC (258
+  rules) and LVS clean; 86.18 mW; IR 1.14% and 1.04%. With the release
+  bars: 30 passed (``tile-release-2``).
+- Own checks: 14 of 14 (``checks-8``): flat timing (``flat-timing-9``:
+  setup +7.1 ps, hold +2.4 ps at FF in func, +7.5 ps in shift, 168
+  station rows), port budgets on all 25 groups (``port-budgets-8``), scan
+  shift of every chain of every level, the four-state check and the
+  physical checks (18 of 18).
+
+=====================================  ================  ================
+figure                                 make-signoff-7    make-signoff-8
+=====================================  ================  ================
+port-register skew at SS (limit 62.5)  76.7 ps           41.4 ps
+top setup after the ECO                +16.4 ps          +7.1 ps
+top hold after the ECO                 +4.9 ps           +3.3 ps
+flat timing, worst hold                +4.9 ps           +2.4 ps
+top detailed route                     2 h 15 min        1 h 31 min
+top placed cells                       41,236            40,812
+hold buffers in the top's netlist      5,264             5,226
+whole run                              5 h 05 min        4 h 22 min
+verdicts                               lane, sweep pass  all pass
+=====================================  ================  ================
+
+The RSZ-0032 line of the tree-stage hold repair counts only its last pass:
+it reads 12 here and 721 in ``make-signoff-7``, while the final netlists
+hold 5,226 and 5,264 hold buffers. Counts in earlier sections taken from
+that line are not the buffers inserted.
