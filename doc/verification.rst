@@ -435,20 +435,26 @@ the flat netlist's. All 168 station rows are timed.
 Not run yet
 -----------
 
-``scripts/own_checks.sh`` ran as a whole with every self-test on the final
-databases of every level (``checks-5``: 12 passed; flat timing and the
-port budgets fail as listed). ``make signoff`` has not run as one command
-from an empty build folder: the partitions were built in ``make-signoff-3``
-and the top in ``make-signoff-4``, and the top's ECO stage of f5e76d8 ran on
-that routed top. The partitions' sign-off and release runs at 70456b3
-(``lane-signoff-12``, ``sweep-signoff-12``, ``lane-release-1``,
-``sweep-release-1``) give their mutant and coverage figures.
+The final flat run is ``flat-timing-9``, on the final netlists and SPEF of
+``make-signoff-8``: PASS in both modes at SS and FF, setup +7.1 ps, hold
++2.4 ps at FF in func and +7.5 ps in shift, all 168 station rows.
+``scripts/own_checks.sh`` ran as a whole with every self-test in that run
+(``checks-8``: 14 passed, 0 failed), and ``make signoff`` ended with SIGNOFF
+PASS at every level (``lane-signoff-16``, ``sweep-signoff-18``,
+``tile-signoff-11``), which give the mutant and coverage figures; the
+checkout moved from f8eb489 to d9522d3 during the top's detailed route,
+as the README says. Before it, the own checks ran as a whole in
+``checks-5`` (12 passed) and ``checks-7`` (13 passed, 1 failed).
 
 Not exercised yet: the flat script's failure when no register of the top
 has a clock arrival for its port reference (no bad input feeds it), and the
 ECO swap script's refusal of a swap that worsens the worst setup slack (no
-swap in ``tile-eco-14`` did). ``flow/tile/route_fix.py`` was seen to stop on
+swap in ``tile-eco-14`` or ``tile-eco-18`` did). ``flow/tile/route_fix.py`` was seen to stop on
 a database other than the one its routes were written for (its own output). The sweep ECO's buffer ahead of a moved sink's scan
 successor served one pin in ``sweep-signoff-11`` only. ``flow/tile/port_skew.tcl``'s
 bounds stopped the one register they met (its driver 151 um away), and no
-build has yet raised a register under them.
+build has yet raised a register under them. Its far-leaf feed (8fc80b7)
+has fed a leaf only in a trial to global route (``tile-cts-17t``); in
+``make-signoff-8`` it found no nearer net for the one far leaf, and only
+its move of single registers onto nearer leaf nets acted (four
+registers).
