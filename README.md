@@ -163,8 +163,9 @@ bench with its self-test and at `MULTS` = 4, and the sweep's full record
 queue. It prints `N passed, M failed`. On a clean checkout of commit
 a0426b3 on this machine (15 cores), with an empty HOME, it printed
 `21 passed, 0 failed` after 1,180 s, beside the top's detailed route of
-`make-signoff-8` (`ci-dry-a0426b3`); earlier dry runs, with 20 steps, are
-rows of runs/runs.csv.
+`make-signoff-8` (`ci-dry-a0426b3`), and on 8c53a81 after 858 s
+(`ci-dry-8c53a81`); earlier dry runs, with 20 steps, are rows of
+runs/runs.csv.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
