@@ -85,8 +85,8 @@ estimates.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, which holds the design and flow of
-d9522d3 and the records of `make-signoff-8`. Its levels are signed off as
+Release 1.1 is the commit tagged `v1.1`, the last commit of the records of
+`make-signoff-8`; it holds the design and flow of d9522d3 unchanged. Its levels are signed off as
 a whole by that run (status above), and they pass the release bars
 (`lane-release-5`, `sweep-release-5`, `tile-release-2`, SIGNOFF PASS).
 `make handoff` built the hand-off views from that run's databases
