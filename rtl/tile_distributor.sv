@@ -121,13 +121,14 @@ module tile_distributor (
   assign dispatch = send_offdiag | send_diag;
 
   // Close lookahead. A lane's open block is not the last of its row when the
-  // head is the lane's next block, and it is when the head shows a row end,
-  // a diagonal block or a pass end. A reserved beat closes nothing, since it
-  // is taken and ignored. We act on what the head shows whether or not it can
+  // head is the lane's next block, and it is when the head shows a row end or
+  // a diagonal block. A pass end closes nothing: a row left open runs on into
+  // the next pass. A reserved beat closes nothing, since it is taken and
+  // ignored. We act on what the head shows whether or not it can
   // be dispatched, because the lane it waits for may itself be waiting for
   // this close.
   assign head_diagonal = (head_kind == lomami_pkg::KIND_FORWARD) | (head_kind == lomami_pkg::KIND_BACKWARD);
-  assign row_closes = head_valid & (head_diagonal | (head_offdiag & head_row_end) | head_pass_end);
+  assign row_closes = head_valid & (head_diagonal | (head_offdiag & head_row_end));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -149,7 +150,7 @@ module tile_distributor (
       .load             (lane_load[k]),
       .load_block       (head_block),
       .load_side        ({head_row, head_col}),
-      .load_close_known (head_row_end | head_pass_end),
+      .load_close_known (head_row_end),
       .load_close       (1'b1),
       .resolve_known    (resolve_known[k]),
       .resolve_close    (~next_is_mine[k]),
@@ -211,7 +212,6 @@ module tile_distributor (
         at_boundary <= head_pass_end;
         if (head_pass_end) begin
           deal_lane <= 2'd0;
-          row_mask <= 4'b0000;
         end
       end
     end
@@ -245,7 +245,10 @@ module tile_distributor (
 
   // Idle detection. The partitions' status lags their ports by a cycle or
   // two, so we call the solver idle only after a few quiet cycles in a row.
-  assign quiet_now = at_boundary & ~(|lane_busy) & ~sweep_busy & ~rr_valid
+  // A cycle that dispatches a beat is never quiet: the vector port reads
+  // solver_idle a cycle later, when the beat is already in a feed, and must
+  // then see the pass running.
+  assign quiet_now = ~dispatch & at_boundary & ~(|lane_busy) & ~sweep_busy & ~rr_valid
                      & lanes_idle & sweep_idle & xbar_empty
                      & (diag_outstanding == '0) & ~diag_sent & ~diag_done;
 
