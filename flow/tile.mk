@@ -104,13 +104,15 @@ tile-route: tile-groute
 # flow/tile/eco_swap.tcl repairs hold and port-register skew by threshold-
 # voltage swaps alone, which move no cell and change no wire, on parasitics
 # that flow/tile/eco_extract.tcl extracts in a session of its own: first under
-# the functional mode's constraints, then under scan shift's. The router's own
-# ECO stopped on DRT-1231 in all three tries of tile-eco-13.
+# the functional mode's constraints, then under scan shift's, guarded by the
+# functional slack that the first pass writes. flow/tile/eco_check.tcl then
+# times the result in each mode and fails the stage on a miss in either. The
+# router's own ECO stopped on DRT-1231 in all three tries of tile-eco-13.
 tile_results := build/tile/results/asap7/tile/base
 .PHONY: tile-eco
 tile-eco: tile-route
 	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/route_fix.py \
-	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
+	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/eco_check.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
 	  $(TILE_FLOW)/scan_off.sdc $(TILE_FLOW)/shift.sdc -- \
 	  "openroad -python -exit $(TILE_FLOW)/route_fix.py $(tile_results)/5_3_fillcell.odb \
 	     build/tile/reports/asap7/tile/base/5_route_drc.rpt $(tile_results)/5_4_fix.odb \
@@ -119,9 +121,17 @@ tile-eco: tile-route
 	     ECO_INPUT=5_4_fix.odb ECO_SPEF=5_4_eco.spef && \
 	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_func \
 	     ECO_MODE=func ECO_INPUT=5_4_fix.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SPEF=5_4_eco.spef \
-	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/func.sdc $(CURDIR)/$(TILE_FLOW)/scan_off.sdc' && \
+	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/func.sdc $(CURDIR)/$(TILE_FLOW)/scan_off.sdc' \
+	     ECO_GUARD_OUT=$(CURDIR)/$(tile_results)/5_4_eco_func_slack.txt && \
 	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_shift \
 	     ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_route.odb ECO_SPEF=5_4_eco.spef \
+	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/shift.sdc' \
+	     ECO_GUARD_IN=$(CURDIR)/$(tile_results)/5_4_eco_func_slack.txt && \
+	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_func \
+	     ECO_MODE=func ECO_INPUT=5_route.odb ECO_SPEF=5_4_eco.spef \
+	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/func.sdc $(CURDIR)/$(TILE_FLOW)/scan_off.sdc' && \
+	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_shift \
+	     ECO_MODE=shift ECO_INPUT=5_route.odb ECO_SPEF=5_4_eco.spef \
 	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/shift.sdc'"
 
 # Extraction, final timing and the GDS with the partitions' layouts merged

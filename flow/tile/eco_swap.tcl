@@ -40,6 +40,15 @@
 # before the stage (or under zero, if it met) is undone, and so is a hold swap
 # that takes the worst setup slack under its value after the setup swaps.
 # The stage fails if hold is still under zero or setup under zero at its end.
+#
+# The shift pass runs on the functional pass's database, and its hold swaps
+# slow cells that also launch or carry functional paths, which the shift
+# mode's 10 ns period does not see. The functional pass therefore writes the
+# functional setup slack of every cell output under eco_func_guard_window
+# (ECO_GUARD_OUT), and the shift pass leaves alone any cell listed there with
+# less than eco_setup_guard (ECO_GUARD_IN). Since several swaps on one path
+# can add up, flow/tile/eco_check.tcl then times the stage's database in each
+# mode in a session of its own, and fails the stage on a miss in either.
 set eco_skew_target 50.0
 set eco_hold_margin 3.0
 set eco_setup_guard 20.0
@@ -50,6 +59,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
 set eco_hold_guard 10.0
+set eco_func_guard_window 100.0
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -235,6 +245,23 @@ for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
 set setup_floor [worst max]
 utl::info FLW 980 [format "ECO swaps, %s mode: worst setup %.1f ps after the setup swaps" $mode [worst max]]
 
+# Functional setup slack of the cells that the other mode's pass must guard
+set func_slack {}
+if {[info exists ::env(ECO_GUARD_IN)]} {
+  set src [open $::env(ECO_GUARD_IN)]
+  foreach line [split [string trim [read $src]] "\n"] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 981 "ECO swaps: unreadable line in $::env(ECO_GUARD_IN): $line"
+    }
+    lassign $line cell slack
+    if {![dict exists $func_slack $cell] || $slack < [dict get $func_slack $cell]} {
+      dict set func_slack $cell $slack
+    }
+  }
+  close $src
+  utl::info FLW 982 [format "ECO swaps, %s mode: %d cells guarded by functional setup slack" $mode [dict size $func_slack]]
+}
+
 # 3. Hold
 set tried {}
 for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
@@ -269,6 +296,9 @@ for {set round 0} {[llength $swaps] < $eco_swap_limit} {incr round} {
       if {[get_property [get_pins $pin] slack_max] < $eco_setup_guard} {
         continue
       }
+      if {[dict exists $func_slack $cell] && [dict get $func_slack $cell] < $eco_setup_guard} {
+        continue
+      }
       replace_cell $cell $to
       if {[worst max] < $setup_floor} {
         replace_cell $cell $master
@@ -298,6 +328,24 @@ utl::info FLW 976 [format "ECO swaps, %s mode: %d swaps; worst setup %.1f ps, wo
   $mode [llength $swaps] $setup_end $hold_end]
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Cell outputs under the guard window, for the next pass
+if {[info exists ::env(ECO_GUARD_OUT)]} {
+  set out [open $::env(ECO_GUARD_OUT) w]
+  set listed 0
+  foreach cell [get_cells *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $eco_func_guard_window} {
+        puts $out [list [get_full_name $cell] [format %.2f $slack]]
+        incr listed
+      }
+    }
+  }
+  close $out
+  utl::info FLW 983 [format "ECO swaps, %s mode: %d cell outputs under %.0f ps written for the next pass" \
+    $mode $listed $eco_func_guard_window]
+}
 
 # The database is written before the verdict, so that a failed stage can
 # still be looked at; the stage fails all the same.
