@@ -1,6 +1,8 @@
 # Hand-off to chip integration
 # Each level's GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and
-# SDC, the tile's south pin order, and a manifest of them all. The targets
+# SDC, the tile's south pin order, and a manifest of them all. Each mode's SDC
+# is written by flow/common/handoff_sdc.tcl from the files that the sign-off
+# reads for that mode, and loads on its own. The targets
 # stand even where the runs behind them are not clean; the sign-off reports
 # say what is open.
 
@@ -16,8 +18,14 @@ define handoff_level
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/lomami_$(1).spef
 	cp $(3)/lomami_$(1).lef $(3)/lomami_$(1)_slow.lib $(3)/lomami_$(1)_typical.lib $(3)/lomami_$(1)_fast.lib \
 	  $(HANDOFF)/$(1)/
+	mkdir -p build/$(1)/handoff_sdc
 	for mode in func shift; do \
-	  cat $(4) > $(HANDOFF)/$(1)/lomami_$(1)_$$mode.sdc; \
+	  sdc=$(CURDIR)/build/$(1)/handoff_sdc/lomami_$(1)_$$mode.sdc; \
+	  $(5) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    HANDOFF_SDCS="$(4)" HANDOFF_OUT=$$sdc || exit 1; \
+	  $(5) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_check_$$mode \
+	    HANDOFF_OUT=$$sdc HANDOFF_CHECK=1 || exit 1; \
+	  cp $$sdc $(HANDOFF)/$(1)/; \
 	done
 endef
 
@@ -25,13 +33,13 @@ endef
 handoff: handoff-manifest
 
 handoff-lane: lane-abstract
-	$(call handoff_level,lane,$(call results,lane),build/lane/abstract,flow/lane/$$mode.sdc flow/lane/lane.sdc)
+	$(call handoff_level,lane,$(call results,lane),build/lane/abstract,$(CURDIR)/flow/lane/$$mode.sdc $(CURDIR)/flow/lane/lane.sdc,$(call orfs,lane))
 
 handoff-sweep: sweep-abstract
-	$(call handoff_level,sweep,$(call results,sweep),build/sweep/abstract,flow/sweep/$$mode.sdc flow/sweep/sweep.sdc)
+	$(call handoff_level,sweep,$(call results,sweep),build/sweep/abstract,$(CURDIR)/flow/sweep/$$mode.sdc $(CURDIR)/flow/sweep/sweep.sdc,$(call orfs,sweep))
 
 handoff-tile: tile-abstract
-	$(call handoff_level,tile,build/tile/results/asap7/tile/base,build/tile/views,flow/tile/$$mode.sdc)
+	$(call handoff_level,tile,build/tile/results/asap7/tile/base,build/tile/views,$$(if [ $$mode = func ]; then echo $(CURDIR)/flow/tile/func.sdc $(CURDIR)/flow/tile/scan_off.sdc; else echo $(CURDIR)/flow/tile/shift.sdc; fi),$(tile_orfs))
 	cp build/tile/floorplan/south_pins.txt $(HANDOFF)/tile/south_pin_order.txt
 	$(PYTHON) scripts/check_pin_order.py --self-test $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
 	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/tile/lomami_tile.lef $(HANDOFF)/tile/south_pin_order.txt
