@@ -8,7 +8,7 @@ export NUM_CORES ?= 4
 all: lane-place sweep-place
 
 include flow/partition.mk
--include flow/tile.mk
+include flow/tile.mk
 include flow/handoff.mk
 
 # Sign-off of every level, each run recorded in runs/signoff.csv. A level's
