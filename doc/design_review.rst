@@ -118,7 +118,7 @@ adds its rows here.
        Requester 4 was claimed by both the sweep and the vector port.
      - serious
      - Idle means a pass-end beat consumed, the lanes' queues and
-       accumulators and the stack empty, and every x write acknowledged.
+       accumulators empty, and every x write acknowledged.
        Vector commands start only then, ``mtx_ready`` is low for the whole
        transfer, and requester 4 switches only while idle.
      - ``vector_order`` run, with a store right after the final pass end, a

@@ -79,7 +79,9 @@ are taken. ``mtx_ready``, ``vld_ready`` and ``vst_valid`` fall as soon as
 ``core_rst_n`` falls, without a clock edge, and the router must expect that.
 The path from ``core_rst_n`` to those three pins is asynchronous and bounded
 at 1.25 ns. What each reset alone does to a transfer in flight is given in the
-Lomami-SGS interface, section Resets.
+Lomami-SGS interface, section Resets. ``mgmt_clk`` may stop while ``reg_req``
+and ``reg_ack`` are low, and may start after power-up. The core does not need
+it.
 
 Clock latency inside the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,10 @@ top's own core chains and 34 the mgmt chain.
 
 A transfer on a valid/ready port happens at a rising edge of ``core_clk``
 where both are high. ``mtx_data`` and ``mtx_desc`` are one beat.
+``mtx_valid`` and ``vld_valid`` may fall, and their data change, before a
+transfer. Only the values at a transfer edge count. Once ``vst_valid`` is
+high, it and ``vst_data`` hold until the word is taken, unless a core reset
+drops ``vst_valid``.
 
 Matrix stream
 -------------
@@ -183,9 +187,11 @@ flight, and every x write is acknowledged. At a
 pass boundary the distributor decides once: if a command is pending, it holds
 all later beats, including those already in its buffers, until the transfer
 is complete; otherwise it dispatches the next pass, and a command written
-later waits for that pass's end. A command that is pending in the same cycle
-as the next pass's first beat wins. ``mtx_ready`` is low from the decision
-for a command until its transfer is complete.
+later waits for that pass's end. When a START and the next pass's first beat
+meet at the boundary, either may go first. They are never interleaved. Beats
+held for a command go first once its transfer is complete. A command written
+after that waits for the end of their pass. ``mtx_ready`` is low from the
+decision for a command until its transfer is complete.
 
 Register port
 -------------
@@ -205,7 +211,7 @@ address  name              access  reset        fields
 =======  ================  ======  ===========  ===========================================================
 0x000    ID                RO      0x4C530002   [31:16] 0x4C53, [7:0] MULTS
 0x001    CTRL              RW      0x00000001   [0] ENABLE: matrix beats are taken
-0x002    STATUS            RO      see fields   [0] IDLE, [1] AT_BOUNDARY, [2] VEC_PENDING, [3] VEC_BUSY, [24:16] STACK_DEPTH
+0x002    STATUS            RO      see fields   [0] IDLE: the solver is idle at a pass boundary, as under Vector ports; [1] AT_BOUNDARY, [2] VEC_PENDING, [3] VEC_BUSY, [24:16] STACK_DEPTH
 0x003    ERROR             W1C     0            [0] OVERFLOW, [1] UNDERFLOW, [2] RESERVED_KIND, [3] LEFTOVER
 0x004    VEC_BASE          RW      0            [9:0] first block row index
 0x005    VEC_COUNT         RW      0            [10:0] words, 0 to 1024
@@ -227,14 +233,17 @@ the internal core reset.
 STATUS after reset reads IDLE = 1 and AT_BOUNDARY = 1. IDLE follows the
 solver with a lag of a few cycles. A START written while a command is pending
 or running is ignored, and so is a START with VEC_COUNT = 0. A VEC_COUNT above
-1024 is taken as written, and the index wraps. Counters and LATENCY wrap. An
+1024 is taken as written, and the index wraps. Counters and LATENCY wrap.
+Bits outside the listed fields read 0 and ignore writes. An
 error that is raised in the same cycle as a write that clears its ERROR bit
 stays set.
 
 READ_MON n holds the last read of requester n (lanes 0 to 3, and 4 for the
 sweep or the vector port). LATENCY counts core cycles from the edge that
 loads the requester's request register to the edge that loads its data
-register, so an uncontended read gives 7. ROW_INTERVAL holds the longest
+register, so an uncontended read gives 7. A requester's own earlier request
+is not contention, so back-to-back reads of one requester each give 7, even
+to one bank. ROW_INTERVAL holds the longest
 gap, in core cycles, between the edges that register the new x of two
 consecutive positions of one diagonal block.
 
@@ -262,8 +271,8 @@ The producer must end every block row that has off-diagonal blocks with a
 row_end block. A row left open at a pass end keeps its lanes busy, so the
 tile does not become idle and a vector command waits, until the row is ended
 or a core reset clears it. Sums left on the stack at a pass end do not keep
-the tile from being idle. They are discarded, with LEFTOVER, at the next
-segment's first row end.
+the tile from being idle. They are discarded, with LEFTOVER, at the first
+row end after diagonal blocks.
 
 Contention and ordering
 -----------------------
@@ -280,6 +289,9 @@ register access during a pass                     allowed at any time; reads ret
 CTRL.ENABLE cleared during a pass                 ``mtx_ready`` falls; beats already taken complete
 two register writes                               applied in the order the host makes them, one handshake at a time
 ================================================  ================================================================================
+
+Reads that meet at a bank take longer than 7. Only the uncontended read is
+bounded.
 
 Resets
 ------
@@ -306,7 +318,9 @@ Core reset alone
   itself while it lasts: writes are dropped and reads return 0. A request in
   flight when the core reset asserts gets exactly one acknowledge, with the
   register's value if the core answered first, else 0. After the release the
-  core takes no request until it has seen the request level low.
+  core takes no request until it has seen the request level low. For up to
+  three ``mgmt_clk`` cycles after the internal core reset is released, the
+  mgmt half may still answer the host itself.
 
 Mgmt reset alone
 ~~~~~~~~~~~~~~~~

@@ -124,8 +124,8 @@ Off-diagonal throughput is 4 x ``MULTS`` multiply-adds per cycle, so at
 ``MULTS`` = 2 it is 8. A lane takes one block every 8 cycles, and the four
 lanes take one block every 2 cycles. This is the requirement at the chosen
 value. The specification's bound on ``offdiag_macs_per_cycle`` is at least
-7.75 at ``MULTS`` = 2, which leaves about 3% of the lanes' ceiling of 8 for
-the ends of each phase.
+0.97 x 4 x ``MULTS``: 7.75 at ``MULTS`` = 2 and 15.5 at ``MULTS`` = 4, which
+leaves about 3% of the lanes' ceiling for the ends of each phase.
 
 The figure is taken over the cycles in which a lane holds work (register
 PERF_BUSY, Lomami-SGS interface, section Monitors and figures), so it cannot
@@ -257,7 +257,7 @@ Three ordering rules keep the result equal to stream order:
   the solver is idle at a pass boundary.
 
 The solver is idle once a pass-end beat has been consumed, the lanes' queues
-and accumulators and the stack are empty, and every x write is acknowledged.
+and accumulators are empty, and every x write is acknowledged.
 The distributor decides once at each pass boundary. If a vector command is
 pending, it holds every later beat, including those already in its buffers,
 until the transfer is complete. Otherwise the next pass goes ahead and the
