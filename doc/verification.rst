@@ -262,9 +262,10 @@ reaches at ``MULTS`` = 2:
      - a lane's request refused by the crossbar
      - see below
    * - ``tile_distributor``: ``head_offdiag`` in ``next_is_mine``
-     - a diagonal block or a pass end while a lane's block of an open row
-       is still unresolved
-     - every row must end with a row_end block
+     - a diagonal block while a lane's block of an open row is still
+       unresolved (a pass end resolves none, and the row runs on into the
+       next pass)
+     - every row must end with a row_end block before its diagonal block
    * - ``tile_distributor``: ``rr_row`` and ``rr_mask`` loaded only at a
        row end (control)
      - a row record held back by a full record queue
@@ -313,6 +314,33 @@ too no stream of this bench reaches the crossbar's refusal logic, the held
 row record or the lanes' output queues. One-block rows come within one
 entry of a full record queue at ``MULTS`` = 4; the bench does not show
 whether another legal stream fills it.
+
+``tests/unit/tile/run_boundary.sh`` builds the whole tile at ``MULTS`` = 2
+and 4 under ``tests/unit/tile/boundary_tb.sv``, which drives only the ports
+and registers, with streams and expected x, b and stored words that
+``tests/unit/tile/boundary_cases.py`` makes with the reference model (CI step
+``boundary``). It has 25 cases at each size:
+
+* a START (load or store, of x or of b) swept from 20 cycles before to 5
+  cycles after a one-beat pass (a diagonal block with no_sum, seg_end and
+  pass_end) is offered at an idle boundary, one cycle a step;
+* a second START swept across the end of a store, with the one-beat pass
+  waiting at the pins or held inside the tile;
+* a row left open at a pass end, with 1 to 4 of its off-diagonal blocks in
+  one pass and 1 to 3 in the next (all 12), and once behind a closed row.
+
+Each step must come back to STATUS 0x00000003, move the words of its
+command, take a further pass, and leave x, b and the stored words bit-equal
+to the model with the block first or the transfer first; beats held inside
+the tile must go before a later command. Every wait is bounded, so a hang
+is a failed step. The bench reads two internal signals (the vector port's
+pending command and the distributor's dispatch) only to fail a sweep that
+never hits the edge at which the two meet, and each sweep hits it at one
+offset. A store of b cannot show the order, since a block never changes b.
+Run with the RTL of commit c91b93b (``boundary-1``) all 50 cases pass; on the RTL of
+release 1.1 (``boundary-old-1``) all 50 fail, each race case at the one
+step where the command became pending at the dispatching edge, and each open
+row with the tile left at STATUS 0x00000002.
 
 These checks are ours, because the command does not make them. Each has a
 ``--self-test`` option, or a bad input in CI, that shows it failing once.
