@@ -40,6 +40,15 @@ pass one, is an estimate. ASAP7 has one set of extraction rules, so each
 level has one SPEF for all corners. The flat timing reports across both levels are
 handed over with the views.
 
+Each SDC is written from the files that the sign-off reads for its mode, on
+the routed layout at SS, by ``write_sdc`` (``flow/common/handoff_sdc.tcl``),
+and loads on its own: port delays name their reference register's clock pin
+(the register nearest the mean clock arrival), and the derates, case
+analysis (``scan_en`` held at 0 in functional mode), loads, drivers and
+exceptions are written out. ``make handoff`` reads each file back alone and
+fails unless it gives the worst setup and hold slack that the sign-off's
+files gave.
+
 Abstract and pins
 -----------------
 
