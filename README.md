@@ -159,13 +159,14 @@ placement with the flow's own checks, synthesizes the top on the placed
 partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
-bench with its self-test and at `MULTS` = 4, and the sweep's full record
-queue. It prints `N passed, M failed`. On a clean checkout of commit
-a0426b3 on this machine (15 cores), with an empty HOME, it printed
-`21 passed, 0 failed` after 1,180 s, beside the top's detailed route of
-`make-signoff-8` (`ci-dry-a0426b3`), and on 8c53a81 after 858 s
-(`ci-dry-8c53a81`); earlier dry runs, with 20 steps, are rows of
-runs/runs.csv.
+bench with its self-test and at `MULTS` = 4, the pass-boundary bench at
+both sizes, and the sweep's full record queue. Every step runs on every
+checkout, and a missing flow file or target fails it. It prints `N passed,
+M failed`. On a clean checkout of commit add562e on this machine (15
+cores), with an empty HOME, it printed `22 passed, 0 failed` after 912 s,
+beside the top's global route of `make-signoff-9` (`ci-dry-add562e`; its
+step list is runs/excerpts/ci-dry-add562e.txt); earlier dry runs are rows
+of runs/runs.csv.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
@@ -179,11 +180,12 @@ port budgets, each with its self-test). It fails if any of them fails.
 | `make -j2 signoff NUM_CORES=7` | every level from the RTL to its sign-off, and the project's own checks |
 | `make lane-abstract`, `make sweep-abstract` | a partition from synthesis to its GDS, LEF and Liberty at SS, TT and FF (each corner in a session of its own); the sweep's goes through its ECO stage |
 | `make tile-abstracts tile-groute` | the top's synthesis, floorplan, placement, clock tree and global route on the routed partitions |
-| `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/route_fix.py`, `flow/tile/eco_extract.tcl`, then `flow/tile/eco_swap.tcl` in each mode), GDS and its own views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the tile's south pin order with its check, and the flat timing reports, in `build/handoff` with a manifest |
+| `make tile-final`, `make tile-abstract` | the top's detailed route, its ECO stage (`make tile-eco`: `flow/tile/route_fix.py`, `flow/tile/eco_extract.tcl`, `flow/tile/eco_swap.tcl` in functional and then shift mode, the shift pass guarded by the functional slack that the first writes, and `flow/tile/eco_check.tcl`, which fails the stage on a miss in either mode), GDS and its own views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level (each mode's SDC written by `flow/common/handoff_sdc.tcl` from the sign-off's files for that mode, loadable alone, and read back), the tile's south pin order with its check, and the flat timing reports, in `build/handoff` with a manifest |
 | `make lane-route-image sweep-route-image tile-route-image` | the small layout pictures in `doc/images` |
 | `tb/run_bench.sh` | all twelve testbench runs, outside `signoff`; `--self-test` must fail on the port window |
 | `tests/unit/tile/run_whole.sh` | the whole tile under its inside bench; `--self-test`; `MULTS=4` in the environment builds it with four multipliers per lane |
+| `tests/unit/tile/run_boundary.sh` | the whole tile at `MULTS` = 2 and 4 with vector commands swept across one-beat passes and rows left open at a pass end; `RTL_DIR` names another RTL folder |
 | `tests/unit/sweep/run.sh fill` | the sweep's record queue held full |
 | `python3 model/test_model.py` | the reference model against float64 Gauss-Seidel |
 | `scripts/own_checks.sh` | the project's own checks on the final databases |
