@@ -112,7 +112,8 @@ tile_results := build/tile/results/asap7/tile/base
 .PHONY: tile-eco
 tile-eco: tile-route
 	$(TILE_STAMP) build/tile/eco.stamp build/tile/route.stamp $(TILE_FLOW)/config.mk $(TILE_FLOW)/route_fix.py \
-	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/eco_check.tcl $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
+	  $(TILE_FLOW)/eco_extract.tcl $(TILE_FLOW)/eco_swap.tcl $(TILE_FLOW)/eco_check.tcl $(TILE_FLOW)/eco_named.tsv \
+	  $(TILE_FLOW)/port_skew.tcl $(TILE_FLOW)/func.sdc \
 	  $(TILE_FLOW)/scan_off.sdc $(TILE_FLOW)/shift.sdc -- \
 	  "openroad -python -exit $(TILE_FLOW)/route_fix.py $(tile_results)/5_3_fillcell.odb \
 	     build/tile/reports/asap7/tile/base/5_route_drc.rpt $(tile_results)/5_4_fix.odb \
@@ -122,7 +123,7 @@ tile-eco: tile-route
 	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_func \
 	     ECO_MODE=func ECO_INPUT=5_4_fix.odb ECO_OUTPUT=5_4_eco_func.odb ECO_SPEF=5_4_eco.spef \
 	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/func.sdc $(CURDIR)/$(TILE_FLOW)/scan_off.sdc' \
-	     ECO_GUARD_OUT=$(CURDIR)/$(tile_results)/5_4_eco_func_slack.txt && \
+	     ECO_GUARD_OUT=$(CURDIR)/$(tile_results)/5_4_eco_func_slack.txt ECO_NAMED=$(CURDIR)/$(TILE_FLOW)/eco_named.tsv && \
 	   $(tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(TILE_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_shift \
 	     ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_route.odb ECO_SPEF=5_4_eco.spef \
 	     ECO_SDC='$(CURDIR)/$(TILE_FLOW)/shift.sdc' \

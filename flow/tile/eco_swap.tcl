@@ -120,6 +120,40 @@ set setup_floor $setup_start
 utl::info FLW 970 [format "ECO swaps, %s mode: worst setup %.1f ps, worst hold %.1f ps before" $mode $setup_start $hold_start]
 set swaps {}
 
+# 0. Named swaps (functional mode only)
+# flow/tile/eco_named.tsv lists swaps that the other steps cannot find,
+# because the sign-off's timing of the top reads the partitions' own views
+# and meets there: each is a cell, its master now and the twin it takes, for
+# a figure that only flat timing shows. The names hold for one layout, so a
+# listed cell that is missing or has another master stops the stage, and so
+# does a swap that takes the worst setup slack under its value before it.
+if {$mode eq "func" && [info exists ::env(ECO_NAMED)]} {
+  set src [open $::env(ECO_NAMED)]
+  set lines [split [read $src] "\n"]
+  close $src
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      utl::error FLW 988 "ECO swaps: unreadable line in $::env(ECO_NAMED): $line"
+    }
+    lassign $line cell from to
+    set found [get_cells -quiet $cell]
+    if {[llength $found] != 1 || [get_property $found ref_name] ne $from || [twin $from [flavor $to]] ne $to} {
+      utl::error FLW 989 "ECO swaps: $cell is not a $from with the twin $to in this layout, so the named swap no longer applies"
+    }
+    replace_cell $cell $to
+    if {[worst max] < $setup_floor} {
+      utl::error FLW 969 [format "ECO swaps: the named swap of %s to %s takes setup to %.1f ps" $cell $to [worst max]]
+    }
+    lappend swaps [list $cell $from $to]
+    utl::info FLW 968 [format "ECO swaps: named swap, %s %s to %s; worst setup %.1f ps, worst hold %.1f ps" \
+      $cell $from $to [worst max] [worst min]]
+  }
+}
+
 # 1. Port-register skew
 if {$mode eq "func"} {
   set src [open $::env(TILE_FLOW)/port_skew.tcl]
