@@ -49,8 +49,11 @@
 # less than eco_setup_guard (ECO_GUARD_IN). Since several swaps on one path
 # can add up, flow/tile/eco_check.tcl then times the stage's database in each
 # mode in a session of its own, and fails the stage on a miss in either.
-set eco_skew_target 50.0
-set eco_hold_margin 3.0
+# Release 1.1 signed off with port registers within 41.4 ps of their mean and
+# hold +3.3 ps; make-signoff-9's ECO, at targets of 50 ps and 3 ps, left
+# 44.2 ps and +2.2 ps at sign-off. The targets stand below those figures.
+set eco_skew_target 40.0
+set eco_hold_margin 6.0
 set eco_setup_guard 20.0
 set eco_swap_limit 200
 set eco_setup_margin 5.0
