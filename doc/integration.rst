@@ -319,40 +319,42 @@ of hold into the distributor (+40 ps on the top of ``make-signoff-5``),
 whose cause is not examined. The budgets are unchanged; the clock-pin fix
 of commit b0cbd15 has not yet been through a whole run.
 
-On the final databases of ``make-signoff-8`` (the hand-off's run; commit
-d9522d3, with the budgets of the table above), every group of both
-partitions is inside its budgets (run ``port-budgets-8``, PASS)::
+On the final databases of ``make-signoff-10`` (the hand-off's run; commit
+3c32500, with the budgets of the table above), every group of both
+partitions is inside its budgets (run ``port-budgets-10``, PASS)::
 
    partition    group         dir    ports  budget   share   margin     min    hold   margin  worst setup / hold
-   lomami_lane  bank          output   129   0.850   0.731   +0.119  -0.050  -0.004   +0.046  u_lane1/bk_rvalid / u_lane0/bk_rdata[49]
-   lomami_lane  bank          input    139   0.625   0.556   +0.069   0.000   0.027   +0.027  u_lane0/bk_wdata[93] / u_lane1/bk_wdata[83]
-   lomami_lane  row_beats     input    152   0.550   0.473   +0.077   0.000   0.024   +0.024  u_lane3/blk_valid / u_lane1/blk_col[0]
-   lomami_lane  row_beats     output     1   0.900   0.843   +0.057   0.000   0.009   +0.009  u_lane3/blk_ready / u_lane0/blk_ready
-   lomami_lane  reset         input      1   0.550   0.471   +0.079   0.000   0.083   +0.083  u_lane1/core_rst_n / u_lane0/core_rst_n
-   lomami_lane  partial_sums  input      1   0.550   0.343   +0.207   0.000   0.049   +0.049  u_lane0/ps_ready / u_lane3/ps_ready
-   lomami_lane  partial_sums  output   139   0.550   0.468   +0.082   0.000   0.046   +0.046  u_lane1/ps_valid / u_lane2/ps_data[107]
-   lomami_lane  x_requests    input    130   0.550   0.445   +0.105   0.000   0.033   +0.033  u_lane3/rs_valid / u_lane3/rs_data[115]
-   lomami_lane  x_requests    output    11   0.550   0.457   +0.093  -0.060  -0.034   +0.026  u_lane3/rq_valid / u_lane3/rq_bank[1]
-   lomami_lane  scan          input      6   0.900   0.853   +0.047  -0.040   0.023   +0.063  u_lane3/scan_in[0] / u_lane2/scan_in[0]
-   lomami_lane  status        output     1   0.550   0.257   +0.293   0.000   0.013   +0.013  u_lane3/sts_idle / u_lane2/sts_idle
-   lomami_lane  scan          output     5   0.750   0.675   +0.075   0.000   0.011   +0.011  u_lane1/scan_out[2] / u_lane2/scan_out[3]
-   lomami_sweep row_beats     input    144   0.550   0.314   +0.236   0.000   0.059   +0.059  u_sweep/blk_data[0] / u_sweep/blk_data[11]
-   lomami_sweep row_beats     output     1   0.750   0.621   +0.129  -0.050  -0.005   +0.045  u_sweep/blk_ready / u_sweep/blk_ready
-   lomami_sweep status        input      1   0.550   0.404   +0.146   0.000   0.168   +0.168  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
-   lomami_sweep reset         input      1   0.550   0.402   +0.148   0.000   0.152   +0.152  u_sweep/core_rst_n / u_sweep/core_rst_n
-   lomami_sweep partial_sums  output     4   0.750   0.656   +0.094  -0.050   0.079   +0.129  u_sweep/ps0_ready / u_sweep/ps3_ready
-   lomami_sweep partial_sums  input    556   0.550   0.448   +0.102   0.000   0.037   +0.037  u_sweep/ps1_data[93] / u_sweep/ps2_data[108]
-   lomami_sweep x_requests    input    130   0.550   0.445   +0.105   0.000   0.024   +0.024  u_sweep/rq_ready / u_sweep/rs_data[101]
-   lomami_sweep x_requests    output   141   0.550   0.373   +0.176  -0.075  -0.059   +0.016  u_sweep/rq_valid / u_sweep/rq_valid
-   lomami_sweep row_records   output     1   0.750   0.645   +0.105  -0.050  -0.008   +0.042  u_sweep/rr_ready / u_sweep/rr_ready
-   lomami_sweep row_records   input     15   0.550   0.365   +0.185   0.000   0.091   +0.091  u_sweep/rr_valid / u_sweep/rr_mask[1]
-   lomami_sweep scan          input      7   0.800   0.763   +0.037   0.000   0.067   +0.067  u_sweep/scan_in[0] / u_sweep/scan_in[4]
-   lomami_sweep status        output    23   0.550   0.120   +0.430  -0.075  -0.053   +0.022  u_sweep/sts_stack_depth[5] / u_sweep/sts_err_reserved
-   lomami_sweep scan          output     6   0.700   0.511   +0.189   0.000   0.059   +0.059  u_sweep/scan_out[1] / u_sweep/scan_out[0]
+   lomami_lane  bank          output   129   0.850   0.769   +0.081  -0.050  -0.003   +0.047  u_lane1/bk_rvalid / u_lane0/bk_rdata[36]
+   lomami_lane  bank          input    139   0.625   0.578   +0.047   0.000   0.039   +0.039  u_lane2/bk_wdata[113] / u_lane0/bk_wdata[28]
+   lomami_lane  row_beats     input    152   0.550   0.544   +0.006   0.000   0.041   +0.041  u_lane3/blk_valid / u_lane0/blk_data[14]
+   lomami_lane  row_beats     output     1   0.900   0.820   +0.080   0.000   0.000   +0.000  u_lane3/blk_ready / u_lane0/blk_ready
+   lomami_lane  reset         input      1   0.550   0.467   +0.083   0.000   0.074   +0.074  u_lane1/core_rst_n / u_lane2/core_rst_n
+   lomami_lane  partial_sums  input      1   0.550   0.310   +0.240   0.000   0.054   +0.054  u_lane0/ps_ready / u_lane3/ps_ready
+   lomami_lane  partial_sums  output   139   0.550   0.460   +0.090   0.000   0.052   +0.052  u_lane1/ps_valid / u_lane2/ps_data[110]
+   lomami_lane  x_requests    input    130   0.550   0.463   +0.087   0.000   0.057   +0.057  u_lane3/rs_valid / u_lane2/rs_data[35]
+   lomami_lane  x_requests    output    11   0.550   0.397   +0.153  -0.060  -0.033   +0.028  u_lane1/rq_valid / u_lane3/rq_addr[0]
+   lomami_lane  scan          input      6   0.900   0.888   +0.012  -0.040   0.026   +0.066  u_lane1/scan_in[3] / u_lane2/scan_in[4]
+   lomami_lane  status        output     1   0.550   0.291   +0.259   0.000   0.009   +0.009  u_lane3/sts_idle / u_lane2/sts_idle
+   lomami_lane  scan          output     5   0.750   0.655   +0.095   0.000   0.007   +0.007  u_lane3/scan_out[1] / u_lane2/scan_out[4]
+   lomami_sweep row_beats     input    144   0.550   0.398   +0.152   0.000   0.066   +0.066  u_sweep/blk_data[117] / u_sweep/blk_row[4]
+   lomami_sweep row_beats     output     1   0.750   0.592   +0.158  -0.050  -0.017   +0.033  u_sweep/blk_ready / u_sweep/blk_ready
+   lomami_sweep status        input      1   0.550   0.367   +0.183   0.000   0.140   +0.140  u_sweep/cfg_interval_clear / u_sweep/cfg_interval_clear
+   lomami_sweep reset         input      1   0.550   0.392   +0.158   0.000   0.138   +0.138  u_sweep/core_rst_n / u_sweep/core_rst_n
+   lomami_sweep partial_sums  output     4   0.750   0.624   +0.126  -0.050   0.081   +0.131  u_sweep/ps0_ready / u_sweep/ps2_ready
+   lomami_sweep partial_sums  input    556   0.550   0.438   +0.112   0.000   0.043   +0.043  u_sweep/ps1_data[93] / u_sweep/ps2_data[108]
+   lomami_sweep x_requests    input    130   0.550   0.502   +0.048   0.000   0.048   +0.048  u_sweep/rq_ready / u_sweep/rs_data[37]
+   lomami_sweep x_requests    output   141   0.550   0.395   +0.155  -0.075  -0.034   +0.041  u_sweep/rq_valid / u_sweep/rq_valid
+   lomami_sweep row_records   output     1   0.750   0.667   +0.083  -0.050   0.004   +0.053  u_sweep/rr_ready / u_sweep/rr_ready
+   lomami_sweep row_records   input     15   0.550   0.391   +0.159   0.000   0.106   +0.106  u_sweep/rr_mask[3] / u_sweep/rr_row[6]
+   lomami_sweep scan          input      7   0.800   0.772   +0.028   0.000   0.085   +0.085  u_sweep/scan_in[4] / u_sweep/scan_in[2]
+   lomami_sweep status        output    23   0.550   0.123   +0.427  -0.075  -0.047   +0.028  u_sweep/sts_stack_depth[6] / u_sweep/sts_diag_done
+   lomami_sweep scan          output     6   0.700   0.513   +0.187   0.000   0.047   +0.047  u_sweep/scan_out[2] / u_sweep/scan_out[3]
 
-The least setup margins are 37 ps at the sweep's ``scan_in`` and 47 ps at
-the lane's; the least hold margins are 9 ps at the lane's ``blk_ready`` and
-11 ps at its ``scan_out``. These are the margins that the hand-off carries.
+The least hold margins are +0.4 ps at lane 0's ``blk_ready`` (+1.4 ps at
+lane 1's), after the ECO's named swap on that path (-4.7 ps before it, in
+``port-budgets-9``), and 7 ps at the lane's ``scan_out``; the least setup
+margins are 6 ps at the lane's row-beat inputs and 12 ps at its
+``scan_in``. These are the margins that the hand-off carries.
 
 Power
 -----
@@ -379,10 +381,10 @@ the top's 1.5%, and the tile draws 85.47 mW on the sustained workload at TT,
 of which the partitions' copies count 79.38 mW at their own runs' power and
 the top's own cells the rest. The lane's drop is 0.21% and the sweep's 0.17%
 against 0.5% (``lane-signoff-10``, ``sweep-signoff-9``). On the hand-off's
-run, ``make-signoff-8``, the top reads 1.14% on VSS (at lane 1) and 1.04%
-on VDD (at the sweep), the tile 86.18 mW at TT (79.38 mW of it the
-partitions' copies), the lane 0.19% and 16.35 mW and the sweep 0.18% and
-13.97 mW (``tile-signoff-11``, ``lane-signoff-16``, ``sweep-signoff-18``).
+run, ``make-signoff-10``, the top reads 1.14%, the tile 86.54 mW at TT
+(79.38 mW of it the partitions' copies), the lane 0.19% and 16.35 mW and
+the sweep 0.18% and 13.97 mW (``tile-signoff-13``, ``lane-signoff-18``,
+``sweep-signoff-20``).
 The project's
 earlier own drop check is no longer used; these are the sign-off's figures.
 
@@ -418,17 +420,15 @@ functional operation. No test patterns are part of this hand-off.
 Status
 ------
 
-The hand-off comes from ``make-signoff-8``: the lane and the sweep sign
-off on the budgets above and pass their release runs (``lane-signoff-16``,
-``sweep-signoff-18``, ``lane-release-5``, ``sweep-release-5``), and the top
-signs off and passes its release run (``tile-signoff-11``,
-``tile-release-2``: setup +7.1 ps, hold +3.3 ps, port registers within
-41.4 ps of their mean at SS, IR drop 1.14% on VSS and 1.04% on VDD,
-86.18 mW at TT on the sustained workload, DRC and LVS clean). Flat timing
-passes in both modes at SS and FF (``flat-timing-9``: setup +7.1 ps, hold
-+2.4 ps) and the port budgets pass on every group (``port-budgets-8``).
-``make handoff`` built the views from these databases (``handoff-3``, 44
-files with their manifest). Release 1.0's views (``handoff-2``) came from
-``make-signoff-4`` with flat timing missing hold by 3.7 ps at FF. The
+The hand-off comes from ``make-signoff-10``: every level signs off
+(``lane-signoff-18``, ``sweep-signoff-20``, ``tile-signoff-13``: the top
+with setup +18.7 ps, hold +2.2 ps, port registers within 43.4 ps of their
+mean at SS, IR drop 1.14%, 86.54 mW at TT on the sustained workload, DRC
+and LVS clean). Flat timing passes in both modes at SS and FF
+(``flat-timing-11``: setup +18.7 ps, hold +2.2 ps) and the port budgets
+pass on every group (``port-budgets-10``). ``make handoff`` built the views
+from these databases (``handoff-4``). The release bars have not been run
+on these databases. Release 1.1's views (``handoff-3``) came from
+``make-signoff-8``. The
 README's table of targets against measured results gives what has been
 measured.

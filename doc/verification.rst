@@ -243,9 +243,11 @@ The last runs caught 29 of 30 mutants in the sweep, 27 of 30 in the tile and
 26 of 30 in the lane, against a bar of 26, and 17, 18 and 14 of 20 control
 mutants, against a bar of 14. The lane meets both bars exactly.
 
-The tile's five survivors (``signoff run signoff/tile.toml --only
-mutants``, 27 of 30 and 18 of 20 caught) sit in logic that no legal stream
-reaches at ``MULTS`` = 2:
+The tile's four survivors (``tile-signoff-13``, 28 of 30 and 18 of 20
+caught) sit in logic that no legal stream reaches at ``MULTS`` = 2. The
+mutants are drawn from the synthesized tile, so the set changed with the
+distributor's mends; the ``head_offdiag`` row below survived in
+``tile-signoff-11`` and was not drawn in ``tile-signoff-13``:
 
 .. list-table::
    :header-rows: 1
@@ -463,21 +465,23 @@ the flat netlist's. All 168 station rows are timed.
 Not run yet
 -----------
 
-The final flat run is ``flat-timing-9``, on the final netlists and SPEF of
-``make-signoff-8``: PASS in both modes at SS and FF, setup +7.1 ps, hold
-+2.4 ps at FF in func and +7.5 ps in shift, all 168 station rows.
+The final flat run is ``flat-timing-11``, on the final netlists and SPEF of
+``make-signoff-10``: PASS in both modes at SS and FF, setup +18.7 ps, hold
++2.2 ps at FF in func and +8.8 ps in shift, all 168 station rows.
 ``scripts/own_checks.sh`` ran as a whole with every self-test in that run
-(``checks-8``: 14 passed, 0 failed), and ``make signoff`` ended with SIGNOFF
-PASS at every level (``lane-signoff-16``, ``sweep-signoff-18``,
-``tile-signoff-11``), which give the mutant and coverage figures; the
-checkout moved from f8eb489 to d9522d3 during the top's detailed route,
-as the README says. Before it, the own checks ran as a whole in
-``checks-5`` (12 passed) and ``checks-7`` (13 passed, 1 failed).
+(``checks-10``: 14 passed, 0 failed), and ``make signoff`` ended with SIGNOFF
+PASS at every level (``lane-signoff-18``, ``sweep-signoff-20``,
+``tile-signoff-13``), which give the mutant and coverage figures. That run
+reused ``make-signoff-9``'s stages up to the top's detailed route, as the
+README says; ``make-signoff-9`` missed the port budgets by 4.7 ps
+(``checks-9``: 13 passed, 1 failed).
 
 Not exercised yet: the flat script's failure when no register of the top
 has a clock arrival for its port reference (no bad input feeds it), and the
 ECO swap script's refusal of a swap that worsens the worst setup slack (no
-swap in ``tile-eco-14`` or ``tile-eco-18`` did). ``flow/tile/route_fix.py`` was seen to stop on
+swap in ``tile-eco-14``, ``tile-eco-18`` or ``tile-eco-20`` did), and its
+functional guard's refusal of a shift-mode hold swap (no shift pass has
+made a swap since the guard came in). ``flow/tile/route_fix.py`` was seen to stop on
 a database other than the one its routes were written for (its own output). The sweep ECO's buffer ahead of a moved sink's scan
 successor served one pin in ``sweep-signoff-11`` only. ``flow/tile/port_skew.tcl``'s
 bounds stopped the one register they met (its driver 151 um away), and no

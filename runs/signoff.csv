@@ -38,16 +38,16 @@ tile,bench_offdiag_macs_per_cycle,7.838
 tile,bench_read_latency_max_cycles,7
 tile,bench_read_pairs_checked,20
 tile,bench_sweep_row_interval_max_cycles,11
-tile,cell_area_um2,6720.07
+tile,cell_area_um2,6775.59
 tile,core_area_um2,102714
 tile,die_area_um2,104103
 tile,excepted_endpoints,408
 tile,exceptions,14
-tile,hold_slack_ns,0.003288
+tile,hold_slack_ns,0.002162
 tile,max_delays_ns,1.25
 tile,period_ns,1.25
-tile,power_mw,86.1833
-tile,setup_slack_ns,0.007148
-tile,synth_cells,26292
-tile,timed_endpoints,39446
-tile,wire_length_um,696057
+tile,power_mw,86.5369
+tile,setup_slack_ns,0.018748
+tile,synth_cells,26315
+tile,timed_endpoints,39470
+tile,wire_length_um,706057
