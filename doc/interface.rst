@@ -189,9 +189,11 @@ all later beats, including those already in its buffers, until the transfer
 is complete; otherwise it dispatches the next pass, and a command written
 later waits for that pass's end. When a START and the next pass's first beat
 meet at the boundary, either may go first. They are never interleaved. Beats
-held for a command go first once its transfer is complete. A command written
-after that waits for the end of their pass. ``mtx_ready`` is low from the
-decision for a command until its transfer is complete.
+that the tile took before the transfer completed go first once it is
+complete, and a command written after that waits for the end of their pass. A
+beat still at the pins when the transfer completes meets a later START as at
+any pass boundary. ``mtx_ready`` is low from the decision for a command until
+its transfer is complete.
 
 Register port
 -------------

@@ -622,7 +622,8 @@ module boundary_tb;
         race_orders[outcome]++;
       end
 
-      // A beat held for a command goes before any command written after it.
+      // A beat that the tile took before the first transfer completed goes before
+      // a command written after that transfer.
       if (mode == BEAT_HELD && outcome == 1) begin
         step_fail("the second transfer went ahead of the beat held by the first");
       end
