@@ -108,6 +108,25 @@ scheme = "qualified"
 from = ["u_registers.read_data*"]
 reason = "read data held from the acknowledge until the request falls; the mgmt half loads it only after the synchronized acknowledge"
 
+# A second bench of the tile, at its ports only: lane products far above the
+# largest number, and a core reset while the lanes hold products
+# (Lomami-SGS verification plan, section "Extra tile bench").
+[[extra_bench]]
+top = "tile_extra_tb"
+files = ["tests/unit/tile/tile_extra_tb.sv"]
+plusargs = ["+test=overflow", "+test=reset_busy +seed=1"]
+
+# Known faults that the extra bench must catch at the tile's ports, at both sizes
+[[fault]]
+patch = "tests/faults/fp32_mul_underflow_bit.patch"
+command = "tests/unit/tile/run_extra.sh"
+says = "overflow: 3 of 16 rows of x differ"
+
+[[fault]]
+patch = "tests/faults/lane_reduce_valid_reset.patch"
+command = "tests/unit/tile/run_extra.sh"
+says = "after a core reset with no block since, expected 0"
+
 # Bumps: a 36 um array over the die, VDD and VSS in a checkerboard, so that
 # bumps of one rail stand 51 um apart. Each bump feeds the M9 straps of its
 # rail under its 16 um pad. The array covers the die of the partitions'
