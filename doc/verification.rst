@@ -217,6 +217,64 @@ register, distributor, staging, row queue and the 7-cycle read of x), so the
 short phases of 292 and 312 blocks give 7.79 and 7.80 against 7.93 in the
 long ones.
 
+Extra tile bench
+----------------
+
+The testbench and its case files are fixed, so runs that they lack go into
+a second bench of the whole tile, ``tests/unit/tile/tile_extra_tb.sv``. Like
+the testbench it drives and judges the tile at its ports only. Its streams
+and expected words come from the reference model through
+``tests/unit/tile/extra_cases.py``, which writes them under
+``tests/unit/tile/extra/``. It has two runs:
+
+* ``overflow``: rows 0 to 2 each take one lane product above the largest
+  number, in the last row of their off-diagonal block: 4 x largest
+  (exponent field 256 before rounding), largest x -largest (field 382) and
+  1.5 x 2^127 x 3 (field 255 with a significand product of 2.25, so 256
+  once normalized). Each must give an infinity; the other rows of these
+  blocks stay finite near the top of the range. Only the last row of a
+  block meets the infinity, since the diagonal solve multiplies the other
+  rows' x by their elements, zeros included. Every word of x, ERROR and the
+  block counters are checked.
+* ``reset_busy``: a segment of 16 rows of eight off-diagonal blocks each.
+  Once 40 blocks are taken, more than the 16 that the four lanes' row queues
+  hold, and PERF_BUSY reads above 0, the core reset falls at a random point
+  of a cycle and the rest of the stream is withdrawn. After the internal
+  release, with PERF_CYCLES above 0 to show that the core answers, PERF_BUSY,
+  PERF_OFFDIAG, PERF_DIAG and ERROR must read 0 and the tile must be idle:
+  nothing that a lane held may outlive the reset. Then the ``overflow``
+  stream runs again with no other reset and must give the same x.
+
+Sign-off runs the extra bench beside the testbench for its coverage and
+mutant checks (an ``extra_bench`` in signoff/tile.toml), at the package's
+``MULTS``; with it the tile's coverage and mutant figures are unchanged
+(98.3% of lines, 95.6% of branches, 28 of 30 and 18 of 20 mutants caught,
+the same four survivors; ``tile-bench-extra-1``).
+``tests/unit/tile/run_extra.sh`` (CI step ``extra-tile``) builds it at
+``MULTS`` = 2 and 4 and runs both runs at each size; all four pass on the
+RTL (``extra-tile-1``).
+
+Two known faults, each a one-line patch under ``tests/faults/``, are listed
+in signoff/tile.toml, and the sign-off's faults check plants each in a copy
+of the project and requires ``run_extra.sh`` to fail on it with the given
+message (CI step ``faults-tile``; both caught in ``tile-faults-1``):
+
+* the multiplier's underflow flag taken from bit 8 of its ten-bit exponent
+  in place of the sign, bit 9, which flushes a product of 2^129 or more (one
+  that rounding does not carry into the next power of two) to zero in place
+  of an infinity. Both runs fail at both sizes: 3 of 16 rows of x differ.
+  The testbench's ``specials`` case has no such product (its largest
+  overflow is 2 x largest, field 255), so no run of the testbench fails;
+* the valid flags of the lane's multiply-reduce tree left out of the reset.
+  The ``reset_busy`` run fails at both sizes: PERF_BUSY reads 12 at
+  ``MULTS`` = 2 and 16 at ``MULTS`` = 4, and the ``overflow`` stream after
+  the reset still gives the expected x. At ``MULTS`` = 2 no result can
+  show this fault, by reading of the RTL: the internal reset lasts at least
+  18 cycles, longer than the tree, and the tree's second-pass tags follow
+  the lane's issue register, which the reset holds at 0, so by the release
+  they all read 0 and no stale sum leaves the tree. The testbench's
+  ``core_reset`` run does not read PERF_BUSY after its reset, so it passes.
+
 Sign-off and the project's own checks
 -------------------------------------
 

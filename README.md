@@ -157,6 +157,11 @@ Open, and listed as weaknesses:
   route's repair finishes it; the top's netlist holds 5,109 hold buffers.
 - The ECO's functional guard of the shift pass has not been seen to refuse
   a swap: the shift pass made none in `make-signoff-9` or `-10`.
+- The testbench and its cases are fixed, and neither its `specials` case
+  (largest overflow 2 x largest) nor its `core_reset` run (no PERF_BUSY
+  read after the reset) catches the two known faults under tests/faults/.
+  The extra tile bench (`tests/unit/tile/tile_extra_tb.sv`) catches both at
+  `MULTS` = 2 and 4; it has run on the RTL only, not on any netlist.
 - At `MULTS` = 2 the crossbar's refusal logic, the distributor's held row
   record and the lanes' output queues are reached by no legal stream
   (Lomami-SGS verification plan); at `MULTS` = 4 the whole-tile bench
@@ -178,7 +183,9 @@ partitions' views, runs the early sign-off of every level, holds the placed
 partitions to the floorplan and physical targets with each check's failing
 bad input, and runs the testbench's throughput self-test, the whole-tile
 bench with its self-test and at `MULTS` = 4, the pass-boundary bench at
-both sizes, and the sweep's full record queue. Every step runs on every
+both sizes, the sweep's full record queue, the tile's extra bench at both
+sizes, and `signoff`'s faults check on the tile, which plants each known
+fault of tests/faults/ in a copy and requires the extra bench to fail. Every step runs on every
 checkout, and a missing flow file or target fails it. It prints `N passed,
 M failed`. On a clean checkout of commit add562e on this machine (15
 cores), with an empty HOME, it printed `22 passed, 0 failed` after 912 s,
@@ -222,7 +229,7 @@ port budgets, each with its self-test). It fails if any of them fails.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking tile testbench |
 | `model/` | the Python reference model |
-| `tests/` | testbench cases (generated), unit tests, simulation models of the SRAM and clock gate |
+| `tests/` | testbench cases (generated), unit tests, the tile's extra bench and its cases (generated), known faults as patches, simulation models of the SRAM and clock gate |
 | `flow/` | ORFS settings, SDC by mode, Tcl hooks and floorplan scripts of every level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` is the open list |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
