@@ -263,8 +263,9 @@ message (CI step ``faults-tile``; both caught in ``tile-faults-1``):
   in place of the sign, bit 9, which flushes a product of 2^129 or more (one
   that rounding does not carry into the next power of two) to zero in place
   of an infinity. Both runs fail at both sizes: 3 of 16 rows of x differ.
-  The testbench's ``specials`` case has no such product (its largest
-  overflow is 2 x largest, field 255), so no run of the testbench fails;
+  The testbench's ``specials`` and ``backpressure`` runs pass with it
+  (``bench-faults-1``): by reading of the case generator, the largest
+  overflow in the ``specials`` case is 2 x largest, field 255;
 * the valid flags of the lane's multiply-reduce tree left out of the reset.
   The ``reset_busy`` run fails at both sizes: PERF_BUSY reads 12 at
   ``MULTS`` = 2 and 16 at ``MULTS`` = 4, and the ``overflow`` stream after
@@ -273,7 +274,8 @@ message (CI step ``faults-tile``; both caught in ``tile-faults-1``):
   18 cycles, longer than the tree, and the tree's second-pass tags follow
   the lane's issue register, which the reset holds at 0, so by the release
   they all read 0 and no stale sum leaves the tree. The testbench's
-  ``core_reset`` run does not read PERF_BUSY after its reset, so it passes.
+  ``core_reset`` run does not read PERF_BUSY after its reset, and it passes
+  with the fault (``bench-faults-1``).
 
 Sign-off and the project's own checks
 -------------------------------------
