@@ -187,11 +187,10 @@ both sizes, the sweep's full record queue, the tile's extra bench at both
 sizes, and `signoff`'s faults check on the tile, which plants each known
 fault of tests/faults/ in a copy and requires the extra bench to fail. Every step runs on every
 checkout, and a missing flow file or target fails it. It prints `N passed,
-M failed`. On a clean checkout of commit add562e on this machine (15
-cores), with an empty HOME, it printed `22 passed, 0 failed` after 912 s,
-beside the top's global route of `make-signoff-9` (`ci-dry-add562e`; its
-step list is runs/excerpts/ci-dry-add562e.txt); earlier dry runs are rows
-of runs/runs.csv.
+M failed`. On a clean checkout of commit b3f42ce on this machine (15
+cores), with an empty HOME, it printed `24 passed, 0 failed` after 1,152 s
+(`ci-dry-b3f42ce`; its step list is runs/excerpts/ci-dry-b3f42ce.txt);
+earlier dry runs are rows of runs/runs.csv.
 
 `make -j2 signoff NUM_CORES=7` rebuilds every level from the RTL, runs
 `signoff run signoff/LEVEL.toml --record` on each level as soon as its build
